@@ -168,7 +168,8 @@ Delta frame stream
      - The receiver takes the word in this cycle.
 
 A word is transferred in each cycle in which ``frame_valid`` and
-``frame_ready`` are both high. Once ``frame_valid`` is high, it and
+``frame_ready`` are both high. The block offers at most one word every two
+cycles, so a frame takes at least 2(64C + 1) cycles to stream. Once ``frame_valid`` is high, it and
 ``frame_data`` hold until the transfer. ``frame_valid`` never depends on
 ``frame_ready`` in the same cycle.
 
@@ -302,7 +303,11 @@ the access in the core domain and raises ``reg_ack``. The master then lowers
 ``reg_clk`` cycles, longer for a readback that waits for a node update.
 
 While ``reg_rst_n`` or ``core_rst_n`` is asserted, and until both are released
-through their synchronizers, ``reg_ack`` stays low and no access is made. A
+through their synchronizers, ``reg_ack`` stays low and no access is made. Because
+``core_rst_n`` reaches the register clock half only through a synchronizer,
+``reg_ack`` falls up to three ``reg_clk`` cycles after ``core_rst_n`` is
+asserted, and in that window it can still rise for an access that was made
+before the reset. A
 request that is still high when both resets have ended is taken as a new
 transfer, so a write that was cut off by a reset is performed after it. A
 write is performed whole or not at all. A write to a read-only or unmapped
@@ -422,8 +427,8 @@ after any update that was already in progress.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-- A configuration write (0x0010 to 0x0015) reaches the slices within four core
-  cycles. NCO steps and the magnitude shift are taken at each slot start, and
+- A configuration write (0x0010 to 0x0015) reaches every slice before its
+  ``reg_ack`` rises. NCO steps and the magnitude shift are taken at each slot start, and
   the filter fields and thresholds at each pair update, so a write never
   changes a slot or an update that has started.
 - A slot table write takes effect the next time the scheduler starts that
