@@ -168,8 +168,9 @@ Delta frame stream
      - The receiver takes the word in this cycle.
 
 A word is transferred in each cycle in which ``frame_valid`` and
-``frame_ready`` are both high. The block offers at most one word every two
-cycles, so a frame takes at least 2(64C + 1) cycles to stream. Once ``frame_valid`` is high, it and
+``frame_ready`` are both high. The block offers words at an average rate of at
+most one every two cycles (two words back to back, then a pause), so a frame
+takes at least 2(64C + 1) - 2 cycles to stream. Once ``frame_valid`` is high, it and
 ``frame_data`` hold until the transfer. ``frame_valid`` never depends on
 ``frame_ready`` in the same cycle.
 

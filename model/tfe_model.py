@@ -163,7 +163,8 @@ def node_update(word, raw, pen, config, seed):
     if seed:
         return node_word(0, raw << 4), 0
     if not touched:
-        step = ((corrected << 4) - baseline) >> config.iir_shift
+        rounding = ((1 << (config.iir_shift - 1)) - 1) if config.iir_shift else 0
+        step = ((corrected << 4) - baseline + rounding) >> config.iir_shift
         baseline = sat(baseline + step, 0, BASE_MAX)
         if pen > config.lms_threshold:
             direction = (residual > 0) - (residual < 0)
@@ -530,7 +531,7 @@ def case_decay(channels):
         for frames in range(1, 200):
             word, delta = node_update(word, raw0 + offset, 0, config, False)
             error = (raw0 + offset) * 16 - node_fields(word)[1]
-            if abs(error) < 16 and abs(delta) <= 1:
+            if abs(error) < 16 and delta == 0:
                 break
         else:
             failures.append(f"offset {offset}: no decay")

@@ -337,7 +337,17 @@ module tfe_node_update
   // is taken modulo 2^20 and needs no clamp.
   assign baseline_difference = {s6_residual_borrow, 4'(-s6_baseline[3:0])};
   assign baseline_step = baseline_difference >>> iir_shift_q;
-  assign baseline_filtered = s6_baseline + baseline_step[BASE_WIDTH-1:0];
+
+  // Round the step to nearest, an exact half down, by a carry-in, so that an
+  // offset of either sign settles to a delta of 0 (design review DR4).
+  logic [22:0] difference_extended;
+  logic [22:0] below_half_mask;
+  logic step_round;
+
+  assign difference_extended = {baseline_difference, 1'b0};
+  assign below_half_mask = (23'd1 << iir_shift_q) - 23'd1;
+  assign step_round = difference_extended[iir_shift_q] && ((difference_extended & below_half_mask) != '0);
+  assign baseline_filtered = s6_baseline + baseline_step[BASE_WIDTH-1:0] + {{(BASE_WIDTH-1){1'b0}}, step_round};
 
   always_comb begin
     if (seed_q) begin
