@@ -1,0 +1,123 @@
+# Physical flow, sense slice and top
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+FLOW_BUILD := $(PROJECT_ROOT)/build/flow
+FLOW_CORES ?= 4
+
+# ORFS takes several steps as goals of one call, which must run in order
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(FLOW_CORES) QT_QPA_PLATFORM=offscreen
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/tfe_slice/config.mk WORK_HOME=$(FLOW_BUILD)/tfe_slice
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/tfe_top/config.mk WORK_HOME=$(FLOW_BUILD)/tfe_top
+SLICE_RESULTS = $(FLOW_BUILD)/tfe_slice/results/ihp-sg13g2/tfe_slice/base
+TOP_RESULTS = $(FLOW_BUILD)/tfe_top/results/ihp-sg13g2/tfe_top/base
+SLICE_STAMPS = $(FLOW_BUILD)/tfe_slice/stamps
+TOP_STAMPS = $(FLOW_BUILD)/tfe_top/stamps
+
+design_files = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1)))
+
+# Run a stage only when the hash of its inputs has changed. The inputs of a
+# later stage include the stamp of the one before, so a change runs on down.
+define stage
+	@mkdir -p $(dir $(1))
+	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	  echo "flow: $(notdir $(1)) is up to date"; \
+	else \
+	  rm -f $(1); \
+	  echo "flow: running $(notdir $(1))"; \
+	  start=$$(date +%s); \
+	  $(3) && echo "$$hash" > $(1) && echo "flow: $(notdir $(1)) took $$(( $$(date +%s) - start )) s"; \
+	fi
+	@test -f $(1)
+endef
+
+COMMON = $(FLOW_ROOT)/common
+RULES = $(FLOW_ROOT)/generated/rules.tcl
+
+.PHONY: rules slice-synth slice-floorplan slice-global-place slice-place slice-abstract slice-report slice-ci \
+	top-synth top-floorplan top-place top-report flow-check
+
+# Manufacturability rules from the PDK
+rules:
+	python3 $(PROJECT_ROOT)/scripts/gen_rules.py
+
+# Sense slice
+SLICE_SYNTH_INPUTS = $(call design_files,$(PROJECT_ROOT)/designs/tfe_slice.json) \
+	$(PROJECT_ROOT)/designs/tfe_slice.json $(FLOW_ROOT)/tfe_slice/config.mk $(FLOW_ROOT)/tfe_slice/flow.sdc \
+	$(PROJECT_ROOT)/constraints/tfe_slice.func.sdc $(COMMON)/canonicalize.tcl
+SLICE_FLOORPLAN_INPUTS = $(SLICE_STAMPS)/synth $(RULES) \
+	$(addprefix $(FLOW_ROOT)/tfe_slice/,settings.tcl floorplan.tcl tracks.tcl macros.tcl pdn.tcl) \
+	$(addprefix $(COMMON)/,fastroute.tcl scan_replace.tcl rows.tcl reserved_tracks.tcl)
+SLICE_GLOBAL_PLACE_INPUTS = $(SLICE_STAMPS)/floorplan $(FLOW_ROOT)/tfe_slice/pins.tcl \
+	$(addprefix $(COMMON)/,padding.tcl scan_stitch.tcl)
+SLICE_PLACE_INPUTS = $(SLICE_STAMPS)/global_place $(COMMON)/supplies.tcl
+
+slice-synth:
+	$(call stage,$(SLICE_STAMPS)/synth,$(SLICE_SYNTH_INPUTS),$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+slice-floorplan: slice-synth
+	$(call stage,$(SLICE_STAMPS)/floorplan,$(SLICE_FLOORPLAN_INPUTS),$(SLICE_ORFS) do-floorplan)
+
+slice-global-place: slice-floorplan
+	$(call stage,$(SLICE_STAMPS)/global_place,$(SLICE_GLOBAL_PLACE_INPUTS),$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+slice-place: slice-global-place
+	$(call stage,$(SLICE_STAMPS)/place,$(SLICE_PLACE_INPUTS),$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# Each corner's view in a session of its own, so that the fast view keeps the
+# fast clock-to-output
+slice-abstract: slice-place
+	$(call stage,$(SLICE_STAMPS)/abstract,$(SLICE_STAMPS)/place $(COMMON)/abstract.tcl,$(SLICE_ORFS) run CORNERS=slow RUN_SCRIPT=$(COMMON)/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_slow && $(SLICE_ORFS) run CORNERS=fast RUN_SCRIPT=$(COMMON)/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_fast)
+
+slice-report: slice-place
+	$(call stage,$(SLICE_STAMPS)/report,$(SLICE_STAMPS)/place $(PROJECT_ROOT)/constraints/tfe_slice.func.sdc $(COMMON)/report_place.tcl $(COMMON)/picture.tcl,$(SLICE_ORFS) run CORNERS=slow RUN_SCRIPT=$(COMMON)/report_place.tcl RUN_LOG_NAME_STEM=3_report TFE_STAGE=3_place)
+
+# CI: the slice through global placement. Each mode's constraints are read in
+# a session of their own, and a name that matches nothing fails the gate.
+SLICE_LOGS = $(FLOW_BUILD)/tfe_slice/logs/ihp-sg13g2/tfe_slice/base
+SLICE_REPORTS = $(FLOW_BUILD)/tfe_slice/reports/ihp-sg13g2/tfe_slice/base
+CHECK_FLOORPLAN = openroad -exit -no_init $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+slice-ci: slice-global-place
+	@for mode in func shift; do \
+	  $(SLICE_ORFS) run CORNERS=slow RUN_SCRIPT=$(COMMON)/ci_check.tcl RUN_LOG_NAME_STEM=3_ci_$$mode \
+	    TFE_STAGE=3_3_place_gp TFE_MODE=$$mode || exit 1; \
+	  if grep -E "STA-[0-9]+\].*not found" $(SLICE_LOGS)/3_ci_$$mode.log; then \
+	    echo "FAIL sdc/$$mode: a constraint names an object that does not exist"; exit 1; \
+	  fi; \
+	done
+	@untimed=$$(comm -12 <(grep '^  ' $(SLICE_REPORTS)/3_3_place_gp_func_unconstrained.txt | sort) \
+	  <(grep '^  ' $(SLICE_REPORTS)/3_3_place_gp_shift_unconstrained.txt | sort)); \
+	if [ -n "$$untimed" ]; then echo "FAIL constrained: endpoints timed in no mode:"; echo "$$untimed" | head -20; exit 1; fi; \
+	echo "PASS constrained: every endpoint is timed in func or shift mode"
+	CHECK_LEVEL=tfe_slice CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb $(CHECK_FLOORPLAN)
+
+# Top
+TOP_SYNTH_INPUTS = $(call design_files,$(PROJECT_ROOT)/design.json) \
+	$(PROJECT_ROOT)/design.json $(FLOW_ROOT)/tfe_top/config.mk $(FLOW_ROOT)/tfe_top/flow.sdc \
+	$(PROJECT_ROOT)/constraints/tfe_top.func.sdc $(COMMON)/canonicalize.tcl
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth $(SLICE_STAMPS)/abstract $(RULES) \
+	$(addprefix $(FLOW_ROOT)/tfe_top/,settings.tcl floorplan.tcl tracks.tcl macros.tcl pdn.tcl) \
+	$(addprefix $(COMMON)/,fastroute.tcl scan_replace.tcl rows.tcl reserved_tracks.tcl)
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan $(FLOW_ROOT)/tfe_top/pins.tcl \
+	$(addprefix $(COMMON)/,padding.tcl scan_stitch.tcl supplies.tcl)
+
+# The top's netlist needs no slice view, so it can be synthesized beside the
+# slice. Its database does, so it is written with the floorplan.
+top-synth:
+	$(call stage,$(TOP_STAMPS)/synth,$(TOP_SYNTH_INPUTS),$(TOP_ORFS) do-yosys-canonicalize do-yosys)
+
+top-floorplan: top-synth slice-abstract
+	$(call stage,$(TOP_STAMPS)/floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_ORFS) do-1_synth do-floorplan)
+
+top-place: top-floorplan
+	$(call stage,$(TOP_STAMPS)/place,$(TOP_PLACE_INPUTS),$(TOP_ORFS) do-place)
+
+top-report: top-place
+	$(call stage,$(TOP_STAMPS)/report,$(TOP_STAMPS)/place $(PROJECT_ROOT)/constraints/tfe_top.func.sdc $(COMMON)/report_place.tcl $(COMMON)/picture.tcl,$(TOP_ORFS) run CORNERS=slow RUN_SCRIPT=$(COMMON)/report_place.tcl RUN_LOG_NAME_STEM=3_report TFE_STAGE=3_place)
+
+# Floorplan and scan targets of both placed levels
+flow-check: slice-place top-place
+	CHECK_LEVEL=tfe_slice CHECK_ODB=$(SLICE_RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
+	CHECK_LEVEL=tfe_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
