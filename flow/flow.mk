@@ -48,7 +48,7 @@ SLICE_SYNTH_INPUTS = $(call design_files,$(PROJECT_ROOT)/designs/tfe_slice.json)
 	$(PROJECT_ROOT)/constraints/tfe_slice.func.sdc $(COMMON)/canonicalize.tcl
 SLICE_FLOORPLAN_INPUTS = $(SLICE_STAMPS)/synth $(RULES) \
 	$(addprefix $(FLOW_ROOT)/tfe_slice/,settings.tcl floorplan.tcl tracks.tcl macros.tcl pdn.tcl) \
-	$(addprefix $(COMMON)/,fastroute.tcl scan_replace.tcl rows.tcl reserved_tracks.tcl)
+	$(addprefix $(COMMON)/,fastroute.tcl post_floorplan.tcl scan_replace.tcl ties.tcl rows.tcl reserved_tracks.tcl)
 SLICE_GLOBAL_PLACE_INPUTS = $(SLICE_STAMPS)/floorplan $(FLOW_ROOT)/tfe_slice/pins.tcl \
 	$(addprefix $(COMMON)/,padding.tcl scan_stitch.tcl)
 SLICE_PLACE_INPUTS = $(SLICE_STAMPS)/global_place $(COMMON)/supplies.tcl
@@ -99,7 +99,7 @@ TOP_SYNTH_INPUTS = $(call design_files,$(PROJECT_ROOT)/design.json) \
 	$(PROJECT_ROOT)/constraints/tfe_top.func.sdc $(COMMON)/canonicalize.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth $(SLICE_STAMPS)/abstract $(RULES) \
 	$(addprefix $(FLOW_ROOT)/tfe_top/,settings.tcl floorplan.tcl tracks.tcl macros.tcl pdn.tcl) \
-	$(addprefix $(COMMON)/,fastroute.tcl scan_replace.tcl rows.tcl reserved_tracks.tcl)
+	$(addprefix $(COMMON)/,fastroute.tcl post_floorplan.tcl scan_replace.tcl ties.tcl rows.tcl reserved_tracks.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan $(FLOW_ROOT)/tfe_top/pins.tcl \
 	$(addprefix $(COMMON)/,padding.tcl scan_stitch.tcl supplies.tcl)
 

@@ -1,0 +1,49 @@
+# Tie cell sharing
+
+# Give every tie cell up to eight loads, the Liberty fanout limit. The flow's
+# own repair gives each load a tie of its own, which cost one cell per
+# register without a reset (every IHP flop has a reset pin).
+set tie_fanout 8
+set block [ord::get_db_block]
+set tie_count_before 0
+set tie_count_after 0
+
+foreach {master_name pin_name} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set master [[ord::get_db] findMaster $master_name]
+
+  # Collect the loads of every tie cell, then remove the cells
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    incr tie_count_before
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
+        }
+      }
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+  }
+
+  # Group the loads in name order, so that bits of one register share a tie
+  set loads [lsort -index 0 -dictionary $loads]
+  set group 0
+  for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+    set name "tie_${pin_name}_$group"
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$inst findITerm $pin_name] connect $net
+    foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
+      [lindex $load 1] connect $net
+    }
+    incr group
+    incr tie_count_after
+  }
+}
+
+puts "Tie sharing: $tie_count_before tie cells before, $tie_count_after after"
