@@ -2,11 +2,15 @@
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
+SIGNOFF_CORES ?= 4
 
-.PHONY: test model-test bench-top bench-slice early lock
+SLICE_GP_ODB = build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base/3_3_place_gp.odb
+TOP_SYNTH_V = build/flow/tfe_top/results/ihp-sg13g2/tfe_top/base/1_2_yosys.v
+
+.PHONY: test lock model-test bench-top bench-slice early-slice early-top cases
 
 # Continuous integration
-test: lock model-test bench-top bench-slice
+test: lock model-test bench-top bench-slice slice-ci early-slice top-synth early-top
 
 lock:
 	signoff lock
@@ -15,11 +19,22 @@ lock:
 model-test:
 	python3 model/tfe_model.py --self-test
 
-# Testbench through the sign-off command
+# Regenerate the bench's cases from the model
+cases:
+	python3 model/gen_cases.py
+
+# Testbench, coverage and mutants through the sign-off command
 bench-top:
-	signoff run signoff/tfe_top.toml --only lock,design,bench --out build/signoff/ci_top
+	signoff run signoff/tfe_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
 
 bench-slice:
-	signoff run signoff/tfe_slice.toml --only lock,design,bench --out build/signoff/ci_slice
+	signoff run signoff/tfe_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_slice
 
--include flow/flow.mk
+# Constraints and taps before routing
+early-slice: slice-ci
+	signoff run signoff/tfe_slice.toml --early $(SLICE_GP_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early_slice
+
+early-top: top-synth
+	signoff run signoff/tfe_top.toml --early $(TOP_SYNTH_V) -j $(SIGNOFF_CORES) --out build/signoff/early_top
+
+include flow/flow.mk

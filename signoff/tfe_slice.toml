@@ -29,3 +29,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Port budgets of the slice, derived from the flat path to the top's registers
+# (constraints/tfe_slice.func.sdc gives the derivation)
+[[timing.port]]
+name = ["slot_*", "update_*", "cfg_*", "rb_req", "rb_bank", "rb_addr"]
+modes = ["func"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["rb_valid", "rb_data", "delta_*", "pen_*", "status_*"]
+modes = ["func"]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["adc_data", "adc_valid"]
+modes = ["func"]
+input_ns = [0.0, 68.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

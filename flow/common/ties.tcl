@@ -19,6 +19,12 @@ foreach {master_name pin_name} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     }
     incr tie_count_before
     set net [[$inst findITerm $pin_name] getNet]
+
+    # Keep a tie that drives a port as it is
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      incr tie_count_after
+      continue
+    }
     if {$net ne "NULL"} {
       foreach iterm [$net getITerms] {
         if {[$iterm getInst] ne $inst} {
