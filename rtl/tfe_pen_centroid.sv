@@ -42,10 +42,13 @@ module tfe_pen_centroid
   logic [3:0][15:0] left_candidate;
   logic [3:0][15:0] right_candidate;
 
-  logic lower_winner;
-  logic upper_winner;
-  logic [15:0] lower_peak;
-  logic [15:0] upper_peak;
+  logic above_01;
+  logic above_02;
+  logic above_03;
+  logic above_12;
+  logic above_13;
+  logic above_23;
+  logic [3:0] wins;
   logic [1:0] winner;
 
   logic [2:0] stage;
@@ -142,12 +145,19 @@ module tfe_pen_centroid
     end
   end
 
-  // Pick the largest peak, the lowest slice on a tie
-  assign lower_winner = peak[1] > peak[0];
-  assign upper_winner = peak[3] > peak[2];
-  assign lower_peak = lower_winner ? peak[1] : peak[0];
-  assign upper_peak = upper_winner ? peak[3] : peak[2];
-  assign winner = upper_peak > lower_peak ? {1'b1, upper_winner} : {1'b0, lower_winner};
+  // Pick the largest peak, the lowest slice on a tie. All six comparisons run
+  // side by side, so the select is one comparator deep.
+  assign above_01 = peak[1] > peak[0];
+  assign above_02 = peak[2] > peak[0];
+  assign above_03 = peak[3] > peak[0];
+  assign above_12 = peak[2] > peak[1];
+  assign above_13 = peak[3] > peak[1];
+  assign above_23 = peak[3] > peak[2];
+  assign wins[0] = !above_01 && !above_02 && !above_03;
+  assign wins[1] = above_01 && !above_12 && !above_13;
+  assign wins[2] = above_02 && above_12 && !above_23;
+  assign wins[3] = above_03 && above_13 && above_23;
+  assign winner = {wins[2] || wins[3], wins[1] || wins[3]};
 
   // Step through the stages
   always_ff @(posedge clk or negedge rst_n) begin
