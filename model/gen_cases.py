@@ -2,6 +2,7 @@
 """Jubail-TFE bench case generator"""
 
 import argparse
+import collections
 import math
 import pathlib
 import re
@@ -47,9 +48,13 @@ FAULT_STALL = 2
 SETTLED = 150
 
 FRAME_WORDS = 64
-STIM_FRAMES = 128
-MAX_FRAMES = 32
+MAX_FRAMES = 64
 MAX_PATCHES = 24
+
+# Layout of the stimulus header
+HEADER_WORDS = 256
+FLAGS_AT = 16
+KERNEL_AT = FLAGS_AT + MAX_FRAMES
 
 
 def channels_from_package():
@@ -199,6 +204,7 @@ def raw_address(s, line, channel):
 def simulate(case):
     channels = case.channels
     frontend = tm.Frontend(channels)
+    frontend.limits = collections.Counter()
     live = {}
     for address, data in case.registers:
         live[address] = data
@@ -297,6 +303,7 @@ def simulate(case):
         if op["model"]:
             op["data"] = op["other"] = frontend.readback(op["address"])
     result["bad"] = buffers.bad
+    result["limits"] = frontend.limits
     result["frontend"] = frontend
     return result
 
@@ -313,9 +320,15 @@ def hex_words(words, digits=8):
     return [f"{word & ((1 << (4 * digits)) - 1):0{digits}x}" for word in words]
 
 
+def node_record(frame, line, channel, value):
+    return (frame << 48) | (line << 40) | (channel << 32) | (value & 0xFFFF)
+
+
 def write_case(case, result):
     channels = case.channels
-    header = [0] * 128
+    if case.frames > MAX_FRAMES:
+        raise ValueError(f"{case.name}: {case.frames} frames, the bench takes {MAX_FRAMES}")
+    header = [0] * HEADER_WORDS
     header[0] = channels
     header[1] = case.frames
     header[2] = case.stimulus.tone_touch
@@ -329,8 +342,8 @@ def write_case(case, result):
     for index, line in enumerate(case.watch_lines):
         header[10 + index] = line
     for frame, info in enumerate(result["frames"]):
-        header[16 + frame] = int(info["complete"]) | (int(info["seed"]) << 1)
-    header[48:112] = KERNEL
+        header[FLAGS_AT + frame] = int(info["complete"]) | (int(info["seed"]) << 1)
+    header[KERNEL_AT:KERNEL_AT + len(KERNEL)] = KERNEL
     words = header + [word for record in case.stimulus.frames for word in record.words()]
     size = write_file(f"{case.name}.stim.hex", hex_words(words))
 
@@ -352,13 +365,13 @@ def write_case(case, result):
 
     deltas = [len(result["deltas"])]
     for frame, line, channel, delta in result["deltas"]:
-        deltas.append((frame << 27) | (line << 22) | (channel << 16) | (delta & 0xFFFF))
-    size += write_file(f"{case.name}.deltas.hex", hex_words(deltas))
+        deltas.append(node_record(frame, line, channel, delta))
+    size += write_file(f"{case.name}.deltas.hex", hex_words(deltas, 16))
 
     raws = [len(result["raws"])]
     for frame, line, channel, raw in result["raws"]:
-        raws.append((frame << 27) | (line << 22) | (channel << 16) | raw)
-    size += write_file(f"{case.name}.raws.hex", hex_words(raws))
+        raws.append(node_record(frame, line, channel, raw))
+    size += write_file(f"{case.name}.raws.hex", hex_words(raws, 16))
 
     size += write_file(f"{case.name}.pens.hex", hex_words([len(result["pens"])] + result["pens"], 16))
     return size
@@ -373,11 +386,13 @@ def write_common_tables():
 
 # Common settings
 
-def base_config(case, iir=4, xtalk=8, touch_threshold=800, lms_threshold=1500, pen_threshold=3000, timeout=3000, mag_shift=6):
+def base_config(case, iir=4, xtalk=8, touch_threshold=800, lms_threshold=1500, pen_threshold=3000, timeout=3000, mag_shift=6,
+                filter_reset=False):
     case.write(TOUCH_FREQ, 0x4000)
     case.write(PEN_FREQ, 0x8000)
     case.write(MAG_SHIFT, mag_shift)
-    case.write(FILTER, (xtalk << 8) | iir)
+    if not filter_reset:
+        case.write(FILTER, (xtalk << 8) | iir)
     case.write(TOUCH_THRESHOLD, touch_threshold)
     case.write(LMS_THRESHOLD, lms_threshold)
     case.write(PEN_THRESHOLD, pen_threshold)
@@ -461,11 +476,18 @@ def case_faults(channels):
     # Slot numbers: entry 0 holds slots 0-7 (lines 0-7), listen 8, lines 8-15 at 9-16, beacon 17,
     # lines 16-23 at 18-25, listen 26, lines 24-31 at 27-34.
     case.fault(1, 2, 1, 1, FAULT_GAP, 1)
+    case.fault(1, 20, 1, 3, FAULT_GAP, 1)
+    case.fault(2, 8, 1, 3, FAULT_GAP, 2)
     case.fault(2, 10, 1, 2, FAULT_STALL, 1)
+    case.fault(2, 33, 3, 0, FAULT_GAP, 0)
     case.fault(3, 13, 3, 3, FAULT_STALL, 0)
+    case.fault(3, 28, 3, 3, FAULT_GAP, 2)
     case.fault(4, 26, 3, 0, FAULT_GAP, 2)
+    case.fault(5, 4, 1, 0, FAULT_STALL, 2)
     case.fault(5, 30, 3, 2, FAULT_GAP, 0)
-    # Pair 6 (lines 12 and 13) is not updated in frame 3, and pair 13 (lines 26 and 27) not in frame 5.
+    case.fault(6, 22, 1, 1, FAULT_STALL, 0)
+    # Pair 15 (lines 30 and 31) is not updated in frame 2, pairs 6 and 12 not in frame 3, and pair 13 not in frame 5.
+    # Pair 15 was the last pair updated in frame 1, so frame 2 is incomplete only if the pairs are counted afresh.
     # One register access takes about 60 core cycles, so each slot gets at most two.
     for s in range(4):
         for parity in range(2):
@@ -533,6 +555,32 @@ def case_decay(channels):
     return case
 
 
+def case_settle(channels):
+    case = Case("settle", channels, 53)
+    base_config(case, touch_threshold=100, lms_threshold=0xFFFF, pen_threshold=0xFFFF, mag_shift=8, filter_reset=True)
+    case.table([(1, T, 0, 0)])
+    nodes = []
+    for target, (line, channel) in ((12, (9, 3 * channels + 2)), (-12, (22, channels + 8))):
+        raw0 = raw_of(case, line, channel, 0)
+        for change in range(1, 200):
+            amplitude = change if target > 0 else -change
+            if raw_of(case, line, channel, amplitude) - raw0 == target:
+                break
+        else:
+            raise ValueError("no amplitude step gives the raw offset")
+        nodes.append((line, channel, amplitude))
+    for frame, record in enumerate(case.stimulus.frames):
+        if frame >= 1:
+            for line, channel, amplitude in nodes:
+                record.patch(line, channel, amplitude)
+    case.decay_nodes = nodes
+    for line, channel, _ in nodes:
+        s, c = divmod(channel, channels)
+        case.final_reads.append(dict(frame=0xFF, slot=0, delay=0, code=OP_READ, address=node_address(s, line & 1, line >> 1, c),
+                                     data=0, other=0, mask=MASK, model=True))
+    return case
+
+
 def raw_of(case, line, channel, change):
     config = tm.Config(touch_freq=0x4000, pen_freq=0x8000, mag_shift=8)
     amplitude = panel_amplitude(line, channel) + change
@@ -553,6 +601,75 @@ def case_order(channels):
             record.xtalk_level = 700
             record.xtalk_position = (20 + 37 * frame) % (4 * panel_channels)
             finger(record, 2 + 4 * frame, (5 + 11 * frame) % panel_channels, 250, panel_channels)
+    return case
+
+
+def case_tables(channels):
+    case = Case("tables", channels, 5, coupling=16)
+    base_config(case, lms_threshold=700, timeout=30000)
+    entries = [(1, T, 0, 8), (1, L), (1, 3), (1, T, 8, 7), (2, L), (1, B), (1, L), (1, B),
+               (1, L), (1, 3), (1, L), (1, B), (1, L), (1, B), (1, L), (1, T, 15, 1)]
+    case.table(entries, length=0)
+    listens = [index for index, entry in enumerate(entries) if entry[1] == L]
+    moving_pen(case, listens, level=900, speed=11)
+    panel_channels = 4 * channels
+    for frame, record in enumerate(case.stimulus.frames):
+        record.noise_touch = 1
+        record.noise_lines = 0x00400400
+        record.noise_listen = 1
+        record.xtalk_level = 450
+        record.xtalk_position = (50 + 31 * frame) % (4 * panel_channels)
+        finger(record, 6 + 5 * frame, (4 + 13 * frame) % panel_channels, 280, panel_channels)
+    # A listen slot with no pen and no noise gives a centroid over a zero denominator
+    quiet = case.stimulus.frames[3]
+    quiet.pen_level[6] = 0
+    quiet.noise_listen = 0
+    # Slots: lines 0-15 at 0-15, listen 16, beacon 17, lines 16-29 at 18-31, listens and beacons at 32-42, lines 30 and 31 at 43-44.
+    # Frame 0 loses pair 9, so frame 1 is a seed frame too, and recalibrate in frame 1 makes frame 2 a third.
+    case.fault(0, 20, 3, 2, FAULT_GAP, 0)
+    case.op(1, 5, 40, OP_WRITE, CONTROL, 3)
+    case.op(1, 9, 40, OP_READ, CONTROL, 3, mask=3)
+    case.op(2, 3, 40, OP_READ, CONTROL, 1, mask=3)
+    # Pair 15 runs 256 sets in each slot of frame 2
+    case.op(2, 30, 40, OP_WRITE, SLOT_TABLE + 15, tm.encode_entry(0, T, 15, 1))
+    case.op(3, 2, 40, OP_WRITE, SLOT_TABLE + 15, tm.encode_entry(1, T, 15, 1))
+    case.op(3, 2, 40, OP_READ, TABLE_LENGTH, 0, other=16, mask=0x1F)
+    # Lengths above 16 are taken as 16
+    case.op(3, 40, 20, OP_WRITE, TABLE_LENGTH, 23)
+    case.op(4, 1, 40, OP_READ, TABLE_LENGTH, 23, other=16, mask=0x1F)
+    return case
+
+
+def case_limits(channels):
+    case = Case("limits", channels, 7)
+    base_config(case, iir=0, xtalk=0, touch_threshold=0xFFFF, lms_threshold=0, mag_shift=4)
+    case.table([(8, B), (2, T, 0, 0)])
+    for record in case.stimulus.frames:
+        record.xtalk_level = 900
+        record.xtalk_position = 4 * (channels + 5)
+    # Each frame's settings are written in its beacon slot, before its first touch slot. The shift steps
+    # drive the raw values to saturation and back, while the coefficient goes to -1 and then to +1:
+    #   frame 1  raw halves, the coefficient learns -1
+    #   frame 2  raw saturates and the negative crosstalk clamps it at 65535, delta at +32767
+    #   frame 3  raw falls to a quarter, delta at -32768, learning off
+    #   frame 4  raw back, the coefficient learns +1
+    #   frame 5  the crosstalk exceeds the raw value and clamps it at 0
+    steps = {1: [(MAG_SHIFT, 5)], 2: [(MAG_SHIFT, 2)], 3: [(MAG_SHIFT, 6), (LMS_THRESHOLD, 0xFFFF)],
+             4: [(MAG_SHIFT, 4), (LMS_THRESHOLD, 0)], 5: [(MAG_SHIFT, 7), (LMS_THRESHOLD, 0xFFFF)],
+             6: [(MAG_SHIFT, 4), (FILTER, 0x0804)]}
+    for frame, writes in steps.items():
+        for address, data in writes:
+            case.op(frame, 0, 20, OP_WRITE, address, data)
+    return case
+
+
+def case_timing(channels):
+    case = Case("timing", channels, 12)
+    base_config(case, pen_threshold=2000, timeout=3000)
+    case.table([(1, L), (1, B)] * 8)
+    moving_pen(case, list(range(0, 16, 2)), level=1100, speed=7)
+    for record in case.stimulus.frames:
+        record.noise_listen = 1
     return case
 
 
@@ -589,6 +706,9 @@ def case_writes(channels):
     # Entry 7 runs 256 sets in frame 4 and is set back while it runs, which takes effect in frame 5
     case.op(4, 35, 40, OP_WRITE, SLOT_TABLE + 7, tm.encode_entry(3, L))
     case.op(4, 35, 40, OP_READ, SLOT_TABLE + 7, tm.encode_entry(3, L))
+    # That slot runs the pen NCO at one table step per set, so it passes every entry of the sine table
+    case.op(4, 34, 20, OP_WRITE, PEN_FREQ, 0x0100)
+    case.op(4, 35, 60, OP_WRITE, PEN_FREQ, 0x8000)
     case.op(4, 4, 40, OP_WRITE, CONTROL, 3)
     case.op(4, 6, 40, OP_READ, CONTROL, 3, mask=3)
     case.op(5, 3, SETTLED, OP_READ, CONTROL, 1, mask=3)
@@ -653,6 +773,36 @@ def check_decay(case, result):
     print(f"  decay: largest delta in the frame after the seed frame {max(noisy, default=0)}")
 
 
+def check_settle(case, result):
+    for line, channel, _ in case.decay_nodes:
+        history = [0] * case.frames
+        for frame, delta_line, delta_channel, delta in result["deltas"]:
+            if (delta_line, delta_channel) == (line, channel):
+                history[frame] = delta
+        settled = next(frame for frame in range(case.frames) if not any(history[frame:]))
+        if abs(history[1]) != 12 or case.frames - settled < 3:
+            raise ValueError(f"settle: node ({line}, {channel}) deltas {history}")
+        print(f"  settle: node ({line}, {channel}) delta {history[1]:+d} in frame 1, 0 from frame {settled}")
+    others = [d for d in result["deltas"] if (d[1], d[2]) not in {(n[0], n[1]) for n in case.decay_nodes}]
+    if others:
+        raise ValueError(f"settle: {len(others)} deltas on other nodes")
+
+
+def check_tables(case, result):
+    seeds = [info["seed"] for info in result["frames"]]
+    complete = [info["complete"] for info in result["frames"]]
+    if seeds[:4] != [True, True, True, False] or complete[:2] != [False, True]:
+        raise ValueError(f"tables: seed frames {seeds}, complete {complete}")
+
+
+def check_limits(case, result):
+    wanted = {"corrected floor", "corrected ceiling", "delta high", "delta low"}
+    missing = wanted - set(result["limits"])
+    if missing:
+        raise ValueError(f"limits: never reached {sorted(missing)}")
+    print("  limits: " + ", ".join(f"{name} {count}" for name, count in sorted(result["limits"].items())))
+
+
 def main():
     global OUT
     parser = argparse.ArgumentParser(description="Write the bench cases of tests/cases from the reference model")
@@ -668,8 +818,10 @@ def main():
         stale.unlink()
     print(f"gen_cases: C = {channels}")
     total = write_common_tables()
-    checks = {"still": check_still, "xtalk": check_xtalk, "decay": check_decay}
-    for build in (case_workload, case_still, case_faults, case_xtalk, case_decay, case_order, case_writes):
+    checks = {"still": check_still, "xtalk": check_xtalk, "decay": check_decay, "settle": check_settle,
+              "tables": check_tables, "limits": check_limits}
+    for build in (case_workload, case_still, case_faults, case_xtalk, case_decay, case_settle, case_order, case_tables,
+                  case_writes, case_limits, case_timing):
         case = build(channels)
         result = simulate(case)
         if case.name in checks:

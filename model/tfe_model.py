@@ -151,6 +151,23 @@ def node_fields(word):
     return signed(word >> 20, 12), word & BASE_MAX
 
 
+def node_limits(word, raw, pen, config):
+    """Clamps that one node update meets: the corrected value at 0 or 65535, the delta at either end."""
+    coefficient, baseline = node_fields(word)
+    value = raw - ((coefficient * pen) >> config.xtalk_shift)
+    residual = sat(value, 0, MAG_MAX) - ((baseline + 8) >> 4)
+    found = set()
+    if value < 0:
+        found.add("corrected floor")
+    if value > MAG_MAX:
+        found.add("corrected ceiling")
+    if residual > 32767:
+        found.add("delta high")
+    if residual < -32768:
+        found.add("delta low")
+    return found
+
+
 def node_update(word, raw, pen, config, seed):
     """Returns (new node word, delta) for one node."""
     coefficient, baseline = node_fields(word)
@@ -361,6 +378,7 @@ class Frontend:
         self.raw = [[filler() & 0xFFFF for _ in range(512)] for _ in range(SLICES)]
         self.pen_set = [[[0] * channels for _ in range(2)] for _ in range(SLICES)]
         self.deltas = [[[0] * channels for _ in range(SLICES)] for _ in range(LINES)]
+        self.limits = None
 
     def touch_slot(self, line, slice_sets, config):
         """Commit a touch slot; slice_sets[s] are the sets of slice s."""
@@ -376,8 +394,10 @@ class Frontend:
                 line = 2 * pair + parity
                 for s in range(SLICES):
                     address = pair * 16 + channel
-                    word, delta = node_update(self.node[s][parity][address], self.raw[s][line * 16 + channel],
-                                              self.pen_set[s][parity][channel], config, seed)
+                    inputs = (self.node[s][parity][address], self.raw[s][line * 16 + channel], self.pen_set[s][parity][channel])
+                    if self.limits is not None and not seed:
+                        self.limits.update(node_limits(*inputs, config))
+                    word, delta = node_update(*inputs, config, seed)
                     self.node[s][parity][address] = word
                     self.deltas[line][s][channel] = delta
 
@@ -521,23 +541,29 @@ def case_finger_and_pen(channels):
 
 
 def case_decay(channels):
-    """DR4: an untouched node 12 LSB off its baseline decays below 1 LSB at iir_shift 4."""
+    """DR4: at the default iir_shift 4 an untouched node 12 LSB off its baseline decays to a delta of exactly 0."""
     config = Config(touch_threshold=200)
     failures = []
-    for offset in (12, -12):
-        raw0 = 9000 + channels
+    if config.iir_shift != 4:
+        failures.append(f"default iir_shift {config.iir_shift}")
+    raw0 = 9000 + channels
+    for offset in [12, -12] + [value for value in range(-40, 41) if value not in (0, 12, -12)]:
         word = node_update(0, raw0, 0, config, True)[0]
-        frames = 0
-        for frames in range(1, 200):
-            word, delta = node_update(word, raw0 + offset, 0, config, False)
-            error = (raw0 + offset) * 16 - node_fields(word)[1]
-            if abs(error) < 16 and delta == 0:
-                break
-        else:
-            failures.append(f"offset {offset}: no decay")
-        settled = abs((raw0 + offset) * 16 - node_fields(word)[1])
-        if settled >= 16:
-            failures.append(f"offset {offset}: baseline {settled}/16 LSB off")
+        corrected = raw0 + offset
+        deltas = []
+        for _ in range(160):
+            word, delta = node_update(word, corrected, 0, config, False)
+            deltas.append(delta)
+        settled = next((frame for frame in range(len(deltas)) if not any(deltas[frame:])), None)
+        error = corrected * 16 - node_fields(word)[1]
+        if deltas[0] != offset:
+            failures.append(f"offset {offset}: first delta {deltas[0]}")
+        if any(abs(later) > abs(earlier) or later * offset < 0 for earlier, later in zip(deltas, deltas[1:])):
+            failures.append(f"offset {offset}: delta does not fall steadily")
+        if settled is None or settled > 120:
+            failures.append(f"offset {offset}: delta {deltas[-1]} after {len(deltas)} frames")
+        if not -7 <= error <= 8:
+            failures.append(f"offset {offset}: baseline {error}/16 LSB off")
     return failures
 
 
@@ -638,7 +664,7 @@ def case_drop_rules(channels):
 CASES = [
     ("DR2 finger and pen on one node", case_finger_and_pen),
     ("DR3 alignment by beat index after a gap", case_alignment),
-    ("DR4 node 12 LSB off its baseline settles within 1 LSB", case_decay),
+    ("DR4 12 LSB offset decays to delta 0 at iir_shift 4", case_decay),
     ("DR6 seeding from random node state", case_seed),
     ("constant pen crosstalk learnt by sign-LMS", case_crosstalk),
     ("pen centroid across slices", case_centroid),

@@ -3,7 +3,7 @@
 package tfe_pkg;
 
   // Receive channels per slice (10 to 14)
-  localparam int CHANNELS = 12;
+  localparam int CHANNELS = 10;
 
   // Bus words per sample set
   localparam int BEATS = (CHANNELS + 3) / 4;
