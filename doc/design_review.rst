@@ -5,8 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it step by step and recomputing its budgets. Each row below is a fault
 shown by a failing case. Rows DR1 to DR12 come from the review of the first
 plan and rows R2-1 to R2-4 from a second review of the revised plan, and each
-fault is fixed in the specification. No test exists yet, so each row names the
-bench case or flow check that is planned to cover it.
+fault is fixed in the specification. The last column names the bench run or
+flow check that covers it, and says where that check is not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +24,9 @@ bench case or flow check that is planned to cover it.
      - serious
      - Eight stages with a write-back register, so the write comes seven
        edges after the read and falls on the bank's free edges.
-     - Bench assertion that no node-state bank is read and written on one
-       edge, and the workload's check of one node per cycle in each burst
-       (planned).
+     - RTL assertion in the node-update pipeline, active in every bench run,
+       that no node-state bank is read and written in one cycle. Exact
+       deltas and the drain bound in the workload and table_order runs.
    * - DR2
      - A finger rests on a node while the pen is near. The coefficient learns
        the finger's delta frame by frame and keeps the wrong value after the
@@ -34,8 +34,8 @@ bench case or flow check that is planned to cover it.
      - serious
      - The coefficient moves only when the node is untouched and the pen
        magnitude is above ``LMS_THRESHOLD``.
-     - Bench case with a finger and the pen on one node for many frames. The
-       delta holds and the coefficient stays within one step (planned).
+     - Bench run xtalk: the finger node's coefficient stays at its start
+       while its neighbour learns. Model self-test.
    * - DR3
      - The beat index counted from the release of a reset. A release during
        the second or third word of a set, or a core reset alone, rotates the
@@ -44,17 +44,18 @@ bench case or flow check that is planned to cover it.
      - The AFE holds ``adcK_valid`` low before the first word of each slot,
        and the beat index counts valid words since the last cycle without
        valid.
-     - Bench cases that release ``adc_rst_n`` and ``core_rst_n`` alone in each
-       beat phase with a distinct tone on each channel, and a model self-test
-       at 10 and 14 channels (planned).
+     - Bench run alignment: each reset released alone in each beat phase,
+       distinct amplitude per channel. Model self-test at 10, 12 and 14
+       channels.
    * - DR4
      - A 16-bit baseline with an IIR shift of 4 can't move for an offset below
        16 LSB, so a constant delta of up to 15 LSB stays.
      - minor
      - The baseline has four fraction bits (20 bits, with a 12-bit
-       coefficient in the 32-bit word).
-     - Model self-test and bench case with an untouched node 12 LSB off its
-       baseline. The delta decays below 1 LSB (planned).
+       coefficient in the 32-bit word), and the IIR step is rounded to
+       nearest, so an offset of either sign decays to a delta of 0.
+     - Model self-test at iir_shift 4 (offsets of +12 and -12 decay to a
+       delta of 0). Bench run seed_decay.
    * - DR5
      - The pen budget started when the word left the FIFO and left out the
        write pointer synchronizer and the read register. Counted from the ADC
@@ -62,9 +63,8 @@ bench case or flow check that is planned to cover it.
      - serious
      - The count starts at the ``adc_clk`` edge that writes the last word,
        and the budget was cut to 18 cycles (divider 4, report assembly 1).
-     - ``FIGURE pen_latency_cycles`` of the workload, measured at the ports
-       over each listen slot and each ADC-to-core phase, against 20
-       (planned).
+     - Bench figure pen_latency_cycles in the workload run (18 against the
+       limit of 20).
    * - DR6
      - After power-up the node-state SRAMs hold random words. A node whose
        baseline lies far above its raw value is judged touched, so its
@@ -72,8 +72,8 @@ bench case or flow check that is planned to cover it.
      - serious
      - After ``core_rst_n`` and on ``recalibrate`` the next frame seeds each
        node with a zero coefficient and its raw value as baseline.
-     - RTL and gate-level runs from random SRAM contents. After the seed frame
-       each untouched node's delta is within noise (planned).
+     - Bench run seed_decay from random node state. Gate-level runs from
+       random starts are not run yet.
    * - DR7
      - ``adc_rst_n`` pulsed during a touch slot loses about five words while
        the core keeps counting. The NCO phase slips, the magnitudes come out
@@ -83,10 +83,8 @@ bench case or flow check that is planned to cover it.
      - Lost words, a broken set or the time-out abort the slot in all slices.
        Nothing is written, the slot is repeated once, and a second failure
        abandons the pair.
-     - Bench cases with ``adc_rst_n`` and ``core_rst_n`` pulsed at their
-       minimum length during a slot, and with ``adcK_valid`` stopped past
-       ``TIMEOUT``. No node state changes and ``SLOT_COUNT`` shows the aborts
-       (planned).
+     - Bench runs slot_resets and slot_faults: readback shows no node state
+       changed, SLOT_COUNT, DROP_COUNT and STATUS as specified.
    * - DR8
      - ``core_rst_n`` asserted while ``reg_ack`` is high clears it at an
        unclocked time, outside its port budget. ``reg_rst_n`` asserted in the
@@ -97,9 +95,9 @@ bench case or flow check that is planned to cover it.
        that flop's clock, for assertion too. The held address and data have
        no reset. The minimum reset lengths cover three cycles of each
        receiving clock.
-     - Bench cases that assert each reset alone in each cycle of a register
-       transfer, the four-state reset simulation, and a review of the RTL
-       reset nets against the rule (planned).
+     - Bench runs resets, reset_min and reset_sweep (each reset swept over
+       the cycles of a transfer). The four-state reset simulation is not
+       written yet.
    * - DR9
      - A slot table that runs touch lines 1 to 31 and then 0 starts pair (0, 1)
        with line 31's pen magnitudes in the odd register set. Line 1 then
@@ -107,8 +105,8 @@ bench case or flow check that is planned to cover it.
      - serious
      - Touch entries name a first pair and a count of pairs, so no table can
        split a pair.
-     - Bench case with pairs out of order and pen slots between them. The
-       deltas match the model (planned).
+     - Bench run table_order: pairs out of order, with wrap and pen slots
+       between pairs.
    * - DR10
      - Metal1 rails step 3.78 um against reserved Metal5 tracks every
        1.68 um. Via stacks from each rail to TopMetal1 put a Metal5 pad on a
@@ -119,16 +117,17 @@ bench case or flow check that is planned to cover it.
        rails join a clear neighbour of the same net by Metal2 straps under
        each TopMetal1 strap. The compliance report checks all Metal5 shapes,
        via pads and supply wires included.
-     - Rule-compliance report on the routed databases of both levels, and
-       the power grid check of the placed slice at the first floorplan
-       (planned).
+     - Floorplan check on the placed databases of both levels (no supply
+       shape on a reserved Metal5 track). The compliance report on routed
+       databases is not written yet.
    * - DR11
      - The platform's track script sets the Metal5 pitch to 0.48 um. A slice
        on the 1.68 um grid then sits off the top's tracks, and its reserved
        tracks don't line up with the top's.
      - minor
      - Both levels set the Metal5 pitch to 0.42 um in their own track script.
-     - CI floorplan check of the track grids of both levels (planned).
+     - Floorplan check of the Metal5 pitch and origin in both levels'
+       databases.
    * - DR12
      - Slice 3 placed 40 um above the keep-out falls off the 1.68 um grid, and
        rounding its origin up widens the channel past 40 um (41.44 um at the
@@ -136,8 +135,7 @@ bench case or flow check that is planned to cover it.
      - minor
      - Slice origins are rounded down to the 1.68 um grid, which gives slice 3
        a 39.76 um channel.
-     - CI floorplan check of the channel widths and the slice origins
-       (planned).
+     - Floorplan check of every channel width and slice origin at the top.
    * - R2-1
      - The sign-LMS update moved the coefficient against the sign of the
        residual. Under a constant pen crosstalk the coefficient then runs away
@@ -145,8 +143,8 @@ bench case or flow check that is planned to cover it.
      - serious
      - The coefficient moves with the sign of the residual (corrected value
        minus baseline level).
-     - Model self-test and bench case with constant crosstalk. The coefficient
-       converges and the delta settles near 0 (planned).
+     - Model self-test on constant crosstalk. Bench run xtalk: the
+       coefficient rises and the delta goes from 496 to about 0.
    * - R2-2
      - The AFE converts until the next strobe, so words of the previous slot
        can enter the next slot and shift its sets.
@@ -154,16 +152,16 @@ bench case or flow check that is planned to cover it.
      - The write side sets the FIFO word's ``first`` bit on the first valid
        word after a cycle without valid. After a slot start a slice discards
        words until one with ``first`` set arrives.
-     - Bench case in which the AFE converts past the last set up to the next
-       strobe. Sets and deltas match the model (planned).
+     - Every bench run: the bench's AFE converts until the next strobe, so
+       words of the previous slot arrive after each slot start.
    * - R2-3
      - A short gap inside a sample set restarts the beat index and rotates
        the channel map for the rest of the slot.
      - serious
      - A broken set aborts the slot. The AFE keeps ``adcK_valid`` high for all
        beats of a set.
-     - Bench case with a gap inside a set. The slot is aborted and repeated,
-       and nothing from it is written (planned).
+     - Bench run slot_faults: a gap inside a set aborts the slot, and the
+       repeat is correct.
    * - R2-4
      - A frame with an abandoned pair keeps that pair's deltas from an earlier
        frame and could deliver them as current.
@@ -171,6 +169,5 @@ bench case or flow check that is planned to cover it.
      - Such a frame is incomplete. It is not streamed, it is counted in
        ``DROP_COUNT.bad``, and the next frame fills its buffer again. The
        stream header carries the seed flag.
-     - Bench case that abandons a pair by two failed slots. The frame is not
-       streamed, ``DROP_COUNT.bad`` counts it, and the next frame streams
-       complete (planned).
+     - Bench run slot_faults: abandoned pairs, frames not streamed,
+       DROP_COUNT.bad counted, the next complete frame correct.
