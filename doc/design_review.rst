@@ -96,8 +96,11 @@ flow check that covers it, and says where that check is not written yet.
        no reset. The minimum reset lengths cover three cycles of each
        receiving clock.
      - Bench runs resets, reset_min and reset_sweep (each reset swept over
-       the cycles of a transfer). The four-state reset simulation is not
-       written yet.
+       the cycles of a transfer). The RTL's reset nets were read against the
+       rule: every asynchronous reset pin is its own domain's tfe_reset_sync
+       output, and the other domain's reset enters only through a tfe_sync on
+       the flop's clock (register port and sample FIFO). The four-state reset
+       simulation is not written yet.
    * - DR9
      - A slot table that runs touch lines 1 to 31 and then 0 starts pair (0, 1)
        with line 31's pen magnitudes in the odd register set. Line 1 then
