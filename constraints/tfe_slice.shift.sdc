@@ -66,11 +66,11 @@ set_input_delay -min 0.0 {*}$adc_outside $adc_inputs
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}]
 
-# Crossings between adc_clk and core_clk
-# No chain mixes the clocks, but the functional crossings remain. The sample
-# FIFO holds each word until its Gray-coded pointer has crossed, so these paths
-# need a bound, not a hold check.
+# Crossings from adc_clk to core_clk
+# No chain mixes the clocks, but the functional crossings into core_clk logic
+# that does not take a scan input remain. The sample FIFO holds each word until
+# its Gray-coded pointer has crossed, so these paths need a bound, not a hold
+# check. Every adc_clk register takes its scan input in this mode, so no path
+# runs the other way and none is constrained.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]

@@ -51,3 +51,25 @@ input_ns = [0.0, 68.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Shift mode: the top-side ports keep their functional budgets, the ADC bus and
+# the scan ports get the tester's (constraints/tfe_slice.shift.sdc)
+[[timing.port]]
+name = ["slot_*", "update_*", "cfg_*", "rb_req", "rb_bank", "rb_addr"]
+modes = ["shift"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["rb_valid", "rb_data", "delta_*", "pen_*", "status_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["adc_data", "adc_valid", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 18.0]
