@@ -5,12 +5,12 @@ export TMPDIR ?= /tmp
 SIGNOFF_CORES ?= 4
 
 SLICE_GP_ODB = build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base/3_3_place_gp.odb
-TOP_SYNTH_V = build/flow/tfe_top/results/ihp-sg13g2/tfe_top/base/1_2_yosys.v
+TOP_PLACED_ODB = build/flow/tfe_top/results/ihp-sg13g2/tfe_top/base/3_place.odb
 
 .PHONY: test lock model-test bench-top bench-slice early-slice early-top cases
 
 # Continuous integration
-test: lock model-test bench-top bench-slice slice-ci early-slice top-synth early-top
+test: lock model-test bench-top bench-slice slice-ci early-slice early-top flow-check
 
 lock:
 	signoff lock
@@ -34,7 +34,9 @@ bench-slice:
 early-slice: slice-ci
 	signoff run signoff/tfe_slice.toml --early $(SLICE_GP_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early_slice
 
-early-top: top-synth
-	signoff run signoff/tfe_top.toml --early $(TOP_SYNTH_V) -j $(SIGNOFF_CORES) --out build/signoff/early_top
+# The top is placed so that its scan chains are stitched and every exception
+# can be matched to a path
+early-top: top-place
+	signoff run signoff/tfe_top.toml --early $(TOP_PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early_top
 
 include flow/flow.mk
