@@ -4,7 +4,7 @@ Jubail-TFE interface
 This document describes what you see at the ports and registers of ``tfe_top``.
 It is written so that a testbench can be built from it alone. The processing
 arithmetic that produces the deltas and the pen report is defined in the plan
-(section Processing), and every number here holds at ``CHANNELS`` = 12 unless a
+(section Processing), and every number here holds at ``CHANNELS`` = 10 unless a
 formula in ``CHANNELS`` (written C) is given.
 
 Clocks and resets
@@ -85,7 +85,7 @@ ADC buses
      - ``adc_clk``
      - The word on ``adcK_data`` is a sample word.
 
-Bus K carries panel channels 12K to 12K+11 (in general CK to CK+C-1). A
+Bus K carries panel channels CK to CK+C-1 (10K to 10K+9 at C = 10). A
 *sample set* is one sample of every channel of the bus, sent as
 ceil(C/4) consecutive valid words called *beats*. Beat b lane i carries slice
 channel 4b+i. At C = 10 or 14 lanes 2 and 3 of the last beat are not used.
@@ -174,8 +174,8 @@ takes at least 2(64C + 1) - 2 cycles to stream. Once ``frame_valid`` is high, it
 ``frame_data`` hold until the transfer. ``frame_valid`` never depends on
 ``frame_ready`` in the same cycle.
 
-A frame is streamed as one header word followed by 64C delta words (768 at
-C = 12), in this order:
+A frame is streamed as one header word followed by 64C delta words (640 at
+C = 10), in this order:
 
 .. code-block:: text
 

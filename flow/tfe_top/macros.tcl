@@ -49,11 +49,13 @@ set slice3_y [snap_down [expr {$keepout_y + $floorplan(channel)}] $rule(reserved
 place_macro -macro_name [lindex $floorplan(slices) 3] -location [list $x $slice3_y] -orientation R0 -exact
 
 # Delta SRAMs in the band north of slices 0 to 2, pins facing south. The
-# frame writer sits between the slices' north pins and the SRAMs.
+# top's logic sits between the slices' north pins and the SRAMs, so the band
+# is sized for all of its cells. Sized for the frame writer alone (38 um),
+# the band overflowed at global route around the centroid.
 set frame_area 0.0
 foreach inst [$block getInsts] {
-  if {[string match $floorplan(frame_cells) [$inst getName]]} {
-    set master [$inst getMaster]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
     set frame_area [expr {$frame_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
@@ -71,7 +73,7 @@ foreach name $floorplan(deltas) {
   place_macro -macro_name $name -location [list $delta_x $delta_y] -orientation R0
   incr index
 }
-puts [format "Top macros: frame writer of %.0f um2 in a band %.2f um high" $frame_area $band]
+puts [format "Top macros: logic of %.0f um2 in a band %.2f um high" $frame_area $band]
 
 foreach name [concat $floorplan(slices) $floorplan(deltas)] {
   set inst [$block findInst $name]

@@ -15,10 +15,9 @@ set floorplan(slices) {u_slice0 u_slice1 u_slice2 u_slice3}
 set floorplan(channel) 40.0
 set floorplan(edge_channel) 20.0
 
-# Delta SRAMs north of slices 0 to 2, pins facing south onto the frame writer
+# Delta SRAMs north of slices 0 to 2, pins facing south onto the top's logic
 set floorplan(deltas) {u_delta0/u_macro u_delta2/u_macro u_delta1/u_macro u_delta3/u_macro}
-set floorplan(frame_cells) u_frame_writer/*
-set floorplan(frame_density) 0.5
+set floorplan(frame_density) 0.4
 set floorplan(frame_min_height) 37.8
 set floorplan(macro_halo) 7.56
 set floorplan(row_min_width) 30.0
