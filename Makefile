@@ -7,10 +7,10 @@ SIGNOFF_CORES ?= 4
 SLICE_GP_ODB = build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base/3_3_place_gp.odb
 TOP_PLACED_ODB = build/flow/tfe_top/results/ihp-sg13g2/tfe_top/base/3_place.odb
 
-.PHONY: test lock model-test bench-top bench-slice early-slice early-top cases
+.PHONY: test lock model-test bench-top bench-slice early-slice early-top cases own-checks own-check-faults flow-check-fault
 
 # Continuous integration
-test: lock model-test bench-top bench-slice slice-ci early-slice early-top flow-check
+test: lock model-test bench-top bench-slice slice-ci early-slice early-top flow-check own-checks own-check-faults
 
 lock:
 	signoff lock
@@ -39,4 +39,26 @@ early-slice: slice-ci
 early-top: top-place
 	signoff run signoff/tfe_top.toml --early $(TOP_PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early_top
 
+# The project's own checks, and each of them on a bad input, where it must fail
+own-checks: reset-sim scan-shift-sim
+
+own-check-faults: slice-place top-place
+	@for target in reset-sim-fault scan-shift-sim-fault flow-check-fault; do \
+	  if $(MAKE) --no-print-directory $$target > build/own-$$target.log 2>&1; then \
+	    echo "FAIL $$target: the check passed on a bad input"; exit 1; \
+	  else \
+	    echo "PASS $$target: the check failed on a bad input, as it must"; \
+	  fi; \
+	done
+
+scan-shift-sim: slice-place top-place
+
+# Must fail: the rules claim the platform's 0.48 um Metal5 pitch
+flow-check-fault: slice-place
+	mkdir -p build/faults
+	sed 's/^set rule(metal5_pitch) .*/set rule(metal5_pitch) 0.48/' flow/generated/rules.tcl > build/faults/rules_bad_pitch.tcl
+	CHECK_LEVEL=tfe_slice CHECK_RULES=$(abspath build/faults/rules_bad_pitch.tcl) \
+	  CHECK_ODB=build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base/3_place.odb $(CHECK_FLOORPLAN)
+
 include flow/flow.mk
+include scripts/ownsim.mk
