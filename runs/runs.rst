@@ -74,10 +74,20 @@ DRC count yet.
    * - place-4
      - c7563f8
      - top, C = 10
-     - global route (scratch session)
+     - detailed placement, global route in a scratch session
      - +0.714
      - 0
      - 246
      - 11,052
+     - 57.7%
+     - top-band.rst
+   * - place-5
+     - 6f94367
+     - top, C = 10
+     - detailed placement, global route in a scratch session
+     - +0.939
+     - 0
+     - 0
+     - 11,040
      - 57.7%
      - top-band.rst

@@ -24,7 +24,7 @@ had pushed wires over slice 1 itself to get round the full band.
 
 The fix sizes the band for all of the top's standard cells at 40% density
 over the width of the slice row (``flow/tfe_top/macros.tcl``), which raised the
-SRAMs to 136.08 um above the slices. Run place-5 (commit 5d2b1e0) gave:
+SRAMs to 136.08 um above the slices. Run place-5 (commit 6f94367) gave:
 
 .. list-table::
    :header-rows: 1

@@ -25,8 +25,8 @@ placed slice.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slow corner, slice | 8.695 ns | WNS +0.572 ns after placement (ideal clocks, func) | place-4, c7563f8 |
-| Core clock, slow corner, top | 8.695 ns | WNS +0.714 ns after placement (ideal clocks, func) | place-4, c7563f8 |
-| Placed cells, four slices and top | about 82,000 | 111,184 (4 x 25,033 + 11,052), not met | place-4, c7563f8 |
+| Core clock, slow corner, top | 8.695 ns | WNS +0.939 ns after placement (ideal clocks, func); global route without overflow | place-5, 6f94367 |
+| Placed cells, four slices and top | about 82,000 | 111,172 (4 x 25,033 + 11,040), not met | place-4 and place-5 |
 | SRAMs | 16 | 16 | place-4, c7563f8 |
 | Pen report latency | at most 20 core cycles | 18 | bench workload, 7a03c51 |
 | Frame drain per channel | at most 35 cycles | 5.7 (57 cycles at 10 channels) | bench workload, 7a03c51 |
