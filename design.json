@@ -91,6 +91,7 @@
   "spec": "doc/plan.rst",
   "model": "model/tfe_model.py",
   "macros": [
+    "tfe_slice",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x16_c2_bm_bist"
