@@ -7,10 +7,18 @@ SIGNOFF_CORES ?= 4
 SLICE_GP_ODB = build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base/3_3_place_gp.odb
 TOP_PLACED_ODB = build/flow/tfe_top/results/ihp-sg13g2/tfe_top/base/3_place.odb
 
-.PHONY: test lock model-test bench-top bench-slice early-slice early-top cases own-checks own-check-faults flow-check-fault
+.PHONY: test test-bench test-flow lock model-test bench-top bench-slice early-slice early-top cases own-checks own-check-faults flow-check-fault
 
 # Continuous integration
-test: lock model-test bench-top bench-slice slice-ci early-slice early-top flow-check own-checks own-check-faults
+# The bench and the flow run side by side, each with six cores
+test: lock model-test
+	$(MAKE) --no-print-directory -j2 test-bench test-flow
+
+test-bench:
+	$(MAKE) --no-print-directory bench-top bench-slice SIGNOFF_CORES=6
+
+test-flow:
+	$(MAKE) --no-print-directory slice-ci early-slice early-top flow-check own-checks own-check-faults FLOW_CORES=6
 
 lock:
 	signoff lock
