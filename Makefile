@@ -33,7 +33,7 @@ cases:
 
 # Testbench, coverage and mutants through the sign-off command
 bench-top:
-	signoff run signoff/tfe_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
+	signoff run signoff/tfe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
 
 bench-slice:
 	signoff run signoff/tfe_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_slice

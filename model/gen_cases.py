@@ -640,10 +640,13 @@ def case_tables(channels):
     return case
 
 
+LIMITS_STEPS = ((0x3F5B, 0xB5A7), (0xC0A4, 0x4A58))
+
+
 def case_limits(channels):
-    case = Case("limits", channels, 7)
-    base_config(case, iir=0, xtalk=0, touch_threshold=0xFFFF, lms_threshold=0, mag_shift=4)
-    case.table([(8, B), (2, T, 0, 0)])
+    case = Case("limits", channels, 9)
+    base_config(case, iir=0, xtalk=0, touch_threshold=0xFFFF, lms_threshold=0, mag_shift=4, timeout=30000)
+    case.table([(16, B), (2, T, 0, 15), (2, T, 15, 1)])
     for record in case.stimulus.frames:
         record.xtalk_level = 900
         record.xtalk_position = 4 * (channels + 5)
@@ -654,22 +657,53 @@ def case_limits(channels):
     #   frame 3  raw falls to a quarter, delta at -32768, learning off
     #   frame 4  raw back, the coefficient learns +1
     #   frame 5  the crosstalk exceeds the raw value and clamps it at 0
+    #   frames 6 and 7  pair 15 runs 256 sets with NCO steps of complementary bit patterns, and at a
+    #                   coefficient of 1 and xtalk_shift 0 each of its deltas holds both magnitudes
+    (touch_a, pen_a), (touch_b, pen_b) = LIMITS_STEPS
     steps = {1: [(MAG_SHIFT, 5)], 2: [(MAG_SHIFT, 2)], 3: [(MAG_SHIFT, 6), (LMS_THRESHOLD, 0xFFFF)],
              4: [(MAG_SHIFT, 4), (LMS_THRESHOLD, 0)], 5: [(MAG_SHIFT, 7), (LMS_THRESHOLD, 0xFFFF)],
-             6: [(MAG_SHIFT, 4), (FILTER, 0x0804)]}
+             6: [(MAG_SHIFT, 11), (TOUCH_FREQ, touch_a), (PEN_FREQ, pen_a), (SLOT_TABLE + 2, tm.encode_entry(0, T, 15, 1))],
+             7: [(TOUCH_FREQ, touch_b), (PEN_FREQ, pen_b)],
+             8: [(MAG_SHIFT, 4), (FILTER, 0x0804), (TOUCH_FREQ, 0x4000), (PEN_FREQ, 0x8000),
+                 (SLOT_TABLE + 2, tm.encode_entry(2, T, 15, 1))]}
     for frame, writes in steps.items():
         for address, data in writes:
             case.op(frame, 0, 20, OP_WRITE, address, data)
     return case
 
 
+# The bench steps TIMEOUT through the sweep frames, which come after the steady frames and before the last
+TIMING_STEADY = 16
+TIMING_SWEEP = 10
+
+
+def timing_pen_step(frame):
+    return 0x4000 if frame % 2 == 0 else 0xC000
+
+
 def case_timing(channels):
-    case = Case("timing", channels, 12)
-    base_config(case, pen_threshold=2000, timeout=3000)
-    case.table([(1, L), (1, B)] * 8)
-    moving_pen(case, list(range(0, 16, 2)), level=1100, speed=7)
-    for record in case.stimulus.frames:
-        record.noise_listen = 1
+    case = Case("timing", channels, TIMING_STEADY + TIMING_SWEEP + 1)
+    # No magnitude shift and a faint pen keep the least significant bits of the pen accumulators in the
+    # reports. Against the pen tone, a step of 0x4000 makes I the larger component and 0xC000 makes Q the
+    # larger, so the steady frames alternate between the two.
+    base_config(case, pen_threshold=45000, timeout=3000, mag_shift=0)
+    case.write(PEN_FREQ, timing_pen_step(0))
+    case.table([(2, L), (1, B)] * 8)
+    for frame in range(TIMING_STEADY):
+        case.op(frame, 14, 20, OP_WRITE, PEN_FREQ, timing_pen_step(frame + 1))
+
+    # In the steady frames the pen peaks on every panel channel under either step. Its level is odd and
+    # it sits on the channel centre in the frames of step 0x4000, which leaves the I sum of the first set
+    # even, so a low bit stuck at 1 shows. The sweep frames add noise.
+    for frame, record in enumerate(case.stimulus.frames):
+        steady = frame < TIMING_STEADY
+        record.noise_listen = 0 if steady else 1
+        for index, entry in enumerate(range(0, 16, 2)):
+            count = 8 * frame + index
+            channel = (8 * (frame // 2) + index) % (4 * channels)
+            offset = 0 if steady and frame % 2 == 0 else count % 3 - 1
+            record.pen_level[entry] = 51 + 8 * (count % 5)
+            record.pen_position[entry] = max(4 * channel + offset, 0)
     return case
 
 
@@ -795,12 +829,73 @@ def check_tables(case, result):
         raise ValueError(f"tables: seed frames {seeds}, complete {complete}")
 
 
+def pen_sums(sets, step, forced=None):
+    """Pen I and Q sums of one slice, with the low bit of one sum, forced = (channel, component), stuck at 1."""
+    sums = [[0, 0] for _ in sets[0]]
+    for number, samples in enumerate(sets):
+        index = tm.table_index(number, step)
+        for channel, sample in enumerate(samples):
+            for component, wave in enumerate((tm.cosine_value(index), tm.sine_value(index))):
+                operand = sums[channel][component]
+                if forced == (channel, component) and number > 0:
+                    operand |= 1
+                sums[channel][component] = operand + sample * wave
+    if forced:
+        sums[forced[0]][forced[1]] |= 1
+    return sums
+
+
+def check_timing(case, result):
+    """Every pen sum of every slice must reach a report of the steady frames through its lowest bit."""
+    channels = case.channels
+    shown = set()
+    for frame in range(TIMING_STEADY):
+        step = timing_pen_step(frame)
+        for entry in range(0, 16, 2):
+            sets = case.stimulus.slice_sets(frame, L, entry, 2)
+            peaks = [tm.peak_search([tm.magnitude(i, q, 0) for i, q in pen_sums(sets[s], step)]) for s in range(tm.SLICES)]
+            report = tm.centroid(peaks, channels, 0)
+            for s in range(tm.SLICES):
+                for channel in range(channels):
+                    for component in (0, 1):
+                        if (s, channel, component) in shown:
+                            continue
+                        changed = list(peaks)
+                        sums = pen_sums(sets[s], step, (channel, component))
+                        changed[s] = tm.peak_search([tm.magnitude(i, q, 0) for i, q in sums])
+                        if tm.centroid(changed, channels, 0) != report:
+                            shown.add((s, channel, component))
+    hidden = [(s, c, "IQ"[q]) for s in range(tm.SLICES) for c in range(channels) for q in (0, 1) if (s, c, q) not in shown]
+    if hidden:
+        raise ValueError(f"timing: low bits of pen sums {hidden} never reach a report")
+
+
 def check_limits(case, result):
     wanted = {"corrected floor", "corrected ceiling", "delta high", "delta low"}
     missing = wanted - set(result["limits"])
     if missing:
         raise ValueError(f"limits: never reached {sorted(missing)}")
     print("  limits: " + ", ".join(f"{name} {count}" for name, count in sorted(result["limits"].items())))
+
+    # Every bit of either step, set or cleared, must move a magnitude of line 30 in every slice
+    def magnitudes(frame, touch_step, pen_step):
+        config = tm.Config(touch_freq=touch_step, pen_freq=pen_step, mag_shift=11)
+        return [tm.slot_magnitudes(sets, config) for sets in case.stimulus.slice_sets(frame, T, 30, 256)]
+
+    frames = (6, 7)
+    wanted = [magnitudes(frame, *steps) for frame, steps in zip(frames, LIMITS_STEPS)]
+    for which, name in ((0, "touch"), (1, "pen")):
+        for bit in range(16):
+            for stuck in (0, 1):
+                moved = set()
+                for frame, steps, reference in zip(frames, LIMITS_STEPS, wanted):
+                    changed = list(steps)
+                    changed[which] = steps[which] | (1 << bit) if stuck else steps[which] & ~(1 << bit)
+                    if changed[which] != steps[which]:
+                        found = magnitudes(frame, *changed)
+                        moved |= {s for s in range(tm.SLICES) if found[s] != reference[s]}
+                if moved != set(range(tm.SLICES)) and any(steps[which] >> bit & 1 != stuck for steps in LIMITS_STEPS):
+                    raise ValueError(f"limits: {name} step bit {bit} at {stuck} moves only slices {sorted(moved)}")
 
 
 def main():
@@ -819,7 +914,7 @@ def main():
     print(f"gen_cases: C = {channels}")
     total = write_common_tables()
     checks = {"still": check_still, "xtalk": check_xtalk, "decay": check_decay, "settle": check_settle,
-              "tables": check_tables, "limits": check_limits}
+              "tables": check_tables, "limits": check_limits, "timing": check_timing}
     for build in (case_workload, case_still, case_faults, case_xtalk, case_decay, case_settle, case_order, case_tables,
                   case_writes, case_limits, case_timing):
         case = build(channels)
