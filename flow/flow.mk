@@ -123,9 +123,9 @@ flow-check: slice-place top-place
 	CHECK_LEVEL=tfe_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
 
 # Sense slice, clock tree to GDS
-SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place $(addprefix $(COMMON)/,cts_repair.tcl cts_latency.tcl)
-SLICE_GRT_INPUTS = $(SLICE_STAMPS)/cts $(addprefix $(COMMON)/,route_layers.tcl route_antennas.tcl)
-SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/grt
+SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place $(addprefix $(COMMON)/,cts_repair.tcl cts_trunks.tcl cts_latency.tcl)
+SLICE_GRT_INPUTS = $(SLICE_STAMPS)/cts $(addprefix $(COMMON)/,route_layers.tcl route_antennas.tcl cts_trunks.tcl)
+SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/grt $(addprefix $(COMMON)/,route_trunks.tcl cts_trunks.tcl)
 SLICE_FINAL_INPUTS = $(SLICE_STAMPS)/route
 SLICE_SIGNOFF_SDC = $(addprefix $(PROJECT_ROOT)/constraints/tfe_slice.,func.sdc shift.sdc)
 
@@ -148,7 +148,7 @@ slice-final: slice-route
 # Routed checks and timing with extracted parasitics, one session for each
 # corner and mode
 slice-checks: slice-final
-	$(call stage,$(SLICE_STAMPS)/checks,$(SLICE_STAMPS)/final $(SLICE_SIGNOFF_SDC) $(addprefix $(COMMON)/,final_checks.tcl final_timing.tcl cts_latency.tcl),\
+	$(call stage,$(SLICE_STAMPS)/checks,$(SLICE_STAMPS)/final $(SLICE_SIGNOFF_SDC) $(addprefix $(COMMON)/,final_checks.tcl final_timing.tcl final_parasitics.tcl cts_latency.tcl),\
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(COMMON)/final_checks.tcl RUN_LOG_NAME_STEM=6_checks && \
 	  for corner in slow fast; do for mode in func shift; do \
 	    $(SLICE_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(COMMON)/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner TFE_MODE=$$mode || exit 1; \
@@ -157,6 +157,6 @@ slice-checks: slice-final
 # Each corner's timing view in a session of its own, so that the fast view
 # keeps the fast clock-to-output
 slice-views: slice-final
-	$(call stage,$(SLICE_STAMPS)/views,$(SLICE_STAMPS)/final $(COMMON)/final_views.tcl,\
+	$(call stage,$(SLICE_STAMPS)/views,$(SLICE_STAMPS)/final $(addprefix $(COMMON)/,final_views.tcl final_parasitics.tcl),\
 	  $(SLICE_ORFS) run CORNERS=slow RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_slow && \
 	  $(SLICE_ORFS) run CORNERS=fast RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_fast)

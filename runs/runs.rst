@@ -5,8 +5,7 @@ Each row is one run of the flow at the slow corner (1.08 V, 125 C) with 5%
 derates and 0.26 ns setup uncertainty. Slack is the functional mode's, with
 ideal clocks, from the level's placed timing report. Hold before a clock tree
 is not meaningful and is left out. Overflow is the global router's total, where
-global routing was run. No run has reached detailed routing, so there is no
-DRC count yet.
+global routing was run. Route-1 is the first run through detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +90,13 @@ DRC count yet.
      - 11,040
      - 57.7%
      - top-band.rst
+   * - route-1
+     - see record
+     - slice, C = 10
+     - GDS
+     - +0.580
+     - 0
+     - 0
+     - 0 DRC
+     - 59.7%
+     - slice-route-1.rst

@@ -58,12 +58,21 @@ export GPL_TIMING_DRIVEN = 1
 
 # Clock tree and routing
 export PRE_CTS_TCL = $(TFE_FLOW)/common/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TFE_FLOW)/common/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TFE_FLOW)/common/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
 export HOLD_SLACK_MARGIN = 0.03
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TFE_FLOW)/common/cts_repair.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TFE_FLOW)/common/route_trunks.tcl
+export TFE_TRUNK_PIN_MARGIN = 0.6
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TFE_FLOW)/common/route_antennas.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Hardened view for the top
 export ABSTRACT_SOURCE = 3_place

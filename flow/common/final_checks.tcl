@@ -1,0 +1,241 @@
+# Routed checks of the sense slice
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_sdc $::env(RESULTS_DIR)/6_final.sdc
+source $::env(TFE_FLOW)/generated/rules.tcl
+source $::env(TFE_FLOW)/common/cts_trunks.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc gate {name ok detail} {
+  puts [format "%s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# Metal boxes of a via placed at a point, as {layer xmin ymin xmax ymax}
+proc via_boxes {via x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}
+
+# Decode a net's routing into segments {layer length box} and via boxes
+# {layer 0 box}, with every box in dbu. Patches are left out, since the
+# decoder's Tcl binding can't return their boxes.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set point {}
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set next [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      set layer [$decoder getLayer]
+      if {[llength $point] && $next ne $point} {
+        lassign $point x0 y0
+        lassign $next x1 y1
+        set half [expr {[$layer getWidth] / 2}]
+        lappend shapes [list [$layer getName] [expr {abs($x1 - $x0) + abs($y1 - $y0)}] \
+          [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+            [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]]
+      }
+      set point $next
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      foreach box [via_boxes $via {*}$point] {
+        lappend shapes [list [lindex $box 0] 0 [lrange $box 1 end]]
+      }
+    }
+  }
+  $decoder -delete
+  return $shapes
+}
+
+# Sum the clock wire by layer, trunks and leaves apart. A trunk may touch
+# Metal1 to Metal3 only in the windows at its own pins that the trunk pass
+# left open.
+set trunk_layers $rule(trunk_layers)
+set margin [expr {round($::env(TFE_TRUNK_PIN_MARGIN) * $dbu)}]
+set lengths [dict create]
+set strays {}
+set trunk_count 0
+foreach entry [clock_net_loads] {
+  lassign $entry net passing sinks
+  set kind [expr {[llength $passing] ? "trunk" : "leaf"}]
+  set windows {}
+  if {$kind eq "trunk"} {
+    incr trunk_count
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer length box
+    if {$length > 0} {
+      dict incr lengths "$kind $layer" $length
+    }
+    if {$kind ne "trunk" || $layer in $trunk_layers} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    set inside 0
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if {$x0 >= $wx0 && $y0 >= $wy0 && $x1 <= $wx1 && $y1 <= $wy1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend strays [format "%s (%s at %.2f, %.2f)" [$net getName] $layer [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+    }
+  }
+}
+foreach kind {trunk leaf} {
+  set line {}
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set length [expr {[dict exists $lengths "$kind $layer"] ? [dict get $lengths "$kind $layer"] : 0}]
+    lappend line [format "%s %.1f" $layer [expr {double($length) / $dbu}]]
+  }
+  puts "Clock wire, $kind nets (um): [join $line {, }]"
+}
+gate trunk_layers [expr {[llength $strays] == 0}] \
+  "$trunk_count trunk nets, [llength $strays] shapes off [join $trunk_layers { and }] away from their pins[expr {[llength $strays] ? ": [lrange $strays 0 4]" : ""}]"
+
+# Keep every Metal5 shape, signal or supply, the Metal5 spacing away from a
+# wire of minimum width on each reserved track
+set pitch [expr {round($rule(reserved_pitch) * $dbu)}]
+set origin [expr {round($rule(metal5_offset) * $dbu)}]
+set clearance [expr {round(($rule(metal5_width) / 2 + $rule(metal5_spacing)) * $dbu)}]
+set breaches {}
+set metal5_shapes 0
+
+proc track_breach {low high origin pitch clearance} {
+  set below [expr {$origin + int(floor(double($low - $origin) / $pitch)) * $pitch}]
+  foreach track [list $below [expr {$below + $pitch}]] {
+    if {$low < $track + $clearance && $high > $track - $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach net [$block getNets] {
+  set boxes {}
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+          foreach found [via_boxes $via {*}[$box getViaXY]] {
+            lappend boxes $found
+          }
+        } else {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  } else {
+    foreach shape [wire_shapes $net] {
+      lappend boxes [list [lindex $shape 0] {*}[lindex $shape 2]]
+    }
+  }
+  foreach box $boxes {
+    lassign $box layer xl yl xh yh
+    if {$layer ne "Metal5"} {
+      continue
+    }
+    incr metal5_shapes
+    if {[track_breach $yl $yh $origin $pitch $clearance]} {
+      lappend breaches [format "%s at (%.2f, %.2f)" [$net getName] [expr {double($xl) / $dbu}] [expr {double($yl) / $dbu}]]
+    }
+  }
+}
+
+# Take the Metal5 patches from the DEF instead
+set file [open $::env(RESULTS_DIR)/6_final.def]
+set def [read $file]
+close $file
+set patches 0
+foreach {match x y xl yl xh yh} [regexp -all -inline -line {Metal5 (?:TAPER )?\( (\d+) (\d+)[^)]*\) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $def] {
+  incr patches
+  incr metal5_shapes
+  if {[track_breach [expr {$y + $yl}] [expr {$y + $yh}] $origin $pitch $clearance]} {
+    lappend breaches [format "patch at (%.2f, %.2f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+gate reserved_tracks [expr {[llength $breaches] == 0}] \
+  "$metal5_shapes Metal5 shapes ($patches patches), [llength $breaches] within [format %.2f [expr {double($clearance) / $dbu}]] um of a reserved track centre[expr {[llength $breaches] ? ": [lrange $breaches 0 4]" : ""}]"
+
+# Keep the padding of every pin-dense cell free of other cells. Fill cells
+# may stand there, since they hold no pins.
+set padding [expr {round($rule(padding_sites) * $rule(site_width) * $dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [$master getName]]
+}
+set crowded {}
+set padded_count 0
+dict for {y cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $cells $index] left right name master
+    if {$master ni $rule(padded_masters)} {
+      continue
+    }
+    incr padded_count
+    set before [lindex $cells [expr {$index - 1}] 1]
+    set after [lindex $cells [expr {$index + 1}] 0]
+    if {($index > 0 && $before > $left - $padding) || ($index < $count - 1 && $after < $right + $padding)} {
+      lappend crowded $name
+    }
+  }
+}
+gate padding [expr {[llength $crowded] == 0}] \
+  "$padded_count pin-dense cells, [llength $crowded] without a free site each side[expr {[llength $crowded] ? ": [lrange $crowded 0 4]" : ""}]"
+
+# Count what the router and the antenna checker left
+set drc_count 0
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  gate route_drc [expr {$drc_count == 0}] "$drc_count violations in $drc_report"
+} else {
+  gate route_drc 0 "no report $drc_report"
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_antennas.log]
+gate antennas [expr {$antenna_nets == 0}] "$antenna_nets nets over the antenna ratio"
+
+if {$failures} {
+  utl::error FLW 952 "Routed checks: $failures failed"
+}
+puts "Routed checks: all passed"
