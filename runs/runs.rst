@@ -91,7 +91,7 @@ global routing was run. Route-1 is the first run through detailed routing.
      - 57.7%
      - top-band.rst
    * - route-1
-     - see record
+     - 073b012
      - slice, C = 10
      - GDS
      - +0.580

@@ -1,7 +1,7 @@
 Slice: first pass from placement to GDS
 =======================================
 
-Run route-1 took the placed slice (``CHANNELS`` = 10, the placement of
+Run route-1 (commit 073b012) took the placed slice (``CHANNELS`` = 10, the placement of
 place-4) through the clock tree, global and detailed routing, antenna repair,
 fill and GDS with the flow's new stages (``make slice-final slice-checks``, six
 threads, in a build folder of its own). The figures below are the flow's own
