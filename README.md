@@ -17,10 +17,13 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size; clock
-trees, routing, GDS and the whole sign-off run are not done yet. The bench
-passes on the RTL, and the early sign-off checks of constraints pass on the
-placed slice.
+The design is not signed off. Both levels are placed at full size, and the
+slice has had a first pass through clock tree, routing and GDS (run route-1:
+no route or antenna violation, setup +0.580 ns, hold -0.013 ns, clock trunks
+not yet held to Metal4 and Metal5). The top has not been routed, and the whole
+sign-off run has not been made at either level. The bench passes on the RTL
+with coverage and mutants, and the early sign-off checks of constraints pass
+on both placed levels.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -36,8 +39,8 @@ placed slice.
 | Scan chains | at most 500 flops | slice 8 core and 1 ADC chain, top 6 core and 1 register chain, all within 500 | place-4, c7563f8 |
 | Insertion delay and skew | 5.1 ns, 0.7 ns | not measured (no clock tree yet) | |
 | Static IR drop | 3% in total | not measured | |
-| Rule compliance on routed databases | every rule | not measured (no routing yet) | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass; early checks pass on the slice; the rest not run | |
+| Rule compliance on routed databases | every rule | slice: padding and reserved tracks clean, 27 clock trunk segments off Metal4 and Metal5; top not routed | route-1 |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass; early checks pass on both placed levels; the rest not run | CI, 481dc3d |
 
 The cell count misses the plan's estimate because every slice holds about
 3,600 registers (the accumulators alone take 1,280 at 10 channels), and IHP's
