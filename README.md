@@ -18,9 +18,12 @@ The specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 The design is not signed off. Both levels are placed at full size, and the
-slice has had a first pass through clock tree, routing and GDS (run route-1:
-no route or antenna violation, setup +0.580 ns, hold -0.013 ns, clock trunks
-not yet held to Metal4 and Metal5). The top has not been routed, and the whole
+slice has had a first pass through clock tree, routing and GDS (runs route-1
+and route-2: no route or antenna violation; with extracted parasitics, func
+setup +0.367 ns and hold +0.030 ns, insertion delay 1.98 ns, but shift-mode
+hold misses by 0.150 ns, clock trunks still have wire on Metal2 and Metal3,
+and supply via pads sit 0.22 um from reserved tracks where 0.24 um is needed).
+Route-2 used script changes that are not committed yet. The top has not been routed, and the whole
 sign-off run has not been made at either level. The bench passes on the RTL
 with coverage and mutants, and the early sign-off checks of constraints pass
 on both placed levels.
@@ -37,9 +40,9 @@ on both placed levels.
 | Outline | 2.2:1 less the keep-out | 4368.96 x 1984.50 um (2.202:1) | place-4, c7563f8 |
 | Channels between partitions | at most 40 um | 39.06 to 39.84 um | place-4, c7563f8 |
 | Scan chains | at most 500 flops | slice 8 core and 1 ADC chain, top 6 core and 1 register chain, all within 500 | place-4, c7563f8 |
-| Insertion delay and skew | 5.1 ns, 0.7 ns | not measured (no clock tree yet) | |
+| Insertion delay and skew | 5.1 ns, 0.7 ns | slice alone: 1.984 ns, 0.307 ns inside the slice; across partitions not measured | route-2 |
 | Static IR drop | 3% in total | not measured | |
-| Rule compliance on routed databases | every rule | slice: padding and reserved tracks clean, 27 clock trunk segments off Metal4 and Metal5; top not routed | route-1 |
+| Rule compliance on routed databases | every rule | slice: padding clean; trunk wire on Metal2 and Metal3; supply via pads too near reserved tracks; top not routed | route-2 |
 | Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass; early checks pass on both placed levels; the rest not run | CI, 481dc3d |
 
 The cell count misses the plan's estimate because every slice holds about
