@@ -123,40 +123,45 @@ flow-check: slice-place top-place
 	CHECK_LEVEL=tfe_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
 
 # Sense slice, clock tree to GDS
+#
+# These stages run on a fixed number of threads, since the detailed router's
+# result depends on it
+ROUTE_CORES = 6
+SLICE_ROUTE_ORFS = $(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES)
 SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place $(addprefix $(COMMON)/,cts_repair.tcl cts_trunks.tcl cts_latency.tcl)
 SLICE_GRT_INPUTS = $(SLICE_STAMPS)/cts $(addprefix $(COMMON)/,route_layers.tcl route_antennas.tcl cts_trunks.tcl)
-SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/grt $(addprefix $(COMMON)/,route_trunks.tcl cts_trunks.tcl)
+SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/grt $(COMMON)/route_diodes.tcl
 SLICE_FINAL_INPUTS = $(SLICE_STAMPS)/route
 SLICE_SIGNOFF_SDC = $(addprefix $(PROJECT_ROOT)/constraints/tfe_slice.,func.sdc shift.sdc)
 
 .PHONY: slice-cts slice-grt slice-route slice-final slice-checks slice-views
 
 slice-cts: slice-place
-	$(call stage,$(SLICE_STAMPS)/cts,$(SLICE_CTS_INPUTS),$(SLICE_ORFS) do-4_1_cts do-4_cts)
+	$(call stage,$(SLICE_STAMPS)/cts,$(SLICE_CTS_INPUTS),$(SLICE_ROUTE_ORFS) do-4_1_cts do-4_cts)
 
 # Global routing fails on any overflow, so a detailed route only starts from a
 # clean global route
 slice-grt: slice-cts
-	$(call stage,$(SLICE_STAMPS)/grt,$(SLICE_GRT_INPUTS),$(SLICE_ORFS) do-5_1_grt)
+	$(call stage,$(SLICE_STAMPS)/grt,$(SLICE_GRT_INPUTS),$(SLICE_ROUTE_ORFS) do-5_1_grt)
 
 slice-route: slice-grt
-	$(call stage,$(SLICE_STAMPS)/route,$(SLICE_ROUTE_INPUTS),$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,$(SLICE_STAMPS)/route,$(SLICE_ROUTE_INPUTS),$(SLICE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 slice-final: slice-route
-	$(call stage,$(SLICE_STAMPS)/final,$(SLICE_FINAL_INPUTS),$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(call stage,$(SLICE_STAMPS)/final,$(SLICE_FINAL_INPUTS),$(SLICE_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
-# Routed checks and timing with extracted parasitics, one session for each
-# corner and mode
+# Timing with extracted parasitics, one session for each corner and mode,
+# then the routed checks
 slice-checks: slice-final
 	$(call stage,$(SLICE_STAMPS)/checks,$(SLICE_STAMPS)/final $(SLICE_SIGNOFF_SDC) $(addprefix $(COMMON)/,final_checks.tcl final_timing.tcl final_parasitics.tcl cts_latency.tcl),\
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(COMMON)/final_checks.tcl RUN_LOG_NAME_STEM=6_checks && \
 	  for corner in slow fast; do for mode in func shift; do \
-	    $(SLICE_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(COMMON)/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner TFE_MODE=$$mode || exit 1; \
-	  done; done)
+	    $(SLICE_ROUTE_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(COMMON)/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner TFE_MODE=$$mode || exit 1; \
+	  done; done && \
+	  $(SLICE_ROUTE_ORFS) run RUN_SCRIPT=$(COMMON)/final_checks.tcl RUN_LOG_NAME_STEM=6_checks)
 
 # Each corner's timing view in a session of its own, so that the fast view
 # keeps the fast clock-to-output
 slice-views: slice-final
 	$(call stage,$(SLICE_STAMPS)/views,$(SLICE_STAMPS)/final $(addprefix $(COMMON)/,final_views.tcl final_parasitics.tcl),\
-	  $(SLICE_ORFS) run CORNERS=slow RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_slow && \
-	  $(SLICE_ORFS) run CORNERS=fast RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_fast)
+	  $(SLICE_ROUTE_ORFS) run CORNERS=slow RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_slow && \
+	  $(SLICE_ROUTE_ORFS) run CORNERS=fast RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_fast)

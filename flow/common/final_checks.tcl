@@ -71,10 +71,10 @@ proc wire_shapes {net} {
 }
 
 # Sum the clock wire by layer, trunks and leaves apart. A trunk may touch
-# Metal1 to Metal3 only in the windows at its own pins that the trunk pass
-# left open.
+# Metal1 to Metal3 only at its own pins, which is taken as within 0.6 um of
+# a pin's box, room for the via pads and their spacing.
 set trunk_layers $rule(trunk_layers)
-set margin [expr {round($::env(TFE_TRUNK_PIN_MARGIN) * $dbu)}]
+set margin [expr {round(0.6 * $dbu)}]
 set lengths [dict create]
 set strays {}
 set trunk_count 0
@@ -124,17 +124,23 @@ gate trunk_layers [expr {[llength $strays] == 0}] \
   "$trunk_count trunk nets, [llength $strays] shapes off [join $trunk_layers { and }] away from their pins[expr {[llength $strays] ? ": [lrange $strays 0 4]" : ""}]"
 
 # Keep every Metal5 shape, signal or supply, the Metal5 spacing away from a
-# wire of minimum width on each reserved track
+# wire of minimum width on each reserved track. A shape wider than 0.39 um
+# over a run of 1 um or more needs 0.24 um, by the LEF's spacing table.
 set pitch [expr {round($rule(reserved_pitch) * $dbu)}]
 set origin [expr {round($rule(metal5_offset) * $dbu)}]
 set clearance [expr {round(($rule(metal5_width) / 2 + $rule(metal5_spacing)) * $dbu)}]
+set wide_clearance [expr {round(($rule(metal5_width) / 2 + 0.24) * $dbu)}]
 set breaches {}
+set supply_breaches 0
 set metal5_shapes 0
 
-proc track_breach {low high origin pitch clearance} {
-  set below [expr {$origin + int(floor(double($low - $origin) / $pitch)) * $pitch}]
+proc track_breach {xl yl xh yh origin pitch clearance wide_clearance dbu} {
+  if {$yh - $yl > 0.39 * $dbu && $xh - $xl >= $dbu} {
+    set clearance $wide_clearance
+  }
+  set below [expr {$origin + int(floor(double($yl - $origin) / $pitch)) * $pitch}]
   foreach track [list $below [expr {$below + $pitch}]] {
-    if {$low < $track + $clearance && $high > $track - $clearance} {
+    if {$yl < $track + $clearance && $yh > $track - $clearance} {
       return 1
     }
   }
@@ -167,7 +173,10 @@ foreach net [$block getNets] {
       continue
     }
     incr metal5_shapes
-    if {[track_breach $yl $yh $origin $pitch $clearance]} {
+    if {[track_breach $xl $yl $xh $yh $origin $pitch $clearance $wide_clearance $dbu]} {
+      if {[$net getSigType] in {POWER GROUND}} {
+        incr supply_breaches
+      }
       lappend breaches [format "%s at (%.2f, %.2f)" [$net getName] [expr {double($xl) / $dbu}] [expr {double($yl) / $dbu}]]
     }
   }
@@ -181,12 +190,12 @@ set patches 0
 foreach {match x y xl yl xh yh} [regexp -all -inline -line {Metal5 (?:TAPER )?\( (\d+) (\d+)[^)]*\) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $def] {
   incr patches
   incr metal5_shapes
-  if {[track_breach [expr {$y + $yl}] [expr {$y + $yh}] $origin $pitch $clearance]} {
+  if {[track_breach [expr {$x + $xl}] [expr {$y + $yl}] [expr {$x + $xh}] [expr {$y + $yh}] $origin $pitch $clearance $wide_clearance $dbu]} {
     lappend breaches [format "patch at (%.2f, %.2f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 }
 gate reserved_tracks [expr {[llength $breaches] == 0}] \
-  "$metal5_shapes Metal5 shapes ($patches patches), [llength $breaches] within [format %.2f [expr {double($clearance) / $dbu}]] um of a reserved track centre[expr {[llength $breaches] ? ": [lrange $breaches 0 4]" : ""}]"
+  "$metal5_shapes Metal5 shapes ($patches patches), [llength $breaches] closer than the Metal5 spacing to a reserved track, $supply_breaches of them supply[expr {[llength $breaches] ? ": [lrange $breaches 0 4]" : ""}]"
 
 # Keep the padding of every pin-dense cell free of other cells. Fill cells
 # may stand there, since they hold no pins.

@@ -5,10 +5,15 @@ source $::env(TFE_FLOW)/common/cts_trunks.tcl
 source $::env(TFE_FLOW)/generated/rules.tcl
 
 # Leave more of Metal2 and Metal3 to the detailed router than placement was
-# told, which halves detailed routing time on this kit
+# told, to shorten detailed routing
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# Repair capacitance 60% inside the limits in this stage. The platform's
+# wire model gives long nets about half the capacitance that extraction
+# finds, and the SRAM read data (limit 0.064 pF) came out 40% over once routed.
+set ::env(CAP_MARGIN) 60
 
 # Find the trunk nets
 set ::tfe_trunk_nets {}

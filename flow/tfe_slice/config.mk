@@ -65,13 +65,15 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
-export HOLD_SLACK_MARGIN = 0.03
+# With a hold margin of 0.03 ns the SRAM data pins came out 14 ps short at
+# the fast corner once the routes were extracted
+export HOLD_SLACK_MARGIN = 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TFE_FLOW)/common/cts_repair.tcl
-export PRE_DETAIL_ROUTE_TCL = $(TFE_FLOW)/common/route_trunks.tcl
-export TFE_TRUNK_PIN_MARGIN = 0.6
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TFE_FLOW)/common/route_antennas.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(TFE_FLOW)/common/route_diodes.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Hardened view for the top
