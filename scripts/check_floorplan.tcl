@@ -199,12 +199,16 @@ result reserved_tracks [expr {[llength $reserved] == $wanted && $misplaced == 0}
   "[llength $reserved] of $wanted reserved Metal5 tracks blocked, $misplaced off the grid"
 
 # Supply shapes on Metal5, straps, patches and via pads alike, clear of the
-# reserved tracks by the Metal5 spacing
+# reserved tracks by the Metal5 spacing, or by the wide-metal spacing where a
+# shape is wide over a long run
 set wide 0
 set close 0
 set pitch [expr {round($rule(reserved_pitch) * $dbu)}]
 set first_track [expr {round($rule(metal5_offset) * $dbu)}]
 set clearance [expr {round(($rule(metal5_width) / 2 + $rule(metal5_spacing)) * $dbu)}]
+set wide_clearance [expr {round(($rule(metal5_width) / 2 + $rule(metal5_wide_spacing)) * $dbu)}]
+set wide_width [expr {round($rule(metal5_wide_width) * $dbu)}]
+set wide_run [expr {round($rule(metal5_wide_run) * $dbu)}]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -217,20 +221,21 @@ foreach net_name {VDD VSS} {
         set y [lindex [$box getViaXY] 1]
         foreach shape [$via getBoxes] {
           if {[$shape getTechLayer] eq $metal5} {
-            lappend spans [list [expr {$y + [$shape yMin]}] [expr {$y + [$shape yMax]}]]
+            lappend spans [list [expr {$y + [$shape yMin]}] [expr {$y + [$shape yMax]}] [$shape getDX]]
           }
         }
       } elseif {[$box getTechLayer] eq $metal5} {
-        lappend spans [list [$box yMin] [$box yMax]]
+        lappend spans [list [$box yMin] [$box yMax] [$box getDX]]
         if {[$box getWireShapeType] eq "STRIPE" && [um [$box getDY]] > $rule(strap_max_width) + 0.0005} {
           incr wide
         }
       }
       foreach span $spans {
-        lassign $span low high
+        lassign $span low high run
         set below [expr {$first_track + (($low - $first_track) / $pitch) * $pitch}]
         set above [expr {$below + $pitch}]
-        if {$low - $below < $clearance || $above - $high < $clearance} {
+        set needed [expr {$high - $low > $wide_width && $run >= $wide_run ? $wide_clearance : $clearance}]
+        if {$low - $below < $needed || $above - $high < $needed} {
           incr close
         }
       }
@@ -238,7 +243,7 @@ foreach net_name {VDD VSS} {
   }
 }
 result metal5_supply [expr {$wide == 0 && $close == 0}] \
-  "$wide Metal5 straps wider than $rule(strap_max_width) um, $close supply shapes within $rule(metal5_spacing) um of a reserved track"
+  "$wide Metal5 straps wider than $rule(strap_max_width) um, $close supply shapes closer than the Metal5 spacing to a reserved track"
 
 # Routing layers
 set top_layer [[$tech findLayer $floorplan(top_signal_layer)] getRoutingLevel]

@@ -29,7 +29,25 @@ def read_layer(tech_lef, name):
     if not spacing:
         sys.exit(f"gen_rules: layer {name} has no spacing")
     values["SPACING"] = spacing.group(1)
+    values["WIDE"] = wide_spacing(body, name)
     return values
+
+
+def wide_spacing(body, name):
+    """(width, run, spacing) of the first wide row of a spacing table that asks more than its narrow row."""
+    table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([^W]*)((?:WIDTH[^;W]*)+);", body, re.S)
+    if not table:
+        sys.exit(f"gen_rules: layer {name} has no parallel-run spacing table")
+    runs = [float(value) for value in table.group(1).split()]
+    rows = [[float(value) for value in row.split()] for row in re.findall(r"WIDTH([^W;]*)", table.group(2))]
+    if len(rows) < 2 or any(len(row) != len(runs) + 1 for row in rows):
+        sys.exit(f"gen_rules: layer {name} has a spacing table that can't be read")
+    narrow = rows[0][1]
+    for row in rows[1:]:
+        for run, spacing in zip(runs, row[1:]):
+            if spacing > narrow:
+                return row[0], run, spacing
+    sys.exit(f"gen_rules: layer {name} has no wide-metal spacing")
 
 
 def read_site(cell_lef, name):
@@ -97,6 +115,11 @@ def main():
         f"set rule(metal5_offset) {offset:g}",
         f"set rule(reserved_every) {RESERVED_EVERY}",
         f"set rule(reserved_pitch) {round(pitch * RESERVED_EVERY, 4):g}",
+        "",
+        "# Metal5 spacing beside a shape of this width over this parallel run",
+        f"set rule(metal5_wide_width) {metal5['WIDE'][0]:g}",
+        f"set rule(metal5_wide_run) {metal5['WIDE'][1]:g}",
+        f"set rule(metal5_wide_spacing) {metal5['WIDE'][2]:g}",
         "",
         "# Metal5 power straps between reserved tracks",
         f"set rule(strap_max_width) {STRAP_MAX_WIDTH:g}",

@@ -124,18 +124,20 @@ gate trunk_layers [expr {[llength $strays] == 0}] \
   "$trunk_count trunk nets, [llength $strays] shapes off [join $trunk_layers { and }] away from their pins[expr {[llength $strays] ? ": [lrange $strays 0 4]" : ""}]"
 
 # Keep every Metal5 shape, signal or supply, the Metal5 spacing away from a
-# wire of minimum width on each reserved track. A shape wider than 0.39 um
-# over a run of 1 um or more needs 0.24 um, by the LEF's spacing table.
+# wire of minimum width on each reserved track, with the spacing table's wider
+# value beside a wide shape over a long run
 set pitch [expr {round($rule(reserved_pitch) * $dbu)}]
 set origin [expr {round($rule(metal5_offset) * $dbu)}]
 set clearance [expr {round(($rule(metal5_width) / 2 + $rule(metal5_spacing)) * $dbu)}]
-set wide_clearance [expr {round(($rule(metal5_width) / 2 + 0.24) * $dbu)}]
+set wide_clearance [expr {round(($rule(metal5_width) / 2 + $rule(metal5_wide_spacing)) * $dbu)}]
+set wide [list [expr {round($rule(metal5_wide_width) * $dbu)}] [expr {round($rule(metal5_wide_run) * $dbu)}] $wide_clearance]
 set breaches {}
 set supply_breaches 0
 set metal5_shapes 0
 
-proc track_breach {xl yl xh yh origin pitch clearance wide_clearance dbu} {
-  if {$yh - $yl > 0.39 * $dbu && $xh - $xl >= $dbu} {
+proc track_breach {xl yl xh yh origin pitch clearance wide} {
+  lassign $wide wide_width wide_run wide_clearance
+  if {$yh - $yl > $wide_width && $xh - $xl >= $wide_run} {
     set clearance $wide_clearance
   }
   set below [expr {$origin + int(floor(double($yl - $origin) / $pitch)) * $pitch}]
@@ -173,7 +175,7 @@ foreach net [$block getNets] {
       continue
     }
     incr metal5_shapes
-    if {[track_breach $xl $yl $xh $yh $origin $pitch $clearance $wide_clearance $dbu]} {
+    if {[track_breach $xl $yl $xh $yh $origin $pitch $clearance $wide]} {
       if {[$net getSigType] in {POWER GROUND}} {
         incr supply_breaches
       }
@@ -190,7 +192,7 @@ set patches 0
 foreach {match x y xl yl xh yh} [regexp -all -inline -line {Metal5 (?:TAPER )?\( (\d+) (\d+)[^)]*\) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $def] {
   incr patches
   incr metal5_shapes
-  if {[track_breach [expr {$x + $xl}] [expr {$y + $yl}] [expr {$x + $xh}] [expr {$y + $yh}] $origin $pitch $clearance $wide_clearance $dbu]} {
+  if {[track_breach [expr {$x + $xl}] [expr {$y + $yl}] [expr {$x + $xh}] [expr {$y + $yh}] $origin $pitch $clearance $wide]} {
     lappend breaches [format "patch at (%.2f, %.2f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 }

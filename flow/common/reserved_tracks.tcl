@@ -124,6 +124,69 @@ foreach net_name {VDD VSS} {
 }
 puts "Reserved tracks: $cut_stacks rail stacks cut, $joined joined by Metal2, $unjoined left to other stacks"
 
+# Move the TopVia1 pads of the kept rail stacks, and the Metal5 patches that
+# the grid puts under them, clear of the reserved tracks by the wide-metal
+# spacing. A pad is 0.62 um tall, so a rail 0.63 um from a track leaves
+# 0.22 um where the spacing table asks 0.24 um. The pad moves away from the
+# track by a few grid steps and still covers its Via4 pad.
+set wide_clear [expr {$half_track + round($rule(metal5_wide_spacing) * $dbu)}]
+set wide_width [expr {round($rule(metal5_wide_width) * $dbu)}]
+set wide_run [expr {round($rule(metal5_wide_run) * $dbu)}]
+set grid [expr {max(1, round(0.005 * $dbu))}]
+set max_move [expr {round(0.1 * $dbu)}]
+set moved 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [$via getBottomLayer] ne $metal5} {
+          continue
+        }
+        set pad_width 0
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] eq $metal5} {
+            set pad_width [expr {[$shape xMax] - [$shape xMin]}]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $metal5 && [$box getWireShapeType] eq "DRCFILL"} {
+        set pad_width [expr {[$box xMax] - [$box xMin]}]
+      } else {
+        continue
+      }
+      lassign [metal5_span $box $metal5] low high
+      if {$high - $low <= $wide_width || $pad_width < $wide_run} {
+        continue
+      }
+      set below [expr {$origin + (($low - $origin) / $pitch) * $pitch}]
+      set above [expr {$below + $pitch}]
+      if {$low - $below < $wide_clear} {
+        set shift [expr {$wide_clear - ($low - $below)}]
+      } elseif {$above - $high < $wide_clear} {
+        set shift [expr {($above - $high) - $wide_clear}]
+      } else {
+        continue
+      }
+      set shift [expr {($shift > 0 ? 1 : -1) * (($grid - 1 + abs($shift)) / $grid) * $grid}]
+      if {abs($shift) > $max_move || $low + $shift - $below < $wide_clear || $above - $high - $shift < $wide_clear} {
+        error "reserved tracks: Metal5 pad at ([$box xMin], $low) can't be moved clear of both tracks"
+      }
+      set shape_type [$box getWireShapeType]
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $via $x [expr {$y + $shift}] $shape_type
+      } else {
+        set corners [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $metal5 {*}$corners $shape_type
+      }
+      incr moved
+    }
+  }
+}
+puts "Reserved tracks: $moved Metal5 pads and patches moved clear of the wide-metal spacing"
+
 # Block every reserved track across the die
 set die [$block getDieArea]
 set tracks 0

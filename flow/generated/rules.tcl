@@ -11,6 +11,11 @@ set rule(metal5_offset) 0.21
 set rule(reserved_every) 4
 set rule(reserved_pitch) 1.68
 
+# Metal5 spacing beside a shape of this width over this parallel run
+set rule(metal5_wide_width) 0.39
+set rule(metal5_wide_run) 1
+set rule(metal5_wide_spacing) 0.24
+
 # Metal5 power straps between reserved tracks
 set rule(strap_max_width) 1
 
