@@ -8,3 +8,11 @@ source $::env(PROJECT_ROOT)/constraints/tfe_slice.func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_max_delay 8.0 -from [get_ports {scan_en test_mode}]
+
+# Time the scan ports too, so that hold repair covers the first and last flop
+# of every chain. Their shift budgets of 18 ns don't fit the functional
+# period, so the flow holds them to 2 ns, tighter than shift mode needs.
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+set_input_delay -max 2.0 {*}$core_outside $core_scan_in
+set_output_delay -max 2.0 {*}$core_outside $core_scan_out
