@@ -153,5 +153,53 @@ dict for {clock registers} $groups {
   }
 }
 
+# Buffer the scan ports of the new chains. The flow buffered the other ports
+# before the chains existed, and a port should never meet a register directly.
+set port_master [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set net [$port getNet]
+  if {![string match scan_in* $name] && ![string match scan_out* $name] || $net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set driver [driver_of $net]
+  if {[string match scan_in* $name]} {
+    set buffered [expr {[llength $loads] > 0}]
+    foreach iterm $loads {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+  } else {
+    set buffered [expr {$driver ne "NULL" && [llength $loads] == 0 && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]}]
+  }
+  if {$buffered} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_master "scan_port_buffer_$port_buffers"]
+  lassign [$port getFirstPinLocation] ok x y
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block "scan_port_net_$port_buffers"]
+  if {[string match scan_in* $name]} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $port disconnect
+    $port connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  incr port_buffers
+}
+puts "Scan: $port_buffers scan ports buffered"
+
 # Join the supplies of the cells added since the power grid
 global_connect
