@@ -65,8 +65,9 @@ slice-global-place: slice-floorplan
 slice-place: slice-global-place
 	$(call stage,$(SLICE_STAMPS)/place,$(SLICE_PLACE_INPUTS),$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-# Each corner's view in a session of its own, so that the fast view keeps the
-# fast clock-to-output
+# Placed views, in a folder of their own, for a top that starts before the
+# slice is routed. Each corner's view is written in a session of its own, so
+# that the fast view keeps the fast clock-to-output.
 slice-abstract: slice-place
 	$(call stage,$(SLICE_STAMPS)/abstract,$(SLICE_STAMPS)/place $(COMMON)/abstract.tcl,$(SLICE_ORFS) run CORNERS=slow RUN_SCRIPT=$(COMMON)/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_slow && $(SLICE_ORFS) run CORNERS=fast RUN_SCRIPT=$(COMMON)/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_fast && $(SLICE_ORFS) run CORNERS=typ RUN_SCRIPT=$(COMMON)/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_typ)
 
@@ -97,7 +98,13 @@ slice-ci: slice-global-place
 TOP_SYNTH_INPUTS = $(call design_files,$(PROJECT_ROOT)/design.json) \
 	$(PROJECT_ROOT)/design.json $(FLOW_ROOT)/tfe_top/config.mk $(FLOW_ROOT)/tfe_top/flow.sdc \
 	$(PROJECT_ROOT)/constraints/tfe_top.func.sdc $(COMMON)/canonicalize.tcl
-TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth $(SLICE_STAMPS)/abstract $(RULES) \
+# The top takes the routed slice's views and GDS. With TOP_SLICE_VIEWS =
+# placed it takes the placed views instead, and can be placed but not
+# finished.
+TOP_SLICE_VIEWS ?= routed
+TOP_SLICE_STAGE = $(if $(filter placed,$(TOP_SLICE_VIEWS)),abstract,views)
+TOP_ORFS += TFE_SLICE_VIEWS=$(if $(filter placed,$(TOP_SLICE_VIEWS)),$(SLICE_RESULTS)/placed,$(SLICE_RESULTS))
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth $(SLICE_STAMPS)/$(TOP_SLICE_STAGE) $(RULES) \
 	$(addprefix $(FLOW_ROOT)/tfe_top/,settings.tcl floorplan.tcl tracks.tcl macros.tcl pdn.tcl) \
 	$(addprefix $(COMMON)/,fastroute.tcl post_floorplan.tcl scan_replace.tcl ties.tcl rows.tcl reserved_tracks.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan $(FLOW_ROOT)/tfe_top/pins.tcl \
@@ -108,7 +115,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan $(FLOW_ROOT)/tfe_top/pins.tcl \
 top-synth:
 	$(call stage,$(TOP_STAMPS)/synth,$(TOP_SYNTH_INPUTS),$(TOP_ORFS) do-yosys-canonicalize do-yosys)
 
-top-floorplan: top-synth slice-abstract
+top-floorplan: top-synth slice-$(TOP_SLICE_STAGE)
 	$(call stage,$(TOP_STAMPS)/floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_ORFS) do-1_synth do-floorplan)
 
 top-place: top-floorplan
@@ -164,4 +171,34 @@ slice-checks: slice-final
 slice-views: slice-final
 	$(call stage,$(SLICE_STAMPS)/views,$(SLICE_STAMPS)/final $(addprefix $(COMMON)/,final_views.tcl final_parasitics.tcl),\
 	  $(SLICE_ROUTE_ORFS) run CORNERS=slow RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_slow && \
-	  $(SLICE_ROUTE_ORFS) run CORNERS=fast RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_fast)
+	  $(SLICE_ROUTE_ORFS) run CORNERS=fast RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_fast && \
+	  $(SLICE_ROUTE_ORFS) run CORNERS=typ RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_typ)
+
+# Top, clock tree to GDS
+TOP_ROUTE_ORFS = $(TOP_ORFS) NUM_CORES=$(ROUTE_CORES)
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(addprefix $(COMMON)/,cts_repair.tcl cts_trunks.tcl cts_latency.tcl)
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(addprefix $(FLOW_ROOT)/tfe_top/,global_route.tcl slice_diodes.tcl) \
+	$(addprefix $(COMMON)/,route_layers.tcl route_antennas.tcl cts_trunks.tcl)
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(COMMON)/route_diodes.tcl
+TOP_SIGNOFF_SDC = $(addprefix $(PROJECT_ROOT)/constraints/tfe_top.,func.sdc shift.sdc)
+
+.PHONY: top-cts top-grt top-route top-final top-checks
+
+top-cts: top-place
+	$(call stage,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS),$(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts)
+
+top-grt: top-cts
+	$(call stage,$(TOP_STAMPS)/grt,$(TOP_GRT_INPUTS),$(TOP_ROUTE_ORFS) do-5_1_grt)
+
+top-route: top-grt
+	$(call stage,$(TOP_STAMPS)/route,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+top-final: top-route
+	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route,$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+top-checks: top-final
+	$(call stage,$(TOP_STAMPS)/checks,$(TOP_STAMPS)/final $(TOP_SIGNOFF_SDC) $(addprefix $(COMMON)/,final_checks.tcl final_timing.tcl final_parasitics.tcl cts_latency.tcl),\
+	  for corner in slow fast; do for mode in func shift; do \
+	    $(TOP_ROUTE_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(COMMON)/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner TFE_MODE=$$mode || exit 1; \
+	  done; done && \
+	  $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(COMMON)/final_checks.tcl RUN_LOG_NAME_STEM=6_checks)

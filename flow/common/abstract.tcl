@@ -13,7 +13,9 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   utl::error FLW 931 "Abstract: load one corner a session, not '$corner'"
 }
-set lib $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set views $::env(RESULTS_DIR)/placed
+file mkdir $views
+set lib $views/$::env(DESIGN_NAME)_$corner.lib
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $lib
 
@@ -49,5 +51,5 @@ if {[scan $stage %d] < 4} {
   puts "Abstract: dropped the clock insertion of $stage from $lib"
 }
 
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
-puts "Abstract: wrote $lib and $::env(DESIGN_NAME).lef"
+write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+puts "Abstract: wrote $lib and $views/$::env(DESIGN_NAME).lef"

@@ -25,7 +25,7 @@ close $file
 # Extract with the kit's rules, capacitance 12% up at the slow corner and
 # 12% down at the fast one
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set scale [dict get {slow 1.12 fast 0.88} $corner]
+set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 adjust_rc -cc_factor $scale -gndc_factor $scale

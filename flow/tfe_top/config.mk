@@ -9,19 +9,19 @@ export PLATFORM = ihp-sg13g2
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
-SLICE_VIEWS = $(PROJECT_ROOT)/build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base
+SLICE_VIEWS = $(TFE_SLICE_VIEWS)
 
 # Sources and constraints
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_ROOT)/design.json))
 export SDC_FILE = $(TFE_LEVEL)/flow.sdc
 export TFE_SDC = $(SDC_FILE)
 
-# Libraries and corners, with the placed slice as a hardened macro
+# Libraries and corners, with the slice as a hardened macro
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(SLICE_VIEWS)/tfe_slice.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(wildcard $(SLICE_VIEWS)/6_final.gds)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(SLICE_VIEWS)/tfe_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/tfe_slice_fast.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(SLICE_VIEWS)/tfe_slice_typ.lib
 export CORNERS = slow fast
 
 # Synthesis sees the slice as a black box and needs none of its views, but the
@@ -63,9 +63,18 @@ export GPL_TIMING_DRIVEN = 1
 
 # Clock tree and routing
 export PRE_CTS_TCL = $(TFE_FLOW)/common/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TFE_FLOW)/common/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TFE_LEVEL)/global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
+export HOLD_SLACK_MARGIN = 0.08
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TFE_FLOW)/common/cts_repair.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TFE_FLOW)/common/route_antennas.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(TFE_FLOW)/common/route_diodes.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -36,7 +36,7 @@ puts [format "Top macros: keep-out from (%.2f, 0) to (%.2f, %.2f)" $keepout_x $d
 set slice_master [[$block findInst u_slice0] getMaster]
 set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
-set row_y [snap_up [expr {$core_y + $floorplan(edge_channel)}] $rule(reserved_pitch)]
+set row_y [snap_up [expr {$core_y + $floorplan(south_channel)}] $rule(reserved_pitch)]
 set x [snap_up [expr {$core_x + $floorplan(edge_channel)}] $rule(site_width)]
 foreach name [lrange $floorplan(slices) 0 2] {
   place_macro -macro_name $name -location [list $x $row_y] -orientation R0 -exact

@@ -14,6 +14,10 @@ set floorplan(utilization_high) 0.62
 set floorplan(slices) {u_slice0 u_slice1 u_slice2 u_slice3}
 set floorplan(channel) 40.0
 set floorplan(edge_channel) 20.0
+# The ADC buses run along the south edge from their pins to the slices, with
+# the hold buffers that the ADC input budget needs (about 180 a slice). At
+# 20 um they overflowed global routing and spilled over the slices.
+set floorplan(south_channel) 60.0
 
 # Delta SRAMs north of slices 0 to 2, pins facing south onto the top's logic
 set floorplan(deltas) {u_delta0/u_macro u_delta2/u_macro u_delta1/u_macro u_delta3/u_macro}
