@@ -107,3 +107,4 @@ flow-check-routed: slice-final top-final
 include flow/flow.mk
 include scripts/ownsim.mk
 include scripts/power.mk
+include scripts/flat.mk

@@ -269,10 +269,13 @@ regexp -line {^export MAX_ROUTING_LAYER = (\S+)} $text -> max_layer
 result routing_layers [expr {$max_layer eq $floorplan(top_signal_layer) && [llength $high_pins] == 0}] \
   "signals up to $max_layer, supply pins on $floorplan(supply_pin_layer), [llength $high_pins] pins elsewhere"
 
-# Utilization, with cells and macros over the core
+# Utilization, with cells and macros over the core and fill cells left out
 set cells 0.0
 set macros 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {[[$inst getMaster] isBlock]} {
     set macros [expr {$macros + [area_of $inst]}]
   } else {
