@@ -3,15 +3,16 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
 FLOW_BUILD := $(PROJECT_ROOT)/build/flow
+SLICE_BUILD := $(FLOW_BUILD)
 FLOW_CORES ?= 4
 
 # ORFS takes several steps as goals of one call, which must run in order
 ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(FLOW_CORES) QT_QPA_PLATFORM=offscreen
-SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/tfe_slice/config.mk WORK_HOME=$(FLOW_BUILD)/tfe_slice
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/tfe_slice/config.mk WORK_HOME=$(SLICE_BUILD)/tfe_slice
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/tfe_top/config.mk WORK_HOME=$(FLOW_BUILD)/tfe_top
-SLICE_RESULTS = $(FLOW_BUILD)/tfe_slice/results/ihp-sg13g2/tfe_slice/base
+SLICE_RESULTS = $(SLICE_BUILD)/tfe_slice/results/ihp-sg13g2/tfe_slice/base
 TOP_RESULTS = $(FLOW_BUILD)/tfe_top/results/ihp-sg13g2/tfe_top/base
-SLICE_STAMPS = $(FLOW_BUILD)/tfe_slice/stamps
+SLICE_STAMPS = $(SLICE_BUILD)/tfe_slice/stamps
 TOP_STAMPS = $(FLOW_BUILD)/tfe_top/stamps
 
 design_files = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1)))
@@ -76,8 +77,8 @@ slice-report: slice-place
 
 # CI: the slice through global placement. Each mode's constraints are read in
 # a session of their own, and a name that matches nothing fails the gate.
-SLICE_LOGS = $(FLOW_BUILD)/tfe_slice/logs/ihp-sg13g2/tfe_slice/base
-SLICE_REPORTS = $(FLOW_BUILD)/tfe_slice/reports/ihp-sg13g2/tfe_slice/base
+SLICE_LOGS = $(SLICE_BUILD)/tfe_slice/logs/ihp-sg13g2/tfe_slice/base
+SLICE_REPORTS = $(SLICE_BUILD)/tfe_slice/reports/ihp-sg13g2/tfe_slice/base
 CHECK_FLOORPLAN = openroad -exit -no_init $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 slice-ci: slice-global-place
@@ -176,7 +177,8 @@ slice-views: slice-final
 
 # Top, clock tree to GDS
 TOP_ROUTE_ORFS = $(TOP_ORFS) NUM_CORES=$(ROUTE_CORES)
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(addprefix $(COMMON)/,cts_repair.tcl cts_trunks.tcl cts_latency.tcl)
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(FLOW_ROOT)/tfe_top/pre_cts.tcl \
+	$(addprefix $(COMMON)/,cts_repair.tcl cts_trunks.tcl cts_latency.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(addprefix $(FLOW_ROOT)/tfe_top/,global_route.tcl slice_diodes.tcl) \
 	$(addprefix $(COMMON)/,route_layers.tcl route_antennas.tcl cts_trunks.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(COMMON)/route_diodes.tcl
@@ -202,3 +204,9 @@ top-checks: top-final
 	    $(TOP_ROUTE_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(COMMON)/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner TFE_MODE=$$mode || exit 1; \
 	  done; done && \
 	  $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(COMMON)/final_checks.tcl RUN_LOG_NAME_STEM=6_checks)
+
+# Pictures of both routed levels
+.PHONY: pictures
+pictures: slice-final top-final
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON)/final_picture.tcl RUN_LOG_NAME_STEM=6_picture
+	$(TOP_ORFS) run RUN_SCRIPT=$(COMMON)/final_picture.tcl RUN_LOG_NAME_STEM=6_picture

@@ -62,7 +62,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # Clock tree and routing
-export PRE_CTS_TCL = $(TFE_FLOW)/common/padding.tcl
+export PRE_CTS_TCL = $(TFE_LEVEL)/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TFE_LEVEL)/global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -70,7 +70,14 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
-export HOLD_SLACK_MARGIN = 0.08
+# Repair with margins at the tree and at global route. The platform's wire
+# model underestimates the top's long nets: from global route to the
+# extracted routes, a path into the frame stream lost 0.42 ns of setup, the
+# delta SRAMs' data pins 0.19 ns of hold at the slow corner, and their slews
+# grew 27% past the SRAM's 0.6 ns limit.
+export SETUP_SLACK_MARGIN = 0.45
+export HOLD_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TFE_FLOW)/common/cts_repair.tcl
 export SKIP_ANTENNA_REPAIR = 1
