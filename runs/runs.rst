@@ -1,11 +1,16 @@
 Runs
 ====
 
-Each row is one run of the flow at the slow corner (1.08 V, 125 C) with 5%
-derates and 0.26 ns setup uncertainty. Slack is the functional mode's, with
-ideal clocks, from the level's placed timing report. Hold before a clock tree
-is not meaningful and is left out. Overflow is the global router's total, where
-global routing was run. Route-1 is the first run through detailed routing.
+Each row is one run of the flow at CHANNELS = C. Setup slack is the functional
+mode's at the slow corner (1.08 V, 125 C) with 5% derates and 0.26 ns setup
+uncertainty. Up to place-5 it comes from the level's placed timing report with
+ideal clocks, where hold is not meaningful. From route-2 on, setup and hold
+come from the routed timing report, with parasitics extracted by the kit's
+rules in one session for each corner and mode. Hold is then the worst over
+both modes and the slow and fast corners. Overflow is the global router's
+total, DRC the detailed router's violation count, and cells the standard cells
+without fill, the level's own. Utilization counts cells and macros over the
+core.
 
 .. list-table::
    :header-rows: 1
@@ -14,9 +19,11 @@ global routing was run. Route-1 is the first run through detailed routing.
      - Commit
      - Level
      - Stage reached
-     - WNS (ns)
+     - Setup WNS (ns)
      - TNS (ns)
+     - Hold WNS (ns)
      - Overflow
+     - DRC
      - Cells
      - Utilization
      - Record
@@ -26,6 +33,8 @@ global routing was run. Route-1 is the first run through detailed routing.
      - detailed placement
      - +0.673
      - 0
+     - -
+     - not run
      - not run
      - 29,079
      - 56.2%
@@ -36,6 +45,8 @@ global routing was run. Route-1 is the first run through detailed routing.
      - detailed placement
      - +0.774
      - 0
+     - -
+     - not run
      - not run
      - 11,852
      - 57.5%
@@ -46,6 +57,8 @@ global routing was run. Route-1 is the first run through detailed routing.
      - detailed placement
      - +0.334
      - 0
+     - -
+     - not run
      - not run
      - 25,929
      - 54.1%
@@ -56,6 +69,8 @@ global routing was run. Route-1 is the first run through detailed routing.
      - detailed placement
      - +1.063
      - 0
+     - -
+     - not run
      - not run
      - 10,663
      - 57.6%
@@ -66,6 +81,8 @@ global routing was run. Route-1 is the first run through detailed routing.
      - detailed placement
      - +0.572
      - 0
+     - -
+     - not run
      - not run
      - 25,033
      - 54.1%
@@ -76,7 +93,9 @@ global routing was run. Route-1 is the first run through detailed routing.
      - detailed placement, global route in a scratch session
      - +0.714
      - 0
+     - -
      - 246
+     - not run
      - 11,052
      - 57.7%
      - top-band.rst
@@ -86,17 +105,81 @@ global routing was run. Route-1 is the first run through detailed routing.
      - detailed placement, global route in a scratch session
      - +0.939
      - 0
+     - -
      - 0
+     - not run
      - 11,040
      - 57.7%
      - top-band.rst
    * - route-1
      - 073b012
      - slice, C = 10
-     - GDS
+     - GDS (the flow's own report, both corners in one session)
      - +0.580
      - 0
+     - -0.013
      - 0
-     - 0 DRC
+     - 0
+     - not recorded
      - 59.7%
      - slice-route-1.rst
+   * - route-2
+     - uncommitted scripts, landed in 64fff29
+     - slice, C = 10
+     - GDS
+     - +0.367
+     - 0
+     - -0.150 (shift)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - slice-route-1.rst
+   * - route-3
+     - f6c745d
+     - slice, C = 10
+     - GDS
+     - +0.352
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - slice-route-3.rst
+   * - route-4
+     - 4f66404
+     - slice, C = 10
+     - GDS
+     - +0.410
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 26,629
+     - 60.1%
+     - slice-route-3.rst
+   * - top-route-1
+     - 64f47fb (20 um strip)
+     - top, C = 10
+     - clock tree, global route failed
+     - +0.096 (estimated)
+     - 0
+     - +0.082 (estimated)
+     - 6,563
+     - not run
+     - 13,654
+     - not recorded
+     - top-route-1.rst
+   * - top-route-2
+     - 64f47fb
+     - top, C = 10
+     - GDS
+     - -0.319
+     - -0.319
+     - -0.110
+     - 0
+     - 0
+     - 14,185
+     - 58.4%
+     - top-route-2.rst
