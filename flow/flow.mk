@@ -184,7 +184,7 @@ TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(addprefix $(FLOW_ROOT)/tfe_top/,global_rout
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(COMMON)/route_diodes.tcl
 TOP_SIGNOFF_SDC = $(addprefix $(PROJECT_ROOT)/constraints/tfe_top.,func.sdc shift.sdc)
 
-.PHONY: top-cts top-grt top-route top-final top-checks
+.PHONY: top-cts top-grt top-route top-eco top-final top-checks
 
 top-cts: top-place
 	$(call stage,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS),$(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts)
@@ -193,10 +193,15 @@ top-grt: top-cts
 	$(call stage,$(TOP_STAMPS)/grt,$(TOP_GRT_INPUTS),$(TOP_ROUTE_ORFS) do-5_1_grt)
 
 top-route: top-grt
-	$(call stage,$(TOP_STAMPS)/route,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,$(TOP_STAMPS)/route,$(TOP_ROUTE_INPUTS),rm -f $(TOP_RESULTS)/5_route_pre_eco.odb && $(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-top-final: top-route
-	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route,$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+# Fixes of the last violations on the routed database. The first run keeps
+# the router's database aside and every later one starts from it.
+top-eco: top-route
+	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route $(FLOW_ROOT)/tfe_top/eco.tcl,$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+top-final: top-eco
+	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco,$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 top-checks: top-final
 	$(call stage,$(TOP_STAMPS)/checks,$(TOP_STAMPS)/final $(TOP_SIGNOFF_SDC) $(addprefix $(COMMON)/,final_checks.tcl final_timing.tcl final_parasitics.tcl cts_latency.tcl),\

@@ -1,0 +1,84 @@
+# Routed ECO of the top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set results $::env(RESULTS_DIR)
+
+# Start from the router's database, which the first run keeps aside
+if {![file exists $results/5_route_pre_eco.odb]} {
+  file copy $results/5_route.odb $results/5_route_pre_eco.odb
+}
+load_design 5_route_pre_eco.odb 5_route.sdc
+source $::env(TFE_FLOW)/common/padding.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Put a delay cell under every data input of the delta SRAMs. The frame
+# writer drives each data bit to two SRAMs of a pair, 400 um apart, and once
+# routed some of these pins came out over the SRAM's 0.6 ns slew limit at the
+# slow corner and short of its hold time at the fast one (top-route-3). A
+# plain buffer mended the slew, but the sharper edge raised the SRAM's hold
+# time by as much as the buffer's delay, so the cell must be a delay cell.
+set data_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match A_DIN* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend data_pins $iterm
+    }
+  }
+}
+puts "ECO: [llength $data_pins] delta SRAM data pins to delay"
+
+remove_fillers
+global_route -start_incremental
+
+set touched {}
+set buffers {}
+foreach iterm $data_pins {
+  lappend touched [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name] -location $location \
+    -buffer_name eco_sram_data_ -net_name eco_sram_data_net_
+  lappend touched [$iterm getNet]
+  lappend buffers [[[$iterm getNet] getFirstOutput] getInst]
+}
+
+# Legalize the new buffers alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $buffers} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Route again every net whose pins changed
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $results/maze.log -verbose 1
+
+# Repair the antennas of the rerouted nets, whose long wires now end on one
+# small gate
+source $::env(TFE_FLOW)/common/route_diodes.tcl
+
+# Fill the rows again and save over the router's database
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $results/5_route.odb
+puts "ECO: [llength $buffers] delay cells added, [llength $touched] nets routed again"

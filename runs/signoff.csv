@@ -1,0 +1,17 @@
+name,figure,value
+tfe_slice,bench_frame_drain_cycles,57
+tfe_slice,bench_pen_latency_cycles,18
+tfe_slice,bench_slice_channels,10
+tfe_slice,cell_area_um2,475659
+tfe_slice,core_area_um2,1.03081e+06
+tfe_slice,die_area_um2,1.09363e+06
+tfe_slice,excepted_endpoints,1414
+tfe_slice,exceptions,16
+tfe_slice,hold_slack_ns,0.048343
+tfe_slice,max_delays_ns,8
+tfe_slice,period_ns,8.695
+tfe_slice,power_mw,15.3642
+tfe_slice,setup_slack_ns,0.409875
+tfe_slice,synth_cells,23181
+tfe_slice,timed_endpoints,16006
+tfe_slice,wire_length_um,1.21681e+06
