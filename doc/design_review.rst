@@ -6,7 +6,7 @@ through it step by step and recomputing its budgets. Each row below is a fault
 shown by a failing case. Rows DR1 to DR12 come from the review of the first
 plan and rows R2-1 to R2-4 from a second review of the revised plan, and each
 fault is fixed in the specification. The last column names the bench run or
-flow check that covers it, and says where that check is not written yet.
+flow check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +72,9 @@ flow check that covers it, and says where that check is not written yet.
      - serious
      - After ``core_rst_n`` and on ``recalibrate`` the next frame seeds each
        node with a zero coefficient and its raw value as baseline.
-     - Bench run seed_decay from random node state. Gate-level runs from
-       random starts are not run yet.
+     - Bench run seed_decay from random node state, and the sign-off
+       command's gate-level runs of the slice from three random starts and
+       from all ones.
    * - DR7
      - ``adc_rst_n`` pulsed during a touch slot loses about five words while
        the core keeps counting. The NCO phase slips, the magnitudes come out
@@ -100,7 +101,8 @@ flow check that covers it, and says where that check is not written yet.
        rule: every asynchronous reset pin is its own domain's tfe_reset_sync
        output, and the other domain's reset enters only through a tfe_sync on
        the flop's clock (register port and sample FIFO). The four-state reset
-       simulation is not written yet.
+       simulation (``make reset-sim``) finds no control output unknown after
+       reset.
    * - DR9
      - A slot table that runs touch lines 1 to 31 and then 0 starts pair (0, 1)
        with line 31's pen magnitudes in the odd register set. Line 1 then
@@ -118,11 +120,13 @@ flow check that covers it, and says where that check is not written yet.
      - serious
      - The row origin keeps the pads of alternate rails clear, and the other
        rails join a clear neighbour of the same net by Metal2 straps under
-       each TopMetal1 strap. The compliance report checks all Metal5 shapes,
-       via pads and supply wires included.
-     - Floorplan check on the placed databases of both levels (no supply
-       shape on a reserved Metal5 track). The compliance report on routed
-       databases is not written yet.
+       each TopMetal1 strap. The TopVia1 pads of the kept stacks are 0.62 um
+       tall, so they move 0.03 um away from the nearest track to keep the
+       wide-metal spacing of 0.24 um. The compliance report checks all
+       Metal5 shapes, via pads and supply wires included.
+     - Floorplan check on the placed and routed databases of both levels,
+       and the routed compliance report (``make slice-checks top-checks``):
+       no Metal5 shape within spacing of a reserved track.
    * - DR11
      - The platform's track script sets the Metal5 pitch to 0.48 um. A slice
        on the 1.68 um grid then sits off the top's tracks, and its reserved

@@ -32,6 +32,28 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $data_pins] delta SRAM data pins to delay"
 
+# Delay the first register of each of the top's own scan chains as well. Its
+# scan input comes straight from the port buffer, and shift mode at the fast
+# corner left it 7 ps short of hold (top-route-3 after the first ECO).
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]] || [$port getNet] eq "NULL"} {
+    continue
+  }
+  foreach port_load [[$port getNet] getITerms] {
+    set output [[$port_load getInst] findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set buffered [$output getNet]
+    foreach iterm [$buffered getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        lappend data_pins $iterm
+      }
+    }
+  }
+}
+puts "ECO: [llength $data_pins] pins to delay with the first registers of the top's chains"
+
 remove_fillers
 global_route -start_incremental
 
