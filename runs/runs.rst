@@ -183,3 +183,15 @@ core.
      - 14,185
      - 58.4%
      - top-route-2.rst
+   * - top-route-3
+     - 133513f
+     - top, C = 10
+     - GDS, with three rounds of routed ECO
+     - +0.160
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 15,424
+     - 58.6%
+     - top-route-3.rst
