@@ -22,11 +22,14 @@ changed since, and any later change to them needs a reason from a report, a
 review or a failing test.
 
 Both levels reach GDS. The slice is signed off: its whole sign-off run ends in
-SIGNOFF PASS (28 checks passed, run at commit 00f8af7 on route-4, figures in `runs/signoff.csv`). The top's whole sign-off run on top-route-3 (run at commit 133513f) has
-passed 26 checks, among them slack, electrical, clocks, routing, antenna,
-grid, IR, power, equivalence, crossings and the gate-level bench, while its
-DRC and LVS decks were still running when this was written. The top is not
-signed off until that run ends in SIGNOFF PASS.
+SIGNOFF PASS (28 checks passed, run at commit 00f8af7 on route-4, figures in `runs/signoff.csv`). The top's whole sign-off run on top-route-3 (run at commit 133513f, 6,348 s
+for its DRC) ends in SIGNOFF FAIL: 27 checks passed, among them slack,
+electrical, clocks, routing, antenna, grid, IR, power, equivalence,
+crossings, goals and the gate-level bench, and two failed. DRC finds 5,120
+markers of the 5 nm grid rule on metal1_pin inside slice 3, which are not
+traced yet. LVS can't take the slice as signed off, because the top's
+configuration gives the slice macro no GDS. Both stand in `signoff/pending`.
+The top is not signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -35,7 +38,7 @@ signed off until that run ends in SIGNOFF PASS.
 | Flat timing of the whole block | no negative slack | setup +0.052 ns (slow), hold +0.018 ns (fast), every mode; paths across slice edges +4.006 ns setup and +0.072 ns hold at least | `make flat-timing` on route-4 and top-route-3, 133513f |
 | Core clock insertion delay | at most 5.1 ns | 3.497 ns (slow corner, delta SRAM clock pin) | `make flat-timing` on route-4 and top-route-3, 133513f |
 | Core clock skew across partitions | at most 0.7 ns | 0.663 ns (slow), 0.295 ns (fast) | `make flat-timing` on route-4 and top-route-3, 133513f |
-| Static IR drop, slice plus top | at most 3% a rail | slice 0.063% (VSS) and 0.055% (VDD); the top passes its 1% share in sign-off, and the total waits for the top run's report | slice sign-off run at 00f8af7, top run at 133513f |
+| Static IR drop, slice plus top | at most 3% a rail | VDD 0.251% (slice 0.055% + top 0.196%), VSS 0.262% (slice 0.063% + top 0.199%), `make ir-total` | slice sign-off run at 00f8af7, top run at 133513f |
 | Placed cells, four slices and top | about 82,000 | 120,701 standard cells after routing (4 x 26,629 + 14,185), not met | route-4 and top-route-3 |
 | SRAMs | 16 | 16 | route-4, top-route-3 |
 | Pen report latency | at most 20 core cycles | 18 | bench workload, slice sign-off run at 00f8af7 |
@@ -62,6 +65,9 @@ set to 10, the value that comes nearest the planned total (see
   against about 60 mm on Metal4 and Metal5. Global routing holds them to the
   trunk layers, but the detailed router takes short hops between nearby clock
   buffers lower down. Listed in `signoff/pending` (`runs/rule-compliance.rst`).
+- The top's sign-off run fails on DRC (5,120 off-grid metal1_pin markers
+  inside slice 3) and LVS (the slice macro has no GDS in the configuration).
+  Both are listed in `signoff/pending`.
 - The placed cell count is 121,940 standard cells against the planned 82,000.
   Listed in `signoff/pending`.
 - Flat setup slack inside the slices reads +0.052 ns, where the slice timed
