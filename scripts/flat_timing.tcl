@@ -65,7 +65,16 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The kit has no 1.32 V cell view at -55 C, so the fast corner pairs the
 # cells at -40 C with the SRAMs at -55 C, as the flow does.
 set views [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
-set liberty [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[lindex $views 0].lib]
+# Take the cells from the flow's platform, whose views the flow and the
+# sign-off time both levels with. The kit's own cell views are a later
+# revision with pin capacitance ranges, and their upper ends cost the slices'
+# worst path 0.36 ns at the slow corner, so mixing them in breaks the
+# comparison with either level's own timing.
+if {![info exists ::env(FLOW_HOME)]} {
+  result input 0 "FLOW_HOME is not set, so the platform's cell views can't be found"
+  stop
+}
+set liberty [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[lindex $views 0].lib]
 foreach sram {256x32 512x16 512x32} {
   lappend liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${sram}_c2_bm_bist_[lindex $views 1].lib
 }
@@ -310,22 +319,27 @@ foreach {direction from to} [list "slice to top" $slice_registers $top_registers
   }
 }
 
+# Give the late arrival of core_clk's edge at a pin, empty where it has none
+proc late_arrival {pin edge} {
+  set late ""
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] $edge max] {
+    if {[lindex $key 0] eq "core_clk" && ($late eq "" || $time > $late)} {
+      set late $time
+    }
+  }
+  return $late
+}
+
 # Take the late arrival of core_clk's active edge at every flop and SRAM
 # clock pin. Clock gates pass the clock on, so active_edge leaves them out.
 sta::worst_slack_cmd max
 set sinks {}
 foreach pin [sta::all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  set edge [::clock_arrival::active_edge $vertex]
+  set edge [::clock_arrival::active_edge [lindex [$pin vertices] 0]]
   if {$edge eq ""} {
     continue
   }
-  set late ""
-  dict for {key time} [::clock_arrival::edges $vertex $edge max] {
-    if {[lindex $key 0] eq "core_clk" && ($late eq "" || $time > $late)} {
-      set late $time
-    }
-  }
+  set late [late_arrival $pin $edge]
   if {$late eq ""} {
     continue
   }
@@ -335,8 +349,26 @@ foreach pin [sta::all_registers -clock_pins] {
   dict lappend sinks $partition [list [sta::time_sta_ui $late] $kind $name]
 }
 
+# Take the late arrival at each slice's clock pin. The pin is hierarchical, so
+# the latest of the cells it drives inside the slice stands for it.
+set pin_times {}
+foreach instance [lrange $partitions 1 end] {
+  set times {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $instance/core_clk]] {
+    set late [late_arrival $load rise]
+    if {$late ne ""} {
+      lappend times [sta::time_sta_ui $late]
+    }
+  }
+  if {[llength $times]} {
+    dict set pin_times $instance [tcl::mathfunc::max {*}$times]
+  } else {
+    result clock_pin 0 "core_clk reaches no cell behind $instance/core_clk"
+  }
+}
+
 # Print the arrivals by partition
-set table [format "%-9s %6s %6s %8s %8s %8s  %s" partition sinks srams "min ns" "mean ns" "max ns" "latest sink"]
+set table [format "%-9s %6s %6s %8s %8s %8s %8s  %s" partition sinks srams "pin ns" "min ns" "mean ns" "max ns" "latest sink"]
 set all_times {}
 foreach partition $partitions {
   if {![dict exists $sinks $partition]} {
@@ -347,10 +379,17 @@ foreach partition $partitions {
   set times [lmap sink $list {lindex $sink 0}]
   set srams [llength [lsearch -all -index 1 $list sram]]
   set latest [lindex [lsort -real -decreasing -index 0 $list] 0]
+  set pin [expr {[dict exists $pin_times $partition] ? [format %.3f [dict get $pin_times $partition]] : "-"}]
   lappend all_times {*}$times
-  append table "\n" [format "%-9s %6d %6d %8.3f %8.3f %8.3f  %s" $partition [llength $times] $srams \
+  append table "\n" [format "%-9s %6d %6d %8s %8.3f %8.3f %8.3f  %s" $partition [llength $times] $srams $pin \
     [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
     [tcl::mathfunc::max {*}$times] [lindex $latest 2]]
+}
+if {[dict size $pin_times]} {
+  set pins [dict values $pin_times]
+  append table "\n" [format "slice clock pins %.3f to %.3f ns, spread %.3f ns" \
+    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \
+    [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
 }
 puts $table
 append_report "core_clk arrival at the sinks, late" $table
