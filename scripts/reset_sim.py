@@ -5,14 +5,18 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
-import threading
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "ownsim" / "reset"
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import scan_shift_sim as netlists  # noqa: E402
+from scan_shift_sim import Failure, local, run  # noqa: E402
+
+# Label the shared netlist steps with this check's name
+netlists.TOOL = "reset_sim"
+ROOT = netlists.ROOT
+BUILD = Path(os.environ.get("OWNSIM_OUT", ROOT / "build" / "ownsim")) / "reset"
 BENCH = ROOT / "tests" / "ownsim" / "reset_tb.sv"
 CLOCK_GATE_MODEL = ROOT / "tb" / "sim" / "sg13g2_slgcp_1.v"
 SRAM_DIR = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
@@ -22,8 +26,8 @@ SRAM_MODELS = [
     "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
-COMPILE_SECONDS = 120
-SIMULATION_SECONDS = 300
+COMPILE_SECONDS = {"rtl": 120, "final": 600}
+SIMULATION_SECONDS = {"rtl": 300, "final": 600}
 PHASES = 7
 RUNS = [
     ("all", []),
@@ -32,46 +36,12 @@ RUNS = [
 
 FAULT_FILE = "rtl/tfe_slot_scheduler.sv"
 FAULT_LINE = "      afe_drive_sel <= '0;\n"
-
-
-class Failure(Exception):
-    pass
-
-
-def local(path):
-    return os.path.relpath(path, ROOT)
+FAULT_PORT = "afe_drive_sel"
+PACKAGE = "rtl/tfe_pkg.sv"
 
 
 def say(message):
     print(f"reset_sim: {message}", flush=True)
-
-
-# Run a tool with a time limit, keep its output in a log, and echo the
-# bench's own progress lines
-def run(command, seconds, log, echo=False):
-    say(f"running {' '.join(str(part) for part in command[:4])} ... (log {local(log)})")
-    start = time.time()
-    with open(log, "w") as stream:
-        process = subprocess.Popen([str(part) for part in command], stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True, errors="replace", cwd=ROOT)
-        timer = threading.Timer(seconds, process.kill)
-        timer.start()
-        try:
-            for line in process.stdout:
-                stream.write(line)
-                if echo and line.startswith("reset_sim: "):
-                    print(line, end="", flush=True)
-            process.wait()
-        finally:
-            timer.cancel()
-    elapsed = time.time() - start
-    if elapsed >= seconds:
-        raise Failure(f"{command[0]} timed out after {seconds} s")
-    if process.returncode != 0:
-        tail = log.read_text(errors="replace").strip().splitlines()[-5:]
-        raise Failure(f"{command[0]} exited with {process.returncode}: " + " | ".join(tail))
-    say(f"{command[0]} took {elapsed:.1f} s")
-    return elapsed
 
 
 # Copy the scheduler with the reset of afe_drive_sel taken out
@@ -86,11 +56,74 @@ def plant_fault(folder):
     return faulty
 
 
+# Follow a net back through buffers and inverters to the register driving it
+def register_of(netlist, net):
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if net in netlist.assigned_to:
+            net = netlist.assigned_to[net]
+            continue
+        if net not in netlist.drivers:
+            return None
+        index = netlist.drivers[net][0]
+        cell = netlist.module.instances[index].cell
+        if netlists.SEQUENTIAL.fullmatch(cell):
+            return index
+        if not (netlists.BUFFER.fullmatch(cell) or netlists.INVERTER.fullmatch(cell)):
+            return None
+        net = netlist.module.instances[index].pins.get("A", "")
+    return None
+
+
+# Copy the top netlist with the reset pin of every afe_drive_sel register tied high
+def plant_netlist_fault(path, netlist, folder):
+    instances = netlist.module.instances
+    registers = set()
+    for bit in netlist.module.bits(FAULT_PORT):
+        index = register_of(netlist, bit)
+        if index is None:
+            raise Failure(f"fault: no register drives {bit} in {local(path)}")
+        registers.add(index)
+    text = path.read_text()
+    for index in sorted(registers, key=lambda index: instances[index].start, reverse=True):
+        instance = instances[index]
+        statement = text[instance.start:instance.end]
+        changed, count = re.subn(r"\.RESET_B\((?:[^()]*)\)", ".RESET_B(1'b1)", statement)
+        if count != 1:
+            raise Failure(f"fault: {instance.name} has no reset pin to tie off")
+        text = text[:instance.start] + changed + text[instance.end:]
+    faulty = folder / f"{path.stem}_fault.v"
+    faulty.write_text(text)
+    names = ", ".join(sorted(instances[index].name for index in registers))
+    say(f"fault: {len(registers)} {FAULT_PORT} registers have their reset tied off ({names}) in {local(faulty)}")
+    return faulty
+
+
+# Write both final netlists from their databases, check them against the
+# flow's own netlists, and list the sources with the cell models
+def final_sources(folder, fault):
+    slice_path = netlists.write_netlist("tfe_slice", folder, "final")
+    say("tfe_slice: reading netlist")
+    slice_module = netlists.Parser(slice_path.read_text()).modules({})["tfe_slice"]
+    netlists.check_final("tfe_slice", slice_module, folder)
+
+    top_path = netlists.write_netlist("tfe_top", folder, "final")
+    say("tfe_top: reading netlist")
+    top_module = netlists.Parser(top_path.read_text()).modules(netlists.slice_pin_ranges(slice_module))["tfe_top"]
+    netlists.check_final("tfe_top", top_module, folder)
+    if fault:
+        top_path = plant_netlist_fault(top_path, netlists.Netlist(top_module, netlists.cell_outputs()), folder)
+
+    cells = netlists.delayed_cell_models(folder)
+    return [ROOT / PACKAGE, top_path, slice_path, cells, netlists.CELL_PRIMITIVES]
+
+
 # Run the bench once and read its counts
-def check_run(image, folder, name, plusargs):
+def check_run(image, folder, name, plusargs, stage):
     say(f"run {name}: first reset {'core_rst_n only' if plusargs else 'all three'}")
     log = folder / f"sim_{name}.log"
-    run(["vvp", "-n", image, *plusargs], SIMULATION_SECONDS, log, echo=True)
+    run(["vvp", "-n", image, *plusargs], SIMULATION_SECONDS[stage], log, echo=r"reset_sim: ")
     text = log.read_text(errors="replace")
     errors = re.findall(r"^(?:VVP ERROR|ERROR|FATAL|Error).*$", text, re.M)
     if errors:
@@ -113,9 +146,14 @@ def check_run(image, folder, name, plusargs):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of tfe_top")
-    parser.add_argument("--fault", action="store_true", help="take the reset of afe_drive_sel out of a copy of the RTL")
+    parser.add_argument("--stage", choices=["rtl", "final"], default="rtl",
+                        help="simulate the RTL (default) or the final netlists of the top and its slices")
+    parser.add_argument("--fault", action="store_true",
+                        help="take the reset of afe_drive_sel out of a copy of the RTL or the top netlist")
     options = parser.parse_args()
     folder = BUILD / ("fault" if options.fault else "run")
+    if options.stage == "final":
+        folder = BUILD / ("final_fault" if options.fault else "final")
     folder.mkdir(parents=True, exist_ok=True)
 
     start = time.time()
@@ -124,20 +162,35 @@ def main():
         design = json.loads((ROOT / "design.json").read_text())
         if design["top"] != "tfe_top":
             raise Failure(f"design.json names {design['top']} as top")
-        rtl = [ROOT / name for name in design["files"]]
-        if options.fault:
-            faulty = plant_fault(folder)
-            rtl = [faulty if path == ROOT / FAULT_FILE else path for path in rtl]
-        sources = [*rtl, BENCH, CLOCK_GATE_MODEL, *(SRAM_DIR / name for name in SRAM_MODELS)]
-        for source in sources:
-            if not source.is_file():
-                raise Failure(f"{source} is missing")
-
-        # Icarus cannot run the RTL's concurrent assertions, so they are skipped
         image = folder / "reset_tb.vvp"
-        run(["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", "reset_tb", "-o", image, *sources],
-            COMPILE_SECONDS, folder / "compile.log")
-        results = [check_run(image, folder, name, plusargs) for name, plusargs in RUNS]
+        image.unlink(missing_ok=True)
+        compile_log = folder / "compile.log"
+        if options.stage == "rtl":
+            rtl = [ROOT / name for name in design["files"]]
+            if options.fault:
+                faulty = plant_fault(folder)
+                rtl = [faulty if path == ROOT / FAULT_FILE else path for path in rtl]
+            sources = [*rtl, BENCH, CLOCK_GATE_MODEL, *(SRAM_DIR / name for name in SRAM_MODELS)]
+            for source in sources:
+                if not source.is_file():
+                    raise Failure(f"{source} is missing")
+
+            # Icarus cannot run the RTL's concurrent assertions, so they are skipped
+            run(["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", "reset_tb", "-o", image,
+                 *sources], COMPILE_SECONDS["rtl"], compile_log)
+        else:
+            sources = [*final_sources(folder, options.fault), BENCH, *(SRAM_DIR / name for name in SRAM_MODELS)]
+            for source in sources:
+                if not source.is_file():
+                    raise Failure(f"{source} is missing")
+            run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "reset_tb", "-o", image, *sources],
+                COMPILE_SECONDS["final"], compile_log)
+
+            # A port of the wrong width is only a warning in Icarus
+            ports = re.findall(r"^.*warning: Port .*$", compile_log.read_text(errors="replace"), re.M)
+            if ports:
+                raise Failure(f"iverilog found {len(ports)} port mismatches, the first: {ports[0]}")
+        results = [check_run(image, folder, name, plusargs, options.stage) for name, plusargs in RUNS]
         passed = all(results)
     except Failure as error:
         say(f"error: {error}")

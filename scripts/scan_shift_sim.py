@@ -2,8 +2,10 @@
 # Scan shift simulation
 
 import argparse
+import hashlib
 import os
 import re
+import signal
 import subprocess
 import sys
 import threading
@@ -11,7 +13,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "ownsim" / "scan_shift"
+BUILD = Path(os.environ.get("OWNSIM_OUT", ROOT / "build" / "ownsim")) / "scan_shift"
 PDK = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref"
 CELL_MODELS = PDK / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"
 CELL_PRIMITIVES = PDK / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v"
@@ -24,15 +26,25 @@ SRAM_MODELS = [
 ]
 
 
-def database(level):
-    return ROOT / "build" / "flow" / level / "results" / "ihp-sg13g2" / level / "base" / "3_place.odb"
+STAGES = {"place": "3_place", "final": "6_final"}
+STAGE_NAMES = {"place": "placed", "final": "final"}
+
+
+def results(level):
+    return ROOT / "build" / "flow" / level / "results" / "ihp-sg13g2" / level / "base"
+
+
+def database(level, stage="place"):
+    return results(level) / f"{STAGES[stage]}.odb"
 
 
 SHIFT_PERIOD_NS = 40
 PATTERN_BITS = 128
 OPENROAD_SECONDS = 300
-COMPILE_SECONDS = 300
-SIMULATION_SECONDS = 300
+
+# The final netlists carry every fill cell, so Icarus takes longer on them
+COMPILE_SECONDS = {"place": 300, "final": 600}
+SIMULATION_SECONDS = {"place": 300, "final": 600}
 
 CLOCK_PORTS = ("core_clk", "adc_clk", "reg_clk")
 RESET_PORTS = ("core_rst_n", "adc_rst_n", "reg_rst_n")
@@ -48,11 +60,15 @@ class Failure(Exception):
 
 
 def local(path):
-    return os.path.relpath(path, ROOT)
+    relative = os.path.relpath(path, ROOT)
+    return str(path) if relative.startswith("..") else relative
+
+
+TOOL = "scan_shift"
 
 
 def say(message):
-    print(f"scan_shift: {message}", flush=True)
+    print(f"{TOOL}: {message}", flush=True)
 
 
 # The last chain of a slice is on adc_clk and the last of the top on reg_clk.
@@ -417,20 +433,29 @@ def trace_level(level, netlist, blocks):
 
 # Tools
 
+# Kill the whole process group on a time-out, because iverilog runs its
+# preprocessor and compiler as children
+def kill_group(process):
+    try:
+        os.killpg(process.pid, signal.SIGKILL)
+    except ProcessLookupError:
+        pass
+
+
 # Run a tool with a time limit, keep its output in a log, and echo the
-# bench's progress lines
-def run(command, seconds, log, environment=None, echo=False):
+# lines that match echo
+def run(command, seconds, log, environment=None, echo=None):
     say(f"running {' '.join(str(part) for part in command[:3])} ... (log {local(log)})")
     start = time.time()
     with open(log, "w") as stream:
         process = subprocess.Popen([str(part) for part in command], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                   text=True, errors="replace", env=environment, cwd=ROOT)
-        timer = threading.Timer(seconds, process.kill)
+                                   text=True, errors="replace", env=environment, cwd=ROOT, start_new_session=True)
+        timer = threading.Timer(seconds, kill_group, [process])
         timer.start()
         try:
             for line in process.stdout:
                 stream.write(line)
-                if echo and re.match(r"scan_shift: bench: (cycle|done|\d+ chains)", line):
+                if echo and re.match(echo, line):
                     print(line, end="", flush=True)
             process.wait()
         finally:
@@ -445,19 +470,76 @@ def run(command, seconds, log, environment=None, echo=False):
     return elapsed
 
 
-def write_netlist(level, folder):
-    source = database(level)
+def write_netlist(level, folder, stage="place"):
+    source = database(level, stage)
     if not source.is_file():
-        raise Failure(f"{level}: placed database {local(source)} is missing")
+        raise Failure(f"{level}: {STAGE_NAMES[stage]} database {local(source)} is missing")
     stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(source.stat().st_mtime))
-    say(f"{level}: placed database {local(source)} of {stamp}")
+    line = f"{level}: {STAGE_NAMES[stage]} database {local(source)} of {stamp}"
+    say(line if stage == "place" else f"{line}, sha256 {digest(source)}")
+
+    # Remove the last run's netlist so that a silent OpenROAD failure cannot reuse it
     netlist = folder / f"{level}.v"
+    netlist.unlink(missing_ok=True)
     environment = dict(os.environ, SCAN_ODB=str(source), SCAN_NETLIST=str(netlist))
     run(["openroad", "-exit", "-no_init", "-threads", "1", ROOT / "scripts" / "scan_shift_sim.tcl"],
         OPENROAD_SECONDS, folder / f"{level}_netlist.log", environment)
     if not netlist.is_file():
         raise Failure(f"{level}: OpenROAD wrote no netlist")
     return netlist
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()[:16]
+
+
+# Final netlists
+
+PHYSICAL = re.compile(r"sg13g2_(fill_\d+|decap_\d+|antennanp)")
+STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+
+
+# Check that the written netlist holds every instance of the database, and
+# that the flow's own netlist differs from it only by physical cells
+def check_final(level, module, folder):
+    log = (folder / f"{level}_netlist.log").read_text(errors="replace")
+    counted = re.search(r"scan netlist: \S+, (\d+) instances", log)
+    if not counted:
+        raise Failure(f"{level}: the OpenROAD log gives no instance count")
+    if int(counted.group(1)) != len(module.instances):
+        raise Failure(f"{level}: the database holds {counted.group(1)} instances, "
+                      f"the written netlist {len(module.instances)}")
+
+    flow_netlist = results(level) / "6_final.v"
+    if not flow_netlist.is_file():
+        raise Failure(f"{level}: final netlist {local(flow_netlist)} is missing")
+    flow = {name: cell for cell, name in STATEMENT.findall(flow_netlist.read_text()) if cell != "module"}
+    written = {instance.name: instance.cell for instance in module.instances}
+    differ = [name for name, cell in flow.items() if written.get(name) != cell]
+    extra = [name for name, cell in written.items() if name not in flow and not PHYSICAL.fullmatch(cell)]
+    if differ or extra:
+        sample = ", ".join((differ + extra)[:5])
+        raise Failure(f"{level}: {local(flow_netlist)} and the database disagree on {len(differ)} instances "
+                      f"and the database has {len(extra)} more logic instances ({sample})")
+    say(f"{level}: {local(flow_netlist)} agrees with the database on its {len(flow)} instances")
+
+    # Count the cells that the flow and the ECO added
+    cells = [instance.cell for instance in module.instances]
+    names = [instance.name.lstrip("\\") for instance in module.instances]
+    groups = [
+        ("clock tree buffers", sum(name.startswith(("clkbuf_", "clkload")) for name in names)),
+        ("hold buffers", sum(name.startswith("hold") for name in names)),
+        ("ECO cells", sum(name.startswith("eco_") for name in names)),
+        ("delay cells", sum(bool(re.match(r"sg13g2_dlygate", cell)) for cell in cells)),
+        ("antenna diodes", sum(cell == "sg13g2_antennanp" for cell in cells)),
+        ("tie cells", sum(bool(re.match(r"sg13g2_tie(hi|lo)$", cell)) for cell in cells)),
+        ("fill cells", sum(bool(re.match(r"sg13g2_(fill|decap)_", cell)) for cell in cells)),
+    ]
+    say(f"{level}: {len(cells)} instances, " + ", ".join(f"{count} {name}" for name, count in groups))
 
 
 # Give every flop and latch output a 0.1 ns delay. With zero delay, a flop
@@ -583,7 +665,7 @@ def bench_text(module, chains):
     return "\n".join(lines)
 
 
-def simulate(level, folder, netlists, module, chains, cells):
+def simulate(level, folder, netlists, module, chains, cells, stage="place"):
     bench = folder / f"{level}_bench.sv"
     bench.write_text(bench_text(module, chains))
     image = folder / f"{level}.vvp"
@@ -592,9 +674,10 @@ def simulate(level, folder, netlists, module, chains, cells):
         if not Path(source).is_file():
             raise Failure(f"{source} is missing")
     compile_time = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_bench", "-o", image, *sources],
-                       COMPILE_SECONDS, folder / f"{level}_compile.log")
+                       COMPILE_SECONDS[stage], folder / f"{level}_compile.log")
     log = folder / f"{level}_sim.log"
-    simulation_time = run(["vvp", "-n", image], SIMULATION_SECONDS, log, echo=True)
+    simulation_time = run(["vvp", "-n", image], SIMULATION_SECONDS[stage], log,
+                          echo=r"scan_shift: bench: (cycle|done|\d+ chains)")
     errors = re.findall(r"^(?:VVP ERROR|ERROR|FATAL|Error).*$", log.read_text(errors="replace"), re.M)
     if errors:
         raise Failure(f"{level}: the simulator reported {len(errors)} errors, the first: {errors[0]}")
@@ -649,8 +732,15 @@ def plant_fault(netlist_path, netlist, chains, kind, folder):
     return faulty
 
 
+def slice_pin_ranges(slice_module):
+    return {("tfe_slice", name): bounds for name, bounds in slice_module.ranges.items()
+            if name in slice_module.directions}
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Scan shift simulation of the placed netlists")
+    parser = argparse.ArgumentParser(description="Scan shift simulation of the placed or final netlists")
+    parser.add_argument("--stage", choices=list(STAGES), default="place",
+                        help="read 3_place.odb (default) or the routed 6_final.odb of each level")
     parser.add_argument("--level", choices=["tfe_slice", "tfe_top", "both"], default="both")
     parser.add_argument("--fault", choices=["cut", "enable"],
                         help="plant a fault in the slice netlist (cut a scan input, or tie a scan enable low)")
@@ -659,6 +749,8 @@ def main():
     if options.fault:
         levels = ["tfe_slice"]
     folder = BUILD / (f"fault_{options.fault}" if options.fault else "run")
+    if options.stage != "place":
+        folder = BUILD / (f"{options.stage}_fault_{options.fault}" if options.fault else options.stage)
     folder.mkdir(parents=True, exist_ok=True)
 
     start = time.time()
@@ -668,9 +760,11 @@ def main():
         outputs = cell_outputs()
 
         # Write and trace the slice once, since the top needs it too
-        slice_path = write_netlist("tfe_slice", folder)
+        slice_path = write_netlist("tfe_slice", folder, options.stage)
         say("tfe_slice: reading netlist")
         slice_module = Parser(slice_path.read_text()).modules({})["tfe_slice"]
+        if options.stage == "final":
+            check_final("tfe_slice", slice_module, folder)
         slice_netlist = Netlist(slice_module, outputs)
         slice_chains, problems = trace_level("tfe_slice", slice_netlist, {})
 
@@ -684,21 +778,21 @@ def main():
             say(f"tfe_slice: FAIL {problem}")
         failed += len(problems)
         if "tfe_slice" in levels:
-            failed += simulate("tfe_slice", folder, [slice_path], slice_module, slice_chains, cells)
+            failed += simulate("tfe_slice", folder, [slice_path], slice_module, slice_chains, cells, options.stage)
 
         if "tfe_top" in levels:
-            top_path = write_netlist("tfe_top", folder)
+            top_path = write_netlist("tfe_top", folder, options.stage)
             say("tfe_top: reading netlist")
-            ranges = {("tfe_slice", name): bounds for name, bounds in slice_module.ranges.items()
-                      if name in slice_module.directions}
-            top_module = Parser(top_path.read_text()).modules(ranges)["tfe_top"]
+            top_module = Parser(top_path.read_text()).modules(slice_pin_ranges(slice_module))["tfe_top"]
+            if options.stage == "final":
+                check_final("tfe_top", top_module, folder)
             top_netlist = Netlist(top_module, outputs)
             blocks = {"tfe_slice": slice_chains}
             top_chains, problems = trace_level("tfe_top", top_netlist, blocks)
             for problem in problems:
                 say(f"tfe_top: FAIL {problem}")
             failed += len(problems)
-            failed += simulate("tfe_top", folder, [top_path, slice_path], top_module, top_chains, cells)
+            failed += simulate("tfe_top", folder, [top_path, slice_path], top_module, top_chains, cells, options.stage)
     except Failure as error:
         say(f"error: {error}")
         failed += 1

@@ -1,4 +1,4 @@
-# Placed netlist for scan simulation
+# Netlist of a placed or final database for simulation
 
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
