@@ -69,35 +69,22 @@ flow-check-fault: slice-place
 	  CHECK_ODB=build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base/3_place.odb $(CHECK_FLOORPLAN)
 
 # Sign-off from a clean checkout: both levels to GDS with their routed
-# checks, the sign-off command on each level, and the project's own checks.
-# Every step runs even when one before it fails, and the target fails at the
-# end if any did.
-SIGNOFF_STEPS = slice-checks top-checks signoff-slice signoff-top flow-check-routed flat-timing \
-	topmetal2-check ir-total scan-shift-sim reset-sim own-check-faults flat-timing-fault topmetal2-check-fault ir-total-fault
-
+# checks, the sign-off command on each level, the project's own checks and
+# each of them on a bad input, and the hand-off views. Every step runs even
+# when one before it fails, and the target fails at the end if any did.
 .PHONY: signoff signoff-slice signoff-top flow-check-routed
 
 signoff:
-	@mkdir -p build/logs
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step FLOW_CORES=6 > build/logs/signoff-$$step.log 2>&1; then \
-	    echo "signoff: $$step passed"; \
-	  else \
-	    echo "signoff: $$step FAILED (build/logs/signoff-$$step.log)"; failed="$$failed $$step"; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	bash scripts/signoff.sh
 
-# The sign-off command on each level. OPEN, where every miss is listed in
-# signoff/pending, exits 0.
+# The sign-off command on each level, which records its figures in
+# runs/signoff.csv for the next run to hold to. OPEN, where every miss is
+# listed in signoff/pending, exits 0.
 signoff-slice: slice-views
-	signoff run signoff/tfe_slice.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/tfe_slice.toml -j $(SIGNOFF_CORES) --record
 
 signoff-top: top-final
-	signoff run signoff/tfe_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/tfe_top.toml -j $(SIGNOFF_CORES) --record
 
 # The floorplan and scan check on both routed levels
 flow-check-routed: slice-final top-final
@@ -108,3 +95,5 @@ include flow/flow.mk
 include scripts/ownsim.mk
 include scripts/power.mk
 include scripts/flat.mk
+include scripts/antenna.mk
+include flow/handoff.mk

@@ -137,8 +137,8 @@ flow-check: slice-place top-place
 ROUTE_CORES = 6
 SLICE_ROUTE_ORFS = $(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES)
 SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place $(addprefix $(COMMON)/,cts_repair.tcl cts_trunks.tcl cts_latency.tcl)
-SLICE_GRT_INPUTS = $(SLICE_STAMPS)/cts $(addprefix $(COMMON)/,route_layers.tcl route_antennas.tcl cts_trunks.tcl)
-SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/grt $(COMMON)/route_diodes.tcl
+SLICE_GRT_INPUTS = $(SLICE_STAMPS)/cts $(addprefix $(COMMON)/,route_layers.tcl route_antennas.tcl cts_trunks.tcl route_trunks.tcl diodes.tcl padding.tcl)
+SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/grt $(addprefix $(COMMON)/,route_diodes.tcl diodes.tcl)
 SLICE_FINAL_INPUTS = $(SLICE_STAMPS)/route
 SLICE_SIGNOFF_SDC = $(addprefix $(PROJECT_ROOT)/constraints/tfe_slice.,func.sdc shift.sdc)
 
@@ -148,9 +148,15 @@ slice-cts: slice-place
 	$(call stage,$(SLICE_STAMPS)/cts,$(SLICE_CTS_INPUTS),$(SLICE_ROUTE_ORFS) do-4_1_cts do-4_cts)
 
 # Global routing fails on any overflow, so a detailed route only starts from a
-# clean global route
+# clean global route. The clock trunks are then routed on their own layers.
+TRUNK_PASSES = 6
+trunks = for pass in $$(seq 1 $(TRUNK_PASSES)); do \
+    $(1) run RUN_SCRIPT=$(COMMON)/route_trunks.tcl TFE_TRUNK_PASS=$$pass TFE_TRUNK_PASSES=$(TRUNK_PASSES) \
+      RUN_LOG_NAME_STEM=5_1_trunks_$$pass || exit 1; \
+  done
+
 slice-grt: slice-cts
-	$(call stage,$(SLICE_STAMPS)/grt,$(SLICE_GRT_INPUTS),$(SLICE_ROUTE_ORFS) do-5_1_grt)
+	$(call stage,$(SLICE_STAMPS)/grt,$(SLICE_GRT_INPUTS),$(SLICE_ROUTE_ORFS) do-5_1_grt && $(call trunks,$(SLICE_ROUTE_ORFS)))
 
 slice-route: slice-grt
 	$(call stage,$(SLICE_STAMPS)/route,$(SLICE_ROUTE_INPUTS),$(SLICE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -177,11 +183,11 @@ slice-views: slice-final
 
 # Top, clock tree to GDS
 TOP_ROUTE_ORFS = $(TOP_ORFS) NUM_CORES=$(ROUTE_CORES)
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(FLOW_ROOT)/tfe_top/pre_cts.tcl \
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(addprefix $(FLOW_ROOT)/tfe_top/,pre_cts.tcl cts_balance.tcl) \
 	$(addprefix $(COMMON)/,cts_repair.tcl cts_trunks.tcl cts_latency.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(addprefix $(FLOW_ROOT)/tfe_top/,global_route.tcl slice_diodes.tcl) \
-	$(addprefix $(COMMON)/,route_layers.tcl route_antennas.tcl cts_trunks.tcl)
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(COMMON)/route_diodes.tcl
+	$(addprefix $(COMMON)/,route_layers.tcl route_antennas.tcl cts_trunks.tcl route_trunks.tcl diodes.tcl padding.tcl)
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(addprefix $(COMMON)/,route_diodes.tcl diodes.tcl)
 TOP_SIGNOFF_SDC = $(addprefix $(PROJECT_ROOT)/constraints/tfe_top.,func.sdc shift.sdc)
 
 .PHONY: top-cts top-grt top-route top-eco top-final top-checks
@@ -190,7 +196,7 @@ top-cts: top-place
 	$(call stage,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS),$(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts)
 
 top-grt: top-cts
-	$(call stage,$(TOP_STAMPS)/grt,$(TOP_GRT_INPUTS),$(TOP_ROUTE_ORFS) do-5_1_grt)
+	$(call stage,$(TOP_STAMPS)/grt,$(TOP_GRT_INPUTS),$(TOP_ROUTE_ORFS) do-5_1_grt && $(call trunks,$(TOP_ROUTE_ORFS)))
 
 top-route: top-grt
 	$(call stage,$(TOP_STAMPS)/route,$(TOP_ROUTE_INPUTS),rm -f $(TOP_RESULTS)/5_route_pre_eco.odb && $(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -198,7 +204,7 @@ top-route: top-grt
 # Fixes of the last violations on the routed database. The first run keeps
 # the router's database aside and every later one starts from it.
 top-eco: top-route
-	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route $(FLOW_ROOT)/tfe_top/eco.tcl,$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route $(FLOW_ROOT)/tfe_top/eco.tcl $(addprefix $(COMMON)/,route_diodes.tcl diodes.tcl),$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 top-final: top-eco
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco,$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -11,6 +11,7 @@ PIN_DENSE = 5
 RESERVED_EVERY = 4
 STRAP_MAX_WIDTH = 1.0
 TRUNK_LAYERS = ("Metal4", "Metal5")
+TRUNK_PIN_MARGIN = 0.6
 
 
 def read_layer(tech_lef, name):
@@ -126,6 +127,8 @@ def main():
         "",
         "# Clock trunks, root to the last buffer level",
         f"set rule(trunk_layers) {{{' '.join(TRUNK_LAYERS)}}}",
+        "# Room around a trunk's own pin for its via stack to the trunk layers",
+        f"set rule(trunk_pin_margin) {TRUNK_PIN_MARGIN:g}",
         "",
         f"# Cells with {PIN_DENSE} or more signal pins, one site of padding on each side",
         f"set rule(site_width) {site_width:g}",

@@ -100,6 +100,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TFE_SDC)
 estimate_parasitics -placement
 
+# Balance the level's hardened blocks, where it has any
+if {[file exists $::env(TFE_LEVEL)/cts_balance.tcl]} {
+  source $::env(TFE_LEVEL)/cts_balance.tcl
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper
 

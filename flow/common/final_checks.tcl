@@ -18,98 +18,25 @@ proc gate {name ok detail} {
   }
 }
 
-# Metal boxes of a via placed at a point, as {layer xmin ymin xmax ymax}
-proc via_boxes {via x y} {
-  set boxes {}
-  foreach box [$via getBoxes] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-      lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-    }
-  }
-  return $boxes
-}
-
-# Decode a net's routing into segments {layer length box} and via boxes
-# {layer 0 box}, with every box in dbu. Patches are left out, since the
-# decoder's Tcl binding can't return their boxes.
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set shapes {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set point {}
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-      set point {}
-    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-      set next [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-      set layer [$decoder getLayer]
-      if {[llength $point] && $next ne $point} {
-        lassign $point x0 y0
-        lassign $next x1 y1
-        set half [expr {[$layer getWidth] / 2}]
-        lappend shapes [list [$layer getName] [expr {abs($x1 - $x0) + abs($y1 - $y0)}] \
-          [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
-            [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]]
-      }
-      set point $next
-    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
-      set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-      foreach box [via_boxes $via {*}$point] {
-        lappend shapes [list [lindex $box 0] 0 [lrange $box 1 end]]
-      }
-    }
-  }
-  $decoder -delete
-  return $shapes
-}
-
 # Sum the clock wire by layer, trunks and leaves apart. A trunk may touch
-# Metal1 to Metal3 only at its own pins, which is taken as within 0.6 um of
-# a pin's box, room for the via pads and their spacing.
+# Metal1 to Metal3 only at its own pins, within the rule's margin of a pin's
+# box, room for the via pads and their spacing.
 set trunk_layers $rule(trunk_layers)
-set margin [expr {round(0.6 * $dbu)}]
 set lengths [dict create]
 set strays {}
 set trunk_count 0
 foreach entry [clock_net_loads] {
   lassign $entry net passing sinks
   set kind [expr {[llength $passing] ? "trunk" : "leaf"}]
-  set windows {}
-  if {$kind eq "trunk"} {
-    incr trunk_count
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-  }
   foreach shape [wire_shapes $net] {
     lassign $shape layer length box
     if {$length > 0} {
       dict incr lengths "$kind $layer" $length
     }
-    if {$kind ne "trunk" || $layer in $trunk_layers} {
-      continue
-    }
-    lassign $box x0 y0 x1 y1
-    set inside 0
-    foreach window $windows {
-      lassign $window wx0 wy0 wx1 wy1
-      if {$x0 >= $wx0 && $y0 >= $wy0 && $x1 <= $wx1 && $y1 <= $wy1} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      lappend strays [format "%s (%s at %.2f, %.2f)" [$net getName] $layer [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
-    }
+  }
+  if {$kind eq "trunk"} {
+    incr trunk_count
+    lappend strays {*}[trunk_strays $net]
   }
 }
 foreach kind {trunk leaf} {

@@ -2,51 +2,11 @@
 
 source $::env(TFE_FLOW)/common/padding.tcl
 source $::env(TFE_FLOW)/generated/rules.tcl
+source $::env(TFE_FLOW)/common/diodes.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set padding [expr {round($rule(padding_sites) * $rule(site_width) * $dbu)}]
-
-proc diode_names {block} {
-  set names [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-      dict set names [$inst getName] $inst
-    }
-  }
-  return $names
-}
-
-# Find the diodes within the padding of a pin-dense cell
-proc crowding_diodes {block padding padded_masters} {
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set found [dict create]
-  dict for {y cells} $rows {
-    set cells [lsort -integer -index 0 $cells]
-    for {set index 1} {$index < [llength $cells]} {incr index} {
-      lassign [lindex $cells [expr {$index - 1}]] left_x0 left_x1 left
-      lassign [lindex $cells $index] right_x0 right_x1 right
-      if {$right_x0 >= $left_x1 + $padding} {
-        continue
-      }
-      if {[[$left getMaster] getType] eq "CORE_ANTENNACELL" && [[$right getMaster] getName] in $padded_masters} {
-        dict set found [$left getName] $left
-      }
-      if {[[$right getMaster] getType] eq "CORE_ANTENNACELL" && [[$left getMaster] getName] in $padded_masters} {
-        dict set found [$right getName] $right
-      }
-    }
-  }
-  return $found
-}
 
 # Repair, then legalize the new diodes and route their nets again. The
 # repair places diodes without padding and can put one under a supply strap
@@ -68,26 +28,25 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
+  legalize_alone $block $moving
 
+  # Route again the nets of the moved diodes. A clock trunk's wire is fixed
+  # and can't be routed again here, so its diodes must have moved before the
+  # trunks were routed.
   foreach inst [dict values $moving] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
       }
+      set decoder [odb::dbWireDecoder]
+      $decoder begin [$net getWire]
+      $decoder next
+      if {[$decoder getWireType] eq "FIXED"} {
+        utl::error FLW 957 "Antenna repair: diode [$inst getName] moved on the fixed clock trunk [$net getName]"
+      }
+      $decoder -delete
+      odb::dbWire_destroy [$net getWire]
     }
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1

@@ -21,6 +21,8 @@ set rule(strap_max_width) 1
 
 # Clock trunks, root to the last buffer level
 set rule(trunk_layers) {Metal4 Metal5}
+# Room around a trunk's own pin for its via stack to the trunk layers
+set rule(trunk_pin_margin) 0.6
 
 # Cells with 5 or more signal pins, one site of padding on each side
 set rule(site_width) 0.48

@@ -71,47 +71,6 @@ foreach iterm $data_pins {
   lappend buffers [[[$iterm getNet] getFirstOutput] getInst]
 }
 
-# Delay slice 3's clock. The tree reaches slice 3, alone over the keep-out,
-# 0.3 to 0.45 ns ahead of the other slices once the routes are extracted,
-# which puts the skew across partitions at 0.79 ns (flat timing of
-# top-route-3). Buffers go in front of its clock pin until the estimated
-# arrival there has grown by 0.35 ns at the slow corner.
-set ::clock_tree_built 1
-read_sdc $::env(TFE_SDC)
-set_propagated_clock [all_clocks]
-
-proc slice3_clock_arrival {} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins u_slice3/core_clk] vertices] 0]
-  set late ""
-  dict for {key time} [::clock_arrival::edges $vertex rise max] {
-    lassign $key clock corner
-    if {$clock eq "core_clk" && $corner eq "slow" && ($late eq "" || $time > $late)} {
-      set late $time
-    }
-  }
-  if {$late eq ""} {
-    utl::error FLW 981 "ECO: no core_clk arrival at u_slice3/core_clk"
-  }
-  return [sta::time_sta_ui $late]
-}
-
-set slice3_pin [[$block findInst u_slice3] findITerm core_clk]
-set start [slice3_clock_arrival]
-set arrival $start
-while {$arrival < $start + 0.32 && [llength $buffers] < [llength $data_pins] + 6} {
-  lappend touched [$slice3_pin getNet]
-  lassign [$slice3_pin getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins u_slice3/core_clk] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]] \
-    -buffer_name eco_slice3_clock_ -net_name eco_slice3_clock_net_
-  lappend touched [$slice3_pin getNet]
-  lappend buffers [[[$slice3_pin getNet] getFirstOutput] getInst]
-  set arrival [slice3_clock_arrival]
-}
-puts [format "ECO: u_slice3/core_clk from %.3f to %.3f ns at the slow corner, estimated" $start $arrival]
-
 # Legalize the new buffers alone
 set locked {}
 foreach inst [$block getInsts] {

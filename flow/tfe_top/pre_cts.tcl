@@ -2,8 +2,10 @@
 
 source $::env(TFE_FLOW)/common/padding.tcl
 
-# Estimate clock wires as Metal4, where the trunks run. The platform's clock
-# wire model has four times Metal4's resistance, so the tree builder took the
-# long branch to slice 3 for slow, and slice 3's registers came out 0.2 to
-# 0.35 ns ahead of the other slices' once the routes were extracted.
-set_wire_rc -clock -layer Metal4
+# Estimate clock wires on the trunk layers, Metal4 upright and Metal5 across,
+# as the router lays them. The platform's clock wire model has four times
+# Metal4's resistance, and Metal4 alone (top-route-3) gives the Metal5 runs
+# twice the platform's Metal5 capacitance. With that estimate the tree
+# builder's branch to slice 3 came out 0.3 to 0.45 ns early once the routes
+# were extracted.
+set_wire_rc -clock -layers {Metal4 Metal5}

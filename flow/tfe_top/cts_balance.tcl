@@ -1,0 +1,121 @@
+# Slice clock balance
+
+# The four slices are one hardened block, so their own clock insertion delay
+# is the same, and the top's tree must bring the clock to their pins at the
+# same time. Slice 3 sits alone over the keep-out at the end of the longest
+# branch, and the tree builder's balance of that branch came out up to
+# 0.45 ns early in the extracted routes of earlier runs. Buffers go in front
+# of the earliest slice's clock pin here, before timing repair, while they
+# narrow the spread of the estimated arrivals at the four pins.
+
+set slice_master tfe_slice
+set slice_clock core_clk
+set balance_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+
+# Read the slice's insertion delay from its slow timing view
+set view [lsearch -inline -glob $::env(ADDITIONAL_SLOW_LIBS) */${slice_master}_slow.lib]
+if {$view eq ""} {
+  utl::error FLW 950 "Slice balance: no slow view of $slice_master among the slow libraries"
+}
+set stream [open $view]
+set text [read $stream]
+close $stream
+if {![regexp "pin\\(\"$slice_clock\"\\) \{.*?timing_type : max_clock_tree_path;.*?values\\(\"(\[0-9.\]+)\"\\)" $text match insertion]} {
+  utl::error FLW 947 "Slice balance: no max_clock_tree_path for $slice_clock in $view"
+}
+puts [format "Slice balance: insertion delay inside the slice %.3f ns (slow view)" $insertion]
+
+# Late arrival of the rising clock at a pin, slow corner, placement estimate
+proc slice_clock_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set late ""
+  dict for {key time} [::clock_arrival::edges $vertex rise max] {
+    lassign $key clock corner
+    if {$clock eq "core_clk" && $corner eq "slow" && ($late eq "" || $time > $late)} {
+      set late $time
+    }
+  }
+  if {$late eq ""} {
+    utl::error FLW 948 "Slice balance: no core_clk arrival at $pin_name"
+  }
+  return [sta::time_sta_ui $late]
+}
+
+proc slice_arrivals {slices clock_pin} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach inst $slices {
+    dict set arrivals [$inst getName] [slice_clock_arrival [$inst getName]/$clock_pin]
+  }
+  return $arrivals
+}
+
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend slices $inst
+  }
+}
+if {[llength $slices] != 4} {
+  utl::error FLW 949 "Slice balance: found [llength $slices] slices, not 4"
+}
+set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+
+# Spread of the arrivals at the slice clock pins
+proc arrival_spread {arrivals} {
+  return [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+}
+
+# Put a buffer in front of a slice's clock pin
+proc add_balance_buffer {dbu inst pin_name master} {
+  set pin [$inst findITerm $pin_name]
+  lassign [$pin getAvgXY] found x y
+  insert_buffer -buffer_cell $master -load_pins [get_pins [$inst getName]/$pin_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]] \
+    -buffer_name clkbuf_balance_ -net_name clknet_balance_
+  return [[[$pin getNet] getFirstOutput] getInst]
+}
+
+# Delay the earliest slice by one buffer at a time, of the size that leaves
+# the smallest spread, while that spread shrinks
+set arrivals [slice_arrivals $slices $slice_clock]
+set before $arrivals
+set added {}
+while {[llength $added] < 8} {
+  set spread [arrival_spread $arrivals]
+  set earliest [$block findInst [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]]
+  set buffer [add_balance_buffer $dbu $earliest $slice_clock [lindex $balance_buffers 0]]
+  set best {}
+  foreach master $balance_buffers {
+    replace_cell [$buffer getName] $master
+    set trial_spread [arrival_spread [slice_arrivals $slices $slice_clock]]
+    if {![llength $best] || $trial_spread < [lindex $best 1]} {
+      set best [list $master $trial_spread]
+    }
+  }
+  if {[lindex $best 1] >= $spread} {
+    set name [$buffer getName]
+    remove_buffers [list $name]
+    if {[$block findInst $name] ne "NULL"} {
+      utl::error FLW 955 "Slice balance: the trial buffer $name could not be taken out"
+    }
+    set arrivals [slice_arrivals $slices $slice_clock]
+    break
+  }
+  replace_cell [$buffer getName] [lindex $best 0]
+  lappend added "[$buffer getName] ([lindex $best 0] for [$earliest getName])"
+  set arrivals [slice_arrivals $slices $slice_clock]
+}
+
+puts [format "%-10s %12s %12s %14s" slice "before ns" "after ns" "registers ns"]
+foreach inst $slices {
+  set name [$inst getName]
+  puts [format "%-10s %12.3f %12.3f %14.3f" $name [dict get $before $name] [dict get $arrivals $name] \
+    [expr {[dict get $arrivals $name] + $insertion}]]
+}
+puts [format "Slice balance: %d buffers added, spread across the slice clock pins %.3f ns, was %.3f (slow, estimated)" \
+  [llength $added] [arrival_spread $arrivals] [arrival_spread $before]]
+foreach name $added {
+  puts "Slice balance: added $name"
+}
