@@ -1,0 +1,209 @@
+# Hand-off views of both levels for chip integration
+
+SHELL := /bin/bash
+HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HANDOFF_FLOW_BUILD ?= $(HANDOFF_ROOT)/build/flow
+HANDOFF_OUT ?= $(HANDOFF_ROOT)/build/handoff
+HANDOFF_WORK = $(HANDOFF_OUT)/work
+HANDOFF_THREADS ?= 4
+HANDOFF_CHECK_TIMEOUT ?= 1800
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_RULE_GATES = trunk_layers padding reserved_tracks
+
+handoff_results = $(HANDOFF_FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+handoff_logs = $(HANDOFF_FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
+handoff_short = $(patsubst $(HANDOFF_ROOT)/%,%,$(1))
+
+# The corners whose SPEF the flow writes. The slice's typical SPEF comes from
+# slice-views. The top runs no typical session, so the hand-off extracts it.
+HANDOFF_FLOW_SPEF_tfe_slice = slow typ fast
+HANDOFF_FLOW_SPEF_tfe_top = slow fast
+
+# One OpenROAD session in the level's own work folder. The top is read with
+# the slice's hand-off views, so that both levels hand off the same slice.
+handoff_orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(HANDOFF_THREADS) \
+  QT_QPA_PLATFORM=offscreen DESIGN_CONFIG=$(HANDOFF_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(HANDOFF_WORK)/$(1) TFE_SLICE_VIEWS=$(HANDOFF_OUT)/tfe_slice \
+  HANDOFF_SOURCE=$(call handoff_results,$(1)) HANDOFF_DIR=$(HANDOFF_OUT)/$(1) run
+
+.PHONY: handoff handoff-slice handoff-top handoff-rules handoff-check handoff-check-fault
+
+handoff: handoff-slice handoff-top handoff-rules
+	@echo "handoff: views of tfe_slice and tfe_top in $(HANDOFF_OUT), rule compliance in $(HANDOFF_OUT)/rule-compliance.txt"
+
+# Run one session: level, script, corner, log name, extraction switch. Only
+# the session's own progress lines are shown, the rest is in its log.
+define handoff_session
+start=$$(date +%s); log=$(HANDOFF_WORK)/$(1)/$(4).log; \
+echo "handoff: $(1) $(4)"; \
+if ! $(call handoff_orfs,$(1)) RUN_SCRIPT=$(HANDOFF_ROOT)/flow/common/$(2) CORNERS=$(3) \
+    RUN_LOG_NAME_STEM=$(4) HANDOFF_EXTRACT=$(5) > $$log 2>&1; then \
+  grep -E '^\[ERROR|^Error' $$log | head -5; echo "FAIL handoff $(1): $(4) failed, see $$log"; exit 1; \
+fi; \
+grep -E '^(Views|Antenna|Netlists): ' $$log | sed 's/^/handoff:   /'; \
+echo "handoff: $(1) $(4) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Copy a file into the hand-off folder and note its source: level, source,
+# name in the folder
+define handoff_copy
+cp $(2) $(HANDOFF_OUT)/$(1)/$(3) && echo "$(3)|copy of $(call handoff_short,$(2))" >> $(HANDOFF_WORK)/$(1)/sources
+endef
+
+# Write every view of one level, then its manifest
+define handoff_level
+@rm -rf $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)/$(1)
+@results=$(call handoff_results,$(1)); missing=0; \
+echo "handoff: $(1) from $(call handoff_short,$(call handoff_results,$(1)))"; \
+for file in $$results/6_final.odb $$results/6_final.gds \
+    $(foreach corner,$(HANDOFF_FLOW_SPEF_$(1)),$$results/6_final_$(corner).spef) \
+    $(HANDOFF_ROOT)/constraints/$(1).func.sdc $(HANDOFF_ROOT)/constraints/$(1).shift.sdc $(2); do \
+  if [ ! -s $$file ]; then echo "FAIL handoff $(1): no $$file"; missing=1; fi; \
+done; \
+for corner in $(HANDOFF_FLOW_SPEF_$(1)); do \
+  if [ -s $$results/6_final_$$corner.spef ] && [ $$results/6_final_$$corner.spef -ot $$results/6_final.odb ]; then \
+    echo "FAIL handoff $(1): 6_final_$$corner.spef is older than 6_final.odb, so it was not extracted from it"; missing=1; \
+  fi; \
+done; \
+if [ $$results/5_route.odb -nt $$results/6_final.odb ]; then \
+  echo "handoff: note that $(1)'s 5_route.odb is newer than its 6_final.odb, so the final stage has not run on the latest route"; \
+fi; \
+[ $$missing -eq 0 ]
+@mkdir -p $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)/$(1)
+@$(call handoff_copy,$(1),$(call handoff_results,$(1))/6_final.gds,$(1).gds) && \
+$(foreach corner,$(HANDOFF_FLOW_SPEF_$(1)),$(call handoff_copy,$(1),$(call handoff_results,$(1))/6_final_$(corner).spef,$(1)_$(corner).spef) &&) \
+$(foreach mode,func shift,$(call handoff_copy,$(1),$(HANDOFF_ROOT)/constraints/$(1).$(mode).sdc,$(1).$(mode).sdc) &&) true
+@$(call handoff_session,$(1),handoff_abstract.tcl,typ,handoff_abstract,0); \
+echo "$(1).lef|write_abstract_lef of 6_final.odb, with antenna areas of the cell pins on each port's net (flow/common/handoff_abstract.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
+echo "$(1).v|write_verilog of 6_final.odb without fill, tap and decap cells, antenna diodes kept (flow/common/handoff_abstract.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
+echo "$(1).pg.v|write_verilog -include_pwr_gnd of 6_final.odb with every cell (flow/common/handoff_abstract.tcl)" >> $(HANDOFF_WORK)/$(1)/sources
+@$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call handoff_session,$(1),handoff_views.tcl,$(corner),handoff_views_$(corner),$(if $(filter $(corner),$(HANDOFF_FLOW_SPEF_$(1))),0,1)); \
+  echo "$(1)_$(corner).lib|write_timing_model of 6_final.odb at the $(corner) corner alone, func SDC without driving cells, $(1)_$(corner).spef, supplies as pg_pin (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
+  $(if $(filter $(corner),$(HANDOFF_FLOW_SPEF_$(1))),,echo "$(1)_$(corner).spef|extracted from 6_final.odb by the hand-off with flow/common/final_parasitics.tcl, since the flow writes no $(corner) SPEF for $(1)" >> $(HANDOFF_WORK)/$(1)/sources;))
+@$(call handoff_manifest,$(1))
+endef
+
+# Write the manifest: each file with its size, hash and source. A file
+# missing, empty or not listed fails.
+define handoff_manifest
+folder=$(HANDOFF_OUT)/$(1); manifest=$$folder/MANIFEST.txt; failed=0; \
+odb=$(call handoff_results,$(1))/6_final.odb; \
+commit=$$(git -C $(HANDOFF_ROOT) rev-parse HEAD); \
+changed=$$(git -C $(HANDOFF_ROOT) status --porcelain | wc -l); \
+{ echo "Hand-off views of $(1)"; \
+  echo "Source: $(call handoff_short,$(call handoff_results,$(1)))/6_final.odb, dated $$(date -u -r $$odb '+%Y-%m-%d %H:%M:%S UTC')"; \
+  echo "Commit: $$commit, $$([ $$changed -eq 0 ] && echo 'tree clean' || echo "tree not clean ($$changed paths changed or untracked)")"; \
+  echo "Written: $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; \
+  echo; \
+  printf '%-22s %11s  %-64s  %s\n' file bytes sha256 source; \
+} > $$manifest.part; \
+while IFS='|' read -r name source; do \
+  if [ ! -s $$folder/$$name ]; then echo "FAIL handoff $(1): $$name was not written"; failed=1; continue; fi; \
+  printf '%-22s %11d  %-64s  %s\n' $$name $$(stat -c %s $$folder/$$name) $$(sha256sum $$folder/$$name | cut -c1-64) "$$source" >> $$manifest.part; \
+done < $(HANDOFF_WORK)/$(1)/sources; \
+for file in $$folder/*; do \
+  name=$$(basename $$file); \
+  [ $$name = MANIFEST.txt.part ] || grep -q "^$$name|" $(HANDOFF_WORK)/$(1)/sources || { echo "FAIL handoff $(1): $$name has no source"; failed=1; }; \
+done; \
+if [ $$failed -ne 0 ]; then rm -f $$manifest.part; exit 1; fi; \
+mv $$manifest.part $$manifest; \
+echo "handoff: $(1) manifest $(call handoff_short,$(HANDOFF_OUT)/$(1))/MANIFEST.txt"; \
+tail -n +7 $$manifest | awk '{printf "handoff:   %-22s %11d\n", $$1, $$2}'
+endef
+
+handoff-slice:
+	$(call handoff_level,tfe_slice)
+
+# The top also needs the slice's hand-off views, whose Liberty times the
+# slice instances and whose LEF gives the antenna areas of their pins
+handoff-top: handoff-slice
+	$(call handoff_level,tfe_top,$(addprefix $(HANDOFF_OUT)/tfe_slice/,tfe_slice.lef tfe_slice_slow.lib tfe_slice_typ.lib tfe_slice_fast.lib))
+
+# Rule compliance from the routed checks of both levels
+handoff-rules:
+	@mkdir -p $(HANDOFF_OUT)
+	@HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_GATES="$(HANDOFF_RULE_GATES)" \
+	  HANDOFF_LEVELS="tfe_slice:$(call handoff_results,tfe_slice):$(call handoff_logs,tfe_slice) tfe_top:$(call handoff_results,tfe_top):$(call handoff_logs,tfe_top)" \
+	  tclsh $(HANDOFF_ROOT)/flow/common/handoff_rules.tcl $(HANDOFF_OUT)/rule-compliance.txt
+
+# Check of the top's views as a black box against the flat block
+HANDOFF_CHECK = $(HANDOFF_OUT)/check
+HANDOFF_CHECK_LIMIT ?= 0.050
+HANDOFF_CHECK_SCRIPT = $(HANDOFF_ROOT)/scripts/check_handoff.tcl
+HANDOFF_CHECK_OPENROAD = timeout $(HANDOFF_CHECK_TIMEOUT) openroad -no_init -no_splash -threads 2 -exit $(HANDOFF_CHECK_SCRIPT)
+HANDOFF_CHECK_STA = timeout $(HANDOFF_CHECK_TIMEOUT) sta -no_init -no_splash -threads 2 -exit $(HANDOFF_CHECK_SCRIPT)
+HANDOFF_CHECK_FLAT = FLAT_TOP_VERILOG=$(call handoff_results,tfe_top)/6_final.v \
+  FLAT_TOP_SPEF=$(call handoff_results,tfe_top)/6_final_$$corner.spef \
+  FLAT_SLICE_VERILOG=$(call handoff_results,tfe_slice)/6_final.v \
+  FLAT_SLICE_SPEF=$(call handoff_results,tfe_slice)/6_final_$$corner.spef FLAT_DEV=0
+
+# Run one check session: settings, tool, part, corner, output folder. It
+# passes only with a verdict line of its own and a zero exit.
+define handoff_check_session
+corner=$(4); log=$(5)/$(3)_$$corner.log; start=$$(date +%s); \
+echo "handoff-check: $(3) at the $$corner corner"; \
+$(1) CHECK_PART=$(3) CHECK_CORNER=$$corner CHECK_OUT=$(5) CHECK_VIEWS=$(HANDOFF_OUT)/tfe_top \
+  CHECK_LIMIT=$(HANDOFF_CHECK_LIMIT) $(2) > $$log 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL|Insertion|corner |slow |fast )' $$log | sed "s/^/handoff-check: /"; \
+if [ $$status -eq 124 ]; then \
+  echo "FAIL handoff check $(3) $$corner: timed out after $(HANDOFF_CHECK_TIMEOUT) s"; \
+elif grep -q "^FAIL handoff check $(3) $$corner:" $$log; then \
+  status=1; \
+elif [ $$status -ne 0 ] || ! grep -q "^PASS handoff check $(3) $$corner$$" $$log; then \
+  echo "FAIL handoff check $(3) $$corner: no verdict of its own (exit $$status, see $$log)"; status=1; \
+fi; \
+echo "handoff-check: $(3) $$corner took $$(( $$(date +%s) - start )) s"
+endef
+
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@for corner in slow fast; do \
+	  $(call handoff_check_session,,$(HANDOFF_CHECK_OPENROAD),blackbox,$$corner,$(HANDOFF_CHECK)); \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	@for corner in slow fast; do \
+	  ( $(call handoff_check_session,$(HANDOFF_CHECK_FLAT),$(HANDOFF_CHECK_STA),flat,$$corner,$(HANDOFF_CHECK)); exit $$status ) & \
+	  eval pid_$$corner=$$!; \
+	done; \
+	failed=0; wait $$pid_slow || failed=1; wait $$pid_fast || failed=1; \
+	{ echo "Black-box view of tfe_top against the flat block (slack in ns, difference = black box - flat)"; \
+	  printf "%-5s %-5s %-32s %9s %9s %10s %9s %9s\n" corner check arc "black box" flat difference reference rest; \
+	  cat $(HANDOFF_CHECK)/table_slow.txt $(HANDOFF_CHECK)/table_fast.txt 2>/dev/null; \
+	  echo; grep -h '^Insertion' $(HANDOFF_CHECK)/{blackbox,flat}_{slow,fast}.log | sed 's/^/  /'; \
+	  echo; for corner in slow fast; do \
+	    grep -h '^PASS report' $(HANDOFF_CHECK)/blackbox_$$corner.log | sed "s/^PASS report: /  black box, $$corner corner, /"; \
+	  done; \
+	} > $(HANDOFF_CHECK)/summary.txt; \
+	cat $(HANDOFF_CHECK)/summary.txt; \
+	flagged=$$(grep -c 'FLAG$$' $(HANDOFF_CHECK)/summary.txt); \
+	if [ $$failed -ne 0 ]; then echo "FAIL handoff-check: see $(HANDOFF_CHECK)"; exit 1; fi; \
+	echo "handoff-check: $$flagged arcs differ by more than $(HANDOFF_CHECK_LIMIT) ns"; \
+	echo "PASS handoff-check: the views were read and timed at both corners"
+
+# Run one fault: the check that must fail, the corner, the setting that
+# breaks it
+define handoff_check_fault
+@mkdir -p $(HANDOFF_CHECK)/faults/$(1)
+@echo 'handoff-check: fault for the $(1) check, $(3)'; \
+$(call handoff_check_session,$(3),$(HANDOFF_CHECK_OPENROAD),blackbox,$(2),$(HANDOFF_CHECK)/faults/$(1)); \
+if [ $$status -ne 0 ] && grep -q "^FAIL $(1):" $(HANDOFF_CHECK)/faults/$(1)/blackbox_$(2).log; then \
+  echo "handoff-check: fault for the $(1) check caught"; touch $(HANDOFF_CHECK)/faults/$(1)/caught; \
+else \
+  echo "handoff-check: fault for the $(1) check NOT caught"; \
+fi
+endef
+
+# Must fail: the slow Liberty read for the fast corner, the abstract
+# without its pins, and a Liberty that is not there
+handoff-check-fault:
+	@rm -rf $(HANDOFF_CHECK)/faults && mkdir -p $(HANDOFF_CHECK)/faults
+	@awk '/^  PIN /{skip=1} !skip{print} /^  END /{skip=0}' $(HANDOFF_OUT)/tfe_top/tfe_top.lef > $(HANDOFF_CHECK)/faults/no_pins.lef
+	$(call handoff_check_fault,liberty_corner,fast,CHECK_LIBERTY=$(HANDOFF_OUT)/tfe_top/tfe_top_slow.lib)
+	$(call handoff_check_fault,lef,slow,CHECK_LEF=$(HANDOFF_CHECK)/faults/no_pins.lef)
+	$(call handoff_check_fault,input,slow,CHECK_LIBERTY=$(HANDOFF_CHECK)/faults/tfe_top_missing.lib)
+	@if [ -f $(HANDOFF_CHECK)/faults/liberty_corner/caught ] && [ -f $(HANDOFF_CHECK)/faults/lef/caught ] \
+	    && [ -f $(HANDOFF_CHECK)/faults/input/caught ]; then \
+	  echo "handoff-check: every fault caught, so this target fails as it must"; exit 1; \
+	fi; \
+	echo "handoff-check: a fault went through"
