@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Sign-off from a clean checkout
+
+set -u
+logs=build/logs
+mkdir -p "$logs"
+failures=$logs/signoff-failures
+: > "$failures"
+start=$(date +%s)
+
+# Run one make target into its own log. A fault target must fail.
+step() {
+  local target=$1 expect=${2:-pass} began result
+  began=$(date +%s)
+  echo "signoff: $target started"
+  if make --no-print-directory "$target" FLOW_CORES=6 > "$logs/signoff-$target.log" 2>&1; then
+    result=pass
+  else
+    result=fail
+  fi
+  if [ "$result" = "$expect" ]; then
+    echo "signoff: $target ${result}ed as it must, in $(( $(date +%s) - began )) s"
+  else
+    echo "signoff: $target FAILED: it ${result}ed where it must ${expect} (see $logs/signoff-$target.log)"
+    echo "$target" >> "$failures"
+  fi
+}
+
+# Run targets one after another
+lane() {
+  local target
+  for target in "$@"; do
+    if [[ $target == *-fault ]]; then
+      step "$target" fail
+    else
+      step "$target"
+    fi
+  done
+}
+
+# The slice to its views, which the top's flow takes
+lane slice-views
+
+# The slice's checks and sign-off run beside the top's flow
+lane slice-checks signoff-slice &
+lane top-checks &
+wait
+
+# The top's sign-off run beside the project's own checks
+lane signoff-top &
+lane flow-check-routed flat-timing topmetal2-check antenna-strict scan-shift-sim-final reset-sim-final \
+  scan-shift-sim reset-sim own-check-faults handoff handoff-check \
+  flat-timing-fault topmetal2-check-fault antenna-strict-fault scan-shift-sim-final-fault \
+  reset-sim-final-fault handoff-check-fault &
+wait
+
+# The IR drop of both levels, from both sign-off runs
+lane ir-total ir-total-fault
+
+echo "signoff: took $(( $(date +%s) - start )) s"
+if [ -s "$failures" ]; then
+  echo "signoff: failed: $(tr '\n' ' ' < "$failures")"
+  exit 1
+fi
+echo "signoff: every step passed"
