@@ -57,3 +57,21 @@ proc legalize_alone {block moving} {
   check_placement -verbose
   global_connect
 }
+
+# Nets whose wire the router wrote as FIXED, which are the clock trunks
+proc fixed_wire_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    $decoder next
+    if {[$decoder getWireType] eq "FIXED"} {
+      lappend nets $net
+    }
+    $decoder -delete
+  }
+  return $nets
+}

@@ -8,6 +8,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set padding [expr {round($rule(padding_sites) * $rule(site_width) * $dbu)}]
 
+# Leave the clock trunks out. They were checked for antennas when they were
+# routed, and their fixed wires can't be routed again here, so the antenna
+# checker, which skips special nets, doesn't see them until the end.
+set trunks [fixed_wire_nets $block]
+foreach net $trunks {
+  $net setSpecial
+}
+puts "Antenna repair: [llength $trunks] clock trunks with fixed wires left out"
+
 # Repair, then legalize the new diodes and route their nets again. The
 # repair places diodes without padding and can put one under a supply strap
 # that its pin can't reach, which the router then never clears, so the
@@ -39,15 +48,15 @@ for {set round 1} {$round <= 3} {incr round} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
         continue
       }
-      set decoder [odb::dbWireDecoder]
-      $decoder begin [$net getWire]
-      $decoder next
-      if {[$decoder getWireType] eq "FIXED"} {
+      if {$net in $trunks} {
         utl::error FLW 957 "Antenna repair: diode [$inst getName] moved on the fixed clock trunk [$net getName]"
       }
-      $decoder -delete
       odb::dbWire_destroy [$net getWire]
     }
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+}
+
+foreach net $trunks {
+  $net clearSpecial
 }
