@@ -204,7 +204,9 @@ top-route: top-grt
 # Fixes of the last violations on the routed database. The first run keeps
 # the router's database aside and every later one starts from it.
 top-eco: top-route
-	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route $(FLOW_ROOT)/tfe_top/eco.tcl $(addprefix $(COMMON)/,route_diodes.tcl diodes.tcl),$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route $(addprefix $(FLOW_ROOT)/tfe_top/,eco.tcl eco_parasitics.tcl) $(addprefix $(COMMON)/,route_diodes.tcl diodes.tcl final_parasitics.tcl),\
+	  $(TOP_ROUTE_ORFS) run CORNERS=slow RUN_SCRIPT=$(FLOW_ROOT)/tfe_top/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics && \
+	  $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 top-final: top-eco
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco,$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -1,8 +1,14 @@
 # Parasitics of the routed slice at one corner
 
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  utl::error FLW 951 "Parasitics: load one corner a session, not '$corner'"
+# A session with several corners names the one to extract in
+# ::tfe_parasitics_corner, and the file in ::tfe_parasitics_spef
+if {[info exists ::tfe_parasitics_corner]} {
+  set corner $::tfe_parasitics_corner
+} else {
+  set corner $::env(CORNERS)
+  if {[llength $corner] != 1} {
+    utl::error FLW 951 "Parasitics: load one corner a session, not '$corner'"
+  }
 }
 
 # Restore the via resistances of the technology LEF, which the platform's
@@ -29,6 +35,12 @@ set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 adjust_rc -cc_factor $scale -gndc_factor $scale
-set spef $::env(RESULTS_DIR)/6_final_$corner.spef
-write_spef $spef
-read_spef $spef
+if {[info exists ::tfe_parasitics_spef]} {
+  set spef $::tfe_parasitics_spef
+  write_spef $spef
+  read_spef -corner $corner $spef
+} else {
+  set spef $::env(RESULTS_DIR)/6_final_$corner.spef
+  write_spef $spef
+  read_spef $spef
+}

@@ -3,10 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 
-# Start from the router's database, which the first run keeps aside
-if {![file exists $results/5_route_pre_eco.odb]} {
-  file copy $results/5_route.odb $results/5_route_pre_eco.odb
-}
+# Start from the router's database, which the parasitics step keeps aside
 load_design 5_route_pre_eco.odb 5_route.sdc
 source $::env(TFE_FLOW)/common/padding.tcl
 
@@ -71,6 +68,39 @@ foreach iterm $data_pins {
   lappend buffers [[[$iterm getNet] getFirstOutput] getInst]
 }
 
+# Repair setup, slew and capacitance on the extracted routes of the slow
+# corner. The global router's wire model underestimates the top's long nets,
+# and in a scratch run a path from frame_ready into the frame writer came out
+# 0.29 ns short once extracted, through a nand3 driving 0.15 pF at a slew of
+# 2 ns. The resizer may add and resize cells, never on the clock trunks.
+set ::clock_tree_built 1
+read_sdc $::env(TFE_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $results/5_4_eco_slow.spef
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+report_worst_slack -max -digits 3
+repair_design
+repair_timing -setup -setup_margin 0.05
+report_worst_slack -max -digits 3
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend buffers $inst
+    incr repaired
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+  }
+}
+puts "ECO: $repaired cells added or resized by the setup and design repair"
+
 # Legalize the new buffers alone
 set locked {}
 foreach inst [$block getInsts] {
@@ -86,8 +116,13 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Route again every net whose pins changed
-foreach net $touched {
+# Route again every net whose pins changed, which must not be a clock trunk
+source $::env(TFE_FLOW)/common/diodes.tcl
+set trunks [fixed_wire_nets $block]
+foreach net [lsort -unique $touched] {
+  if {$net in $trunks} {
+    utl::error FLW 958 "ECO: the fixed clock trunk [$net getName] was touched"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
