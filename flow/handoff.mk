@@ -8,6 +8,9 @@ HANDOFF_WORK = $(HANDOFF_OUT)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CHECK_TIMEOUT ?= 1800
 HANDOFF_CORNERS = slow typ fast
+# The project's SDC chooses its reference registers at the corner it is
+# read at, and the hand-off SDC keeps the choice of the sign-off corner
+HANDOFF_SDC_CORNER = slow
 HANDOFF_RULE_GATES = trunk_layers padding reserved_tracks
 
 handoff_results = $(HANDOFF_FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
@@ -31,16 +34,17 @@ handoff_orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(HAND
 handoff: handoff-slice handoff-top handoff-rules
 	@echo "handoff: views of tfe_slice and tfe_top in $(HANDOFF_OUT), rule compliance in $(HANDOFF_OUT)/rule-compliance.txt"
 
-# Run one session: level, script, corner, log name, extraction switch. Only
-# the session's own progress lines are shown, the rest is in its log.
+# Run one session: level, script, corner, log name, extraction switch,
+# further settings. Only the session's own progress lines are shown, the
+# rest is in its log.
 define handoff_session
 start=$$(date +%s); log=$(HANDOFF_WORK)/$(1)/$(4).log; \
 echo "handoff: $(1) $(4)"; \
 if ! $(call handoff_orfs,$(1)) RUN_SCRIPT=$(HANDOFF_ROOT)/flow/common/$(2) CORNERS=$(3) \
-    RUN_LOG_NAME_STEM=$(4) HANDOFF_EXTRACT=$(5) > $$log 2>&1; then \
+    RUN_LOG_NAME_STEM=$(4) HANDOFF_EXTRACT=$(5) $(6) > $$log 2>&1; then \
   grep -E '^\[ERROR|^Error' $$log | head -5; echo "FAIL handoff $(1): $(4) failed, see $$log"; exit 1; \
 fi; \
-grep -E '^(Views|Antenna|Netlists): ' $$log | sed 's/^/handoff:   /'; \
+grep -E '^(Views|Antenna|Netlists|Abstract|Constraints): ' $$log | sed 's/^/handoff:   /'; \
 echo "handoff: $(1) $(4) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -71,16 +75,18 @@ fi; \
 [ $$missing -eq 0 ]
 @mkdir -p $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)/$(1)
 @$(call handoff_copy,$(1),$(call handoff_results,$(1))/6_final.gds,$(1).gds) && \
-$(foreach corner,$(HANDOFF_FLOW_SPEF_$(1)),$(call handoff_copy,$(1),$(call handoff_results,$(1))/6_final_$(corner).spef,$(1)_$(corner).spef) &&) \
-$(foreach mode,func shift,$(call handoff_copy,$(1),$(HANDOFF_ROOT)/constraints/$(1).$(mode).sdc,$(1).$(mode).sdc) &&) true
+$(foreach corner,$(HANDOFF_FLOW_SPEF_$(1)),$(call handoff_copy,$(1),$(call handoff_results,$(1))/6_final_$(corner).spef,$(1)_$(corner).spef) &&) true
 @$(call handoff_session,$(1),handoff_abstract.tcl,typ,handoff_abstract,0); \
-echo "$(1).lef|write_abstract_lef of 6_final.odb, with antenna areas of the cell pins on each port's net (flow/common/handoff_abstract.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
+echo "$(1).lef|pins of write_abstract_lef of 6_final.odb with antenna areas of the cell pins on each port's net, obstructions over the outline less a corridor at each reserved Metal5 track and, in a keep-out, less all but the block's own shapes (flow/common/handoff_abstract.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
 echo "$(1).v|write_verilog of 6_final.odb without fill, tap and decap cells, antenna diodes kept (flow/common/handoff_abstract.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
 echo "$(1).pg.v|write_verilog -include_pwr_gnd of 6_final.odb with every cell (flow/common/handoff_abstract.tcl)" >> $(HANDOFF_WORK)/$(1)/sources
 @$(foreach corner,$(HANDOFF_CORNERS),\
   $(call handoff_session,$(1),handoff_views.tcl,$(corner),handoff_views_$(corner),$(if $(filter $(corner),$(HANDOFF_FLOW_SPEF_$(1))),0,1)); \
   echo "$(1)_$(corner).lib|write_timing_model of 6_final.odb at the $(corner) corner alone, func SDC without driving cells, $(1)_$(corner).spef, supplies as pg_pin (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
   $(if $(filter $(corner),$(HANDOFF_FLOW_SPEF_$(1))),,echo "$(1)_$(corner).spef|extracted from 6_final.odb by the hand-off with flow/common/final_parasitics.tcl, since the flow writes no $(corner) SPEF for $(1)" >> $(HANDOFF_WORK)/$(1)/sources;))
+@$(foreach mode,func shift,\
+  $(call handoff_session,$(1),handoff_views.tcl,$(HANDOFF_SDC_CORNER),handoff_sdc_$(mode),0,HANDOFF_MODE=$(mode)); \
+  echo "$(1).$(mode).sdc|write_sdc after constraints/$(1).$(mode).sdc on 6_final.odb and $(1)_$(HANDOFF_SDC_CORNER).spef with the clock tree propagated, reference registers as pin names (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources;)
 @$(call handoff_manifest,$(1))
 endef
 
@@ -127,33 +133,39 @@ handoff-rules:
 	  HANDOFF_LEVELS="tfe_slice:$(call handoff_results,tfe_slice):$(call handoff_logs,tfe_slice) tfe_top:$(call handoff_results,tfe_top):$(call handoff_logs,tfe_top)" \
 	  tclsh $(HANDOFF_ROOT)/flow/common/handoff_rules.tcl $(HANDOFF_OUT)/rule-compliance.txt
 
-# Check of the top's views as a black box against the flat block
+# Checks of the views: the top's as a black box against the flat block,
+# each level's abstract against its routed database, and each hand-off SDC
+# against the project's SDC
 HANDOFF_CHECK = $(HANDOFF_OUT)/check
 HANDOFF_CHECK_LIMIT ?= 0.050
 HANDOFF_CHECK_SCRIPT = $(HANDOFF_ROOT)/scripts/check_handoff.tcl
 HANDOFF_CHECK_OPENROAD = timeout $(HANDOFF_CHECK_TIMEOUT) openroad -no_init -no_splash -threads 2 -exit $(HANDOFF_CHECK_SCRIPT)
+HANDOFF_CHECK_OPENROAD_ONE = timeout $(HANDOFF_CHECK_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit $(HANDOFF_CHECK_SCRIPT)
 HANDOFF_CHECK_STA = timeout $(HANDOFF_CHECK_TIMEOUT) sta -no_init -no_splash -threads 2 -exit $(HANDOFF_CHECK_SCRIPT)
 HANDOFF_CHECK_FLAT = FLAT_TOP_VERILOG=$(call handoff_results,tfe_top)/6_final.v \
   FLAT_TOP_SPEF=$(call handoff_results,tfe_top)/6_final_$$corner.spef \
   FLAT_SLICE_VERILOG=$(call handoff_results,tfe_slice)/6_final.v \
   FLAT_SLICE_SPEF=$(call handoff_results,tfe_slice)/6_final_$$corner.spef FLAT_DEV=0
+HANDOFF_CHECK_SDC_CASES = tfe_slice.func tfe_slice.shift tfe_top.func tfe_top.shift
+HANDOFF_CHECK_SDC_CORNERS = slow fast
 
-# Run one check session: settings, tool, part, corner, output folder. It
-# passes only with a verdict line of its own and a zero exit.
+# Run one check session: settings, tool, part, case (a corner, a level, or
+# level, mode and corner), output folder. It passes only with a verdict
+# line of its own and a zero exit.
 define handoff_check_session
-corner=$(4); log=$(5)/$(3)_$$corner.log; start=$$(date +%s); \
-echo "handoff-check: $(3) at the $$corner corner"; \
-$(1) CHECK_PART=$(3) CHECK_CORNER=$$corner CHECK_OUT=$(5) CHECK_VIEWS=$(HANDOFF_OUT)/tfe_top \
-  CHECK_LIMIT=$(HANDOFF_CHECK_LIMIT) $(2) > $$log 2>&1; status=$$?; \
-grep -E '^(PASS|FAIL|Insertion|corner |slow |fast )' $$log | sed "s/^/handoff-check: /"; \
+item=$(4); log=$(5)/$(3)_$$item.log; start=$$(date +%s); \
+echo "handoff-check: $(3) $$item"; \
+$(1) CHECK_PART=$(3) CHECK_CASE=$$item CHECK_OUT=$(5) CHECK_HANDOFF=$(HANDOFF_OUT) \
+  CHECK_FLOW_BUILD=$(HANDOFF_FLOW_BUILD) CHECK_LIMIT=$(HANDOFF_CHECK_LIMIT) $(2) > $$log 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL|Insertion|Constraints|Note|corner |slow |fast )' $$log | sed "s/^/handoff-check: /"; \
 if [ $$status -eq 124 ]; then \
-  echo "FAIL handoff check $(3) $$corner: timed out after $(HANDOFF_CHECK_TIMEOUT) s"; \
-elif grep -q "^FAIL handoff check $(3) $$corner:" $$log; then \
+  echo "FAIL handoff check $(3) $$item: timed out after $(HANDOFF_CHECK_TIMEOUT) s"; \
+elif grep -q "^FAIL handoff check $(3) $$item:" $$log; then \
   status=1; \
-elif [ $$status -ne 0 ] || ! grep -q "^PASS handoff check $(3) $$corner$$" $$log; then \
-  echo "FAIL handoff check $(3) $$corner: no verdict of its own (exit $$status, see $$log)"; status=1; \
+elif [ $$status -ne 0 ] || ! grep -q "^PASS handoff check $(3) $$item$$" $$log; then \
+  echo "FAIL handoff check $(3) $$item: no verdict of its own (exit $$status, see $$log)"; status=1; \
 fi; \
-echo "handoff-check: $(3) $$corner took $$(( $$(date +%s) - start )) s"
+echo "handoff-check: $(3) $$item took $$(( $$(date +%s) - start )) s"
 endef
 
 handoff-check:
@@ -167,43 +179,85 @@ handoff-check:
 	  eval pid_$$corner=$$!; \
 	done; \
 	failed=0; wait $$pid_slow || failed=1; wait $$pid_fast || failed=1; \
-	{ echo "Black-box view of tfe_top against the flat block (slack in ns, difference = black box - flat)"; \
+	[ $$failed -eq 0 ] || echo "FAIL handoff-check: flat timing of the arcs, see $(HANDOFF_CHECK)"; \
+	exit $$failed
+	@pids=""; for level in tfe_slice tfe_top; do \
+	  ( $(call handoff_check_session,,$(HANDOFF_CHECK_OPENROAD_ONE),abstract,$$level,$(HANDOFF_CHECK)); exit $$status ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed -eq 0 ] || echo "FAIL handoff-check: abstracts, see $(HANDOFF_CHECK)"; \
+	exit $$failed
+	@pids=""; for sdc in $(HANDOFF_CHECK_SDC_CASES); do \
+	  ( for corner in $(HANDOFF_CHECK_SDC_CORNERS); do \
+	      for part in sdc_project sdc_handoff; do \
+	        $(call handoff_check_session,,$(HANDOFF_CHECK_OPENROAD_ONE),$${part},$$sdc.$$corner,$(HANDOFF_CHECK)); \
+	        [ $$status -eq 0 ] || exit 1; \
+	      done; \
+	    done ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed -eq 0 ] || echo "FAIL handoff-check: hand-off SDCs, see $(HANDOFF_CHECK)"; \
+	exit $$failed
+	@{ echo "Black-box view of tfe_top against the flat block (slack in ns, difference = black box - flat)"; \
 	  printf "%-5s %-5s %-32s %9s %9s %10s %9s %9s\n" corner check arc "black box" flat difference reference rest; \
 	  cat $(HANDOFF_CHECK)/table_slow.txt $(HANDOFF_CHECK)/table_fast.txt 2>/dev/null; \
 	  echo; grep -h '^Insertion' $(HANDOFF_CHECK)/{blackbox,flat}_{slow,fast}.log | sed 's/^/  /'; \
 	  echo; for corner in slow fast; do \
 	    grep -h '^PASS report' $(HANDOFF_CHECK)/blackbox_$$corner.log | sed "s/^PASS report: /  black box, $$corner corner, /"; \
 	  done; \
+	  echo; echo "Abstracts against the routed databases"; \
+	  for level in tfe_slice tfe_top; do \
+	    grep -hE '^PASS (lef_pins|corridors|corridor_shapes|coverage|obstruction|keepout|keepout_open):' $(HANDOFF_CHECK)/abstract_$$level.log \
+	      | sed "s/^PASS \([a-z_]*\): /  $$level, \1, /"; \
+	  done; \
+	  echo; echo "Hand-off SDCs read alone against the project's SDCs (judged at the slow corner)"; \
+	  for sdc in $(HANDOFF_CHECK_SDC_CASES); do for corner in $(HANDOFF_CHECK_SDC_CORNERS); do \
+	    grep -hE '^(PASS sdc_slack|Note): ' $(HANDOFF_CHECK)/sdc_handoff_$$sdc.$$corner.log | sed "s/^[A-Za-z_ ]*: /  $$sdc.$$corner, /"; \
+	  done; done; \
 	} > $(HANDOFF_CHECK)/summary.txt; \
 	cat $(HANDOFF_CHECK)/summary.txt; \
 	flagged=$$(grep -c 'FLAG$$' $(HANDOFF_CHECK)/summary.txt); \
-	if [ $$failed -ne 0 ]; then echo "FAIL handoff-check: see $(HANDOFF_CHECK)"; exit 1; fi; \
 	echo "handoff-check: $$flagged arcs differ by more than $(HANDOFF_CHECK_LIMIT) ns"; \
-	echo "PASS handoff-check: the views were read and timed at both corners"
+	echo "PASS handoff-check: the views were read and timed at both corners, the abstracts match their routed databases, and the hand-off SDCs stand alone"
 
-# Run one fault: the check that must fail, the corner, the setting that
-# breaks it
+# Run one fault: the check that must fail, the part, the case, the setting
+# that breaks it
 define handoff_check_fault
 @mkdir -p $(HANDOFF_CHECK)/faults/$(1)
-@echo 'handoff-check: fault for the $(1) check, $(3)'; \
-$(call handoff_check_session,$(3),$(HANDOFF_CHECK_OPENROAD),blackbox,$(2),$(HANDOFF_CHECK)/faults/$(1)); \
-if [ $$status -ne 0 ] && grep -q "^FAIL $(1):" $(HANDOFF_CHECK)/faults/$(1)/blackbox_$(2).log; then \
+@echo 'handoff-check: fault for the $(1) check, $(4)'; \
+$(call handoff_check_session,$(4),$(HANDOFF_CHECK_OPENROAD),$(2),$(3),$(HANDOFF_CHECK)/faults/$(1)); \
+if [ $$status -ne 0 ] && grep -q "^FAIL $(1):" $(HANDOFF_CHECK)/faults/$(1)/$(2)_$(3).log; then \
   echo "handoff-check: fault for the $(1) check caught"; touch $(HANDOFF_CHECK)/faults/$(1)/caught; \
 else \
   echo "handoff-check: fault for the $(1) check NOT caught"; \
 fi
 endef
 
+HANDOFF_FAULTS = liberty_corner lef input corridors sdc_standalone sdc_slack
+HANDOFF_FAULT_RECORD = CHECK_RECORD=$(HANDOFF_CHECK)/faults/sdc_project/sdc_project_tfe_slice.func.slow.txt
+
 # Must fail: the slow Liberty read for the fast corner, the abstract
-# without its pins, and a Liberty that is not there
+# without its pins, a Liberty that is not there, the top's abstract with
+# Metal5 obstructed over the corridors, the project's SDC handed off as it
+# is, and the slice's hand-off SDC without its reference pins
 handoff-check-fault:
-	@rm -rf $(HANDOFF_CHECK)/faults && mkdir -p $(HANDOFF_CHECK)/faults
+	@rm -rf $(HANDOFF_CHECK)/faults && mkdir -p $(HANDOFF_CHECK)/faults/sdc_project
 	@awk '/^  PIN /{skip=1} !skip{print} /^  END /{skip=0}' $(HANDOFF_OUT)/tfe_top/tfe_top.lef > $(HANDOFF_CHECK)/faults/no_pins.lef
-	$(call handoff_check_fault,liberty_corner,fast,CHECK_LIBERTY=$(HANDOFF_OUT)/tfe_top/tfe_top_slow.lib)
-	$(call handoff_check_fault,lef,slow,CHECK_LEF=$(HANDOFF_CHECK)/faults/no_pins.lef)
-	$(call handoff_check_fault,input,slow,CHECK_LIBERTY=$(HANDOFF_CHECK)/faults/tfe_top_missing.lib)
-	@if [ -f $(HANDOFF_CHECK)/faults/liberty_corner/caught ] && [ -f $(HANDOFF_CHECK)/faults/lef/caught ] \
-	    && [ -f $(HANDOFF_CHECK)/faults/input/caught ]; then \
+	@awk '/^  SIZE /{width = $$2; height = $$4} /^  OBS/{obs = 1} \
+	  obs && /^    LAYER /{metal5 = ($$2 == "Metal5"); print; if (metal5) printf "     RECT  0 0 %s %s ;\n", width, height; next} \
+	  obs && metal5 && /^     RECT /{next} {print}' $(HANDOFF_OUT)/tfe_top/tfe_top.lef > $(HANDOFF_CHECK)/faults/corridors_closed.lef
+	@sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_OUT)/tfe_slice/tfe_slice.func.sdc > $(HANDOFF_CHECK)/faults/no_reference.sdc
+	$(call handoff_check_fault,liberty_corner,blackbox,fast,CHECK_LIBERTY=$(HANDOFF_OUT)/tfe_top/tfe_top_slow.lib)
+	$(call handoff_check_fault,lef,blackbox,slow,CHECK_LEF=$(HANDOFF_CHECK)/faults/no_pins.lef)
+	$(call handoff_check_fault,input,blackbox,slow,CHECK_LIBERTY=$(HANDOFF_CHECK)/faults/tfe_top_missing.lib)
+	$(call handoff_check_fault,corridors,abstract,tfe_top,CHECK_LEF=$(HANDOFF_CHECK)/faults/corridors_closed.lef)
+	@$(call handoff_check_session,,$(HANDOFF_CHECK_OPENROAD),sdc_project,tfe_slice.func.slow,$(HANDOFF_CHECK)/faults/sdc_project)
+	$(call handoff_check_fault,sdc_standalone,sdc_handoff,tfe_slice.func.slow,$(HANDOFF_FAULT_RECORD) CHECK_SDC=$(HANDOFF_ROOT)/constraints/tfe_slice.func.sdc)
+	$(call handoff_check_fault,sdc_slack,sdc_handoff,tfe_slice.func.slow,$(HANDOFF_FAULT_RECORD) CHECK_SDC=$(HANDOFF_CHECK)/faults/no_reference.sdc)
+	@caught=0; for fault in $(HANDOFF_FAULTS); do [ -f $(HANDOFF_CHECK)/faults/$$fault/caught ] && caught=$$((caught + 1)); done; \
+	if [ $$caught -eq $(words $(HANDOFF_FAULTS)) ]; then \
 	  echo "handoff-check: every fault caught, so this target fails as it must"; exit 1; \
 	fi; \
 	echo "handoff-check: a fault went through"

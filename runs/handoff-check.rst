@@ -4,8 +4,8 @@ Hand-off views of the top against flat timing
 ``make handoff`` writes the hand-off views of both levels into
 ``build/handoff`` from the routed databases of top-route-3 (top
 ``6_final.odb`` of 17:06 UTC, slice ``6_final.odb`` of 14:28 UTC). The run
-used commit 9d104ed, and other work was still uncommitted in the tree. It
-took 2 min 37 s, with eight OpenROAD sessions of 13 to 24 s each. The
+used commit fff7890, and other work was still uncommitted in the tree. It
+took 4 min 34 s, with twelve OpenROAD sessions of 18 to 44 s each. The
 top's Liberty is written on the slice's hand-off Liberty, so both levels
 hand off the same slice. The timing model writes the supply ports as signal
 inputs, so the hand-off declares them as supply pins (``pg_pin``, with a
@@ -16,6 +16,127 @@ script. The slice's ``5_route.odb`` is newer than its ``6_final.odb``, so
 the slice's final stage has not run on its latest route. The hand-off takes
 ``6_final.odb``, the database the top was built on.
 
+Abstracts and constraints
+-------------------------
+
+The first hand-off abstracts came from ``write_abstract_lef
+-bloat_occupied_layers``, which obstructs Metal1 to TopMetal2 over the whole
+outline. That closed what each level leaves to the chip: the reserved Metal5
+tracks of both levels and the keep-out at the top's south-east corner. The
+abstract now keeps the pins, supply pins and antenna areas of that LEF and
+writes its own obstructions. Each occupied layer is obstructed over the
+outline less the keep-out. Metal5 is opened in a corridor along each
+reserved track, 0.62 um high (the 0.20 um track and the 0.21 um Metal5
+spacing on each side), across the whole level. In the keep-out only the
+block's own shapes are obstructed. The shapes are taken from
+``write_abstract_lef -bloat_factor 0`` on the routed database after its
+routing blockages are removed in the session. Over the slices they are taken
+from the slice's hand-off abstract, because the top's database holds the
+slice view it was placed with, which obstructs every layer. The session
+stops if a Metal5 shape lies in a corridor or if the corridors differ from
+the database's Metal5 blockages.
+
+.. code-block:: text
+
+   Abstract: 1182 reserved Metal5 tracks open, corridors 0.62 um wide, none of the 14998 Metal5 shapes (the slices' by their hand-off abstracts) inside, the nearest 0.31 um from a track's centre
+   Abstract: keep-out (3640.80, 0.00) to (4368.96, 661.50) obstructed only by the block's shapes on Metal1 (1 rectangles, 156.8 um2), TopMetal1 (28 rectangles, 38387.9 um2), TopVia2 (728 rectangles, 589.7 um2), TopMetal2 (26 rectangles, 74131.2 um2), open on Metal2, Metal3, Metal4, Metal5
+
+The shape at 0.31 um is the edge of the slices' own obstruction. The routed
+shapes of either level come no nearer a track's centre than 0.32 um, the
+edge of a wire on the next track. The keep-out holds 0.22 um of the Metal1
+rail along its north edge, 28 TopMetal1 straps, 26 TopMetal2 straps that are
+also supply pins, and 728 TopVia2 cuts between them.
+
+The hand-off SDCs were copies of the project's SDCs, which source a helper
+of the sign-off tool for ``at_mean_arrival`` and don't load on another
+machine. Each is now written by ``write_sdc`` in a session that reads the
+project's SDC as the routed timing does, on the slow corner's SPEF with the
+clock tree propagated. The register that the helper chooses for a clock
+then appears as a plain ``-reference_pin`` on each port budget of that
+clock, and every other constraint is written with its value. The first line
+names the source SDC, the database and the corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Before
+     - After
+   * - ``tfe_top.lef``, Metal5
+     - one rectangle over the outline
+     - 1,182 corridors open between 1,182 rectangles
+   * - ``tfe_top.lef``, keep-out
+     - Metal1 to TopMetal2 obstructed over all of its 481,677.8 um2
+     - Metal1 156.8 um2, TopMetal1 38,387.9 um2, TopVia2 589.7 um2 and
+       TopMetal2 74,131.2 um2 obstructed, Metal2 to Metal5 open
+   * - ``tfe_slice.lef``, Metal5
+     - one rectangle over the outline
+     - 624 corridors open
+   * - SDCs of both levels
+     - copies that source the helper
+     - ``write_sdc`` output, 851 to 1,562 lines, with 2 reference pins
+       each
+
+``make handoff-check`` now checks both. For each level, a session reads the
+hand-off LEF back with ``read_lef`` and compares it with the routed
+database's shapes, taken as the abstract takes them. It passes when the pins
+are those of ``write_abstract_lef``, no obstruction, pin or routed shape
+lies in a corridor, every shape on every layer is wholly obstructed, the
+obstruction fills the outline outside the corridors and the keep-out, and
+nothing in the keep-out is obstructed beyond the block's shapes. The areas
+are added exactly, so the obstruction rectangles of a layer must not
+overlap.
+
+.. code-block:: text
+
+   PASS corridors: 1182 corridors of 0.62 um on the reserved Metal5 tracks, 0 obstructed or holding a pin in the abstract
+   PASS corridor_shapes: 14998 Metal5 shapes of the routed database, 0 inside a corridor
+   PASS coverage: Metal5, 14998 shapes of 2937371.0 um2, 0 not wholly obstructed (0.000 um2 open)
+   PASS obstruction: Metal5 obstructs 5165450.5 um2 outside the keep-out, 5165450.5 um2 expected outside the corridors
+   PASS keepout: TopVia2 obstructed over 589.7 um2 of the keep-out, the block's shapes there 589.7 um2 (rectangles: 728), 0.000 um2 obstructed beyond them
+
+For each SDC, one session reads the project's SDC as the flow does. A fresh
+session then reads the hand-off SDC with nothing else. It passes when the
+SDC names neither the helper nor the sign-off tool, the helper's namespace
+is not loaded after reading, the worst setup and hold slacks at the slow
+corner match within 1 ps, and ``write_sdc`` gives the same constraints in
+both sessions. The same comparison is reported at the fast corner without
+being judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast, difference
+     - Hold, fast, difference
+   * - ``tfe_slice.func``
+     - 0.4099, same
+     - 0.2149, same
+     - +7.5 ps
+     - -5.9 ps
+   * - ``tfe_slice.shift``
+     - 4.4945, same
+     - 0.2149, same
+     - 0
+     - -5.9 ps
+   * - ``tfe_top.func``
+     - 0.1600, same
+     - 0.2834, same
+     - -9.2 ps
+     - 0
+   * - ``tfe_top.shift``
+     - 4.3152, same
+     - 0.2833, same
+     - 0
+     - 0
+
+At the slow corner the slacks agree to 0.1 ps and the constraints are the
+same line for line. At the fast corner the project's SDC, read alone,
+chooses other reference registers than the slow corner does, so the
+hand-off SDC differs from it there by up to 9.2 ps.
+
 ``make handoff-check`` then reads the top's hand-off LEF and Liberty in a
 session of its own for each corner. The top is one instance in a netlist
 with the top's port names, and the top's functional SDC is read on it. The
@@ -23,10 +144,15 @@ port budgets count from the mean clock arrival at the registers, which the
 view holds inside its arcs. Each budget is therefore shifted by its clock's
 insertion, taken as the midpoint of the view's ``min_clock_tree_path`` and
 ``max_clock_tree_path``. Inputs arrive that much later and outputs are due
-that much earlier. The flat side loads both levels' final netlists and
+that much earlier. The hand-off SDC's reference pins belong to registers
+inside the view, so the black box drops them. ``write_sdc`` gives one
+budget for each port and bound, hence 944 budgets, and the black box's
+slacks are those of the copied SDC. The flat side loads both levels' final netlists and
 extracted SPEF as ``scripts/flat_timing.tcl`` does, and stops before its
-own judgement. The check took 57 s, with the two black-box sessions at
-about 1 s each and the two flat sessions side by side at 55 s each.
+own judgement. The check took 2 min 11 s. The two black-box sessions took
+about 1 s each, the two flat sessions side by side 59 s each, the two
+abstract sessions side by side 28 s each, and the sixteen SDC sessions, in
+four chains side by side, 6 to 13 s each.
 
 View checks, slow corner (the fast corner gives the same lines at 1.32 V
 and -40 C):
@@ -38,7 +164,7 @@ and -40 C):
    PASS lef_supplies: supply pins VSS GROUND, VDD POWER
    PASS lef_antenna: 298 pins with a gate area, 209 with a diffusion area
    PASS view_pins: 482 Liberty pins against 482 LEF pins, supplies included, 0 differ
-   PASS sdc: tfe_top.func.sdc, 184 budgets shifted by their clock's insertion
+   PASS sdc: tfe_top.func.sdc, 944 budgets shifted by their clock's insertion, 536 reference pins dropped
 
 Worst slack of the black box on the port arcs, in ns:
 
@@ -118,11 +244,16 @@ the setup and hold arcs. For frame_ready, 5% of its internal data path
 (3.03 ns) and of its capture clock (2.88 ns) would be 0.30 ns, against
 a rest of 0.236 ns. The other arcs were not traced.
 
-``make handoff-check-fault`` fails as it must. The slow Liberty read for
-the fast corner fails ``liberty_corner`` (1.08 V and 125 C against the
-fast cells' 1.32 V and -40 C). The abstract without its pins fails
+``make handoff-check-fault`` fails as it must, in 57 s. The slow Liberty
+read for the fast corner fails ``liberty_corner`` (1.08 V and 125 C against
+the fast cells' 1.32 V and -40 C). The abstract without its pins fails
 ``lef``, ``lef_supplies``, ``lef_antenna`` and ``view_pins``, and a
-Liberty that is not there fails ``input``.
+Liberty that is not there fails ``input``. The top's abstract with Metal5
+obstructed over the whole outline fails ``corridors`` (1,182 of 1,182
+obstructed), ``obstruction`` and ``keepout``. The project's slice SDC handed
+off as it is fails ``sdc_header`` and ``sdc_standalone``, and the slice's
+hand-off SDC without its reference pins fails ``sdc_slack`` (hold -1.3474
+against 0.2149 ns).
 
 Not checked
 -----------
@@ -139,7 +270,15 @@ Not checked
   its verdict, or an empty report.
 - The slice's views are read only by the top's hand-off sessions, not as a
   black box of their own.
-- The LEF's pin geometry is not compared with the GDS, and the LEF has no
-  ``ANTENNAPARTIALMETALAREA``. Its gate and diffusion areas are the sums
+- The corridors keep the Metal5 minimum spacing of 0.21 um. The
+  obstruction between two corridors is 1.06 um high, so a router that
+  applies the 0.24 um wide-metal spacing to the obstruction itself would
+  not place a minimum-width wire on the track. The LEF gives no
+  ``DESIGNRULEWIDTH``, and no chip-level route through a corridor was tried.
+- The hand-off SDCs keep the reference registers of the slow corner. The
+  fast corner's differences in the table above are reported, not judged.
+- The abstracts are compared with the routed databases, not with the GDS.
+  The LEF's pin geometry is not compared with the GDS either, and the LEF
+  has no ``ANTENNAPARTIALMETALAREA``. Its gate and diffusion areas are the sums
   over the cell pins on each port's net, taken from the cell LEFs and the
   slice's hand-off LEF.

@@ -1,22 +1,26 @@
-# Hand-off view check of the top
+# Hand-off view check
 
 # Read the settings. They live in one array, since the flat loading below
 # sets plain globals of its own (root, mode, corner, out, views).
 array set check {}
 set check(root) [file dirname [file dirname [file normalize [info script]]]]
 set check(part) $::env(CHECK_PART)
-set check(corner) $::env(CHECK_CORNER)
+set check(case) $::env(CHECK_CASE)
 set check(out) $::env(CHECK_OUT)
-set check(views) $::env(CHECK_VIEWS)
+set check(handoff) $::env(CHECK_HANDOFF)
 set check(limit) [expr {[info exists ::env(CHECK_LIMIT)] ? $::env(CHECK_LIMIT) : 0.050}]
 set check(count) [expr {[info exists ::env(CHECK_ARCS)] ? $::env(CHECK_ARCS) : 6}]
-set check(side) [dict get {slow max fast min} $check(corner)]
-set check(name) [dict get {max setup min hold} $check(side)]
-set check(arcs) $check(out)/arcs_$check(corner).txt
 set failures 0
 fconfigure stdout -buffering line
 file mkdir $check(out)
-puts "Hand-off check: tfe_top, $check(part) at the $check(corner) corner, views $check(views)"
+if {$check(part) in {blackbox flat}} {
+  set check(corner) $check(case)
+  set check(views) $check(handoff)/tfe_top
+  set check(side) [dict get {slow max fast min} $check(corner)]
+  set check(name) [dict get {max setup min hold} $check(side)]
+  set check(arcs) $check(out)/arcs_$check(corner).txt
+  puts "Hand-off check: tfe_top, $check(part) at the $check(corner) corner, views $check(views)"
+}
 
 # Print a check's result
 proc result {name ok detail} {
@@ -31,10 +35,10 @@ proc result {name ok detail} {
 # Print the session's verdict and end it
 proc finish {} {
   if {$::failures} {
-    puts "FAIL handoff check $::check(part) $::check(corner): $::failures checks failed"
+    puts "FAIL handoff check $::check(part) $::check(case): $::failures checks failed"
     exit 1
   }
-  puts "PASS handoff check $::check(part) $::check(corner)"
+  puts "PASS handoff check $::check(part) $::check(case)"
   exit 0
 }
 
@@ -227,10 +231,12 @@ if {$check(part) eq "blackbox"} {
   result insertion [expr {[dict size $insertion] > 0}] "clock tree paths of [join [dict keys $insertion] {, }]"
 
   # Shift the port budgets by the insertion of their clock. The budgets
-  # count from the clock's mean arrival at the registers, which the view
+  # count from a register near the clock's mean arrival, which the view
   # holds inside its arcs, so an input arrives later and an output is due
-  # earlier by that insertion.
+  # earlier by that insertion. The register is not in the black box, so its
+  # reference pin is dropped.
   set check(shifted) 0
+  set check(references) 0
   proc shift_budget {command sign args} {
     set clock ""
     set delay ""
@@ -238,9 +244,10 @@ if {$check(part) eq "blackbox"} {
     for {set index 0} {$index < [llength $args]} {incr index} {
       set word [lindex $args $index]
       if {$word eq "-reference_pin"} {
-        error "$command: a reference pin in the black box ([lindex $args [expr {$index + 1}]])"
+        incr index
+        incr ::check(references)
       } elseif {$word eq "-clock"} {
-        set clock [get_name [get_clocks [lindex $args [incr index]]]]
+        set clock [get_name [sta::get_clock_error -clock [lindex $args [incr index]]]]
         lappend words -clock $clock
       } elseif {[string match -* $word]} {
         lappend words $word
@@ -267,14 +274,13 @@ if {$check(part) eq "blackbox"} {
   proc set_output_delay {args} { uplevel 1 [list shift_budget set_output_delay -1 {*}$args] }
 
   # Read the top's functional constraints on the propagated clocks
-  set ::clock_tree_built 1
   set status [catch {read_sdc $sdc} message]
   rename set_input_delay {}
   rename set_output_delay {}
   rename handoff_set_input_delay set_input_delay
   rename handoff_set_output_delay set_output_delay
-  result sdc [expr {!$status && $check(shifted) > 0 && ![array exists ::clock_arrival::chosen]}] \
-    [expr {$status ? $message : "$sdc, $check(shifted) budgets shifted by their clock's insertion"}]
+  result sdc [expr {!$status && $check(shifted) > 0 && ![namespace exists ::clock_arrival]}] \
+    [expr {$status ? $message : "$sdc, $check(shifted) budgets shifted by their clock's insertion, $check(references) reference pins dropped"}]
   set_propagated_clock [all_clocks]
   if {$failures} {
     finish
@@ -305,12 +311,16 @@ if {$check(part) eq "blackbox"} {
   # latency in its arcs.
   set bounded {}
   set handle [open $sdc]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^set_max_delay .*-ignore_clock_latency -from \[get_ports \{([^\}]*)\}\]} $line -> names]} {
-      lappend bounded {*}$names
+  set text [string map [list "\\\n" " "] [read $handle]]
+  close $handle
+  foreach line [split $text "\n"] {
+    if {[regexp {^set_max_delay .*-ignore_clock_latency.* -from (.*)$} $line -> from]} {
+      regsub { -to .*$} $from {} from
+      foreach {match names} [regexp -all -inline {get_ports \{([^\}]*)\}} $from] {
+        lappend bounded {*}$names
+      }
     }
   }
-  close $handle
   set handle [open $check(arcs) w]
   set paths [open $check(out)/blackbox_arcs_$check(corner).rpt w]
   foreach {direction ports option} [list in $inputs -from out [all_outputs] -to] {
@@ -472,5 +482,547 @@ if {$check(part) eq "flat"} {
   finish
 }
 
-result part 0 "CHECK_PART is '$check(part)', not blackbox or flat"
+# Read the rectangles of a LEF section into a dict of layer to boxes in dbu
+proc lef_boxes {text dbu} {
+  set boxes [dict create]
+  set layer ""
+  set count 0
+  foreach token [regexp -all -inline {\m(?:LAYER\s+\S+|RECT(?:\s+-?[0-9.]+){4}|POLYGON|PATH|VIA)\M} $text] {
+    lassign $token word xl yl xh yh
+    if {$word eq "LAYER"} {
+      set layer $xl
+    } elseif {$word eq "RECT"} {
+      dict lappend boxes $layer [list [expr {round($xl * $dbu)}] [expr {round($yl * $dbu)}] \
+        [expr {round($xh * $dbu)}] [expr {round($yh * $dbu)}]]
+      incr count
+    } else {
+      error "a $word statement, where only rectangles are read"
+    }
+  }
+  if {$count != [regexp -all {\mRECT\M} $text]} {
+    error "[expr {[regexp -all {\mRECT\M} $text] - $count}] rectangles that could not be read"
+  }
+  return $boxes
+}
+
+# Read the pin and obstruction sections of a LEF macro as text
+proc lef_sections {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pins [string first "\n  PIN " $text]
+  set obs [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $obs]
+  if {$pins < 0 || $obs < $pins || $end < 0} {
+    error "$file has no PIN and OBS sections in the order write_abstract_lef gives them"
+  }
+  return [list [string range $text $pins $obs] [string range $text $obs $end]]
+}
+
+# Index boxes by the rows of the given height that they reach
+proc index_boxes {boxes step} {
+  set index [dict create]
+  set number 0
+  foreach box $boxes {
+    for {set row [expr {[lindex $box 1] / $step}]} {$row * $step < [lindex $box 3]} {incr row} {
+      dict lappend index $row $number
+    }
+    incr number
+  }
+  return $index
+}
+
+# Give the area of a box that indexed boxes cover, the one numbered skip
+# left out. The indexed boxes must not overlap each other.
+proc covered_area {box boxes index step {skip -1}} {
+  lassign $box xl yl xh yh
+  set candidates {}
+  set rows 0
+  for {set row [expr {$yl / $step}]} {$row * $step < $yh} {incr row} {
+    if {[dict exists $index $row]} {
+      lappend candidates {*}[dict get $index $row]
+    }
+    incr rows
+  }
+  if {$rows > 1} {
+    set candidates [lsort -unique -integer $candidates]
+  }
+  set area 0.0
+  foreach number $candidates {
+    if {$number == $skip} {
+      continue
+    }
+    lassign [lindex $boxes $number] other_xl other_yl other_xh other_yh
+    set dx [expr {min($xh, $other_xh) - max($xl, $other_xl)}]
+    set dy [expr {min($yh, $other_yh) - max($yl, $other_yl)}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area + double($dx) * $dy}]
+    }
+  }
+  return $area
+}
+
+# Clip a box to an area, or give nothing where they don't overlap
+proc clip {box area} {
+  lassign $box xl yl xh yh
+  lassign $area area_xl area_yl area_xh area_yh
+  set clipped [list [expr {max($xl, $area_xl)}] [expr {max($yl, $area_yl)}] [expr {min($xh, $area_xh)}] [expr {min($yh, $area_yh)}]]
+  if {[lindex $clipped 0] >= [lindex $clipped 2] || [lindex $clipped 1] >= [lindex $clipped 3]} {
+    return {}
+  }
+  return $clipped
+}
+
+proc box_area {box} {
+  return [expr {double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+}
+
+if {$check(part) eq "abstract"} {
+  # Check the inputs
+  set level $check(case)
+  set results $::env(CHECK_FLOW_BUILD)/$level/results/ihp-sg13g2/$level/base
+  set lef [expr {[info exists ::env(CHECK_LEF)] ? $::env(CHECK_LEF) : "$check(handoff)/$level/$level.lef"}]
+  set step 10000
+  puts "Hand-off check: abstract of $level, $lef against $results/6_final.odb"
+  foreach file [list $results/6_final.odb $lef $check(root)/flow/generated/rules.tcl $check(root)/flow/$level/settings.tcl] {
+    result input [expr {[file isfile $file] && [file size $file] > 0}] $file
+  }
+  if {$failures} {
+    finish
+  }
+  source $check(root)/flow/generated/rules.tcl
+  source $check(root)/flow/$level/settings.tcl
+  read_db $results/6_final.odb
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+  # Compare the pins with those that write_abstract_lef gives, antenna
+  # areas aside
+  set raw $check(out)/abstract_raw_$level.lef
+  write_abstract_lef -bloat_occupied_layers $raw
+  if {[catch {lassign [lef_sections $raw] raw_pins raw_obs; lassign [lef_sections $lef] lef_pins lef_obs} message]} {
+    result lef_sections 0 $message
+    finish
+  }
+  set antenna [regexp -all -line {^\s*ANTENNA} $lef_pins]
+  regsub -all -line {^\s*ANTENNA[^\n]*\n} $lef_pins {} lef_bare
+  result lef_pins [expr {$lef_bare eq $raw_pins}] \
+    "[regexp -all {\n  PIN } $lef_pins] pins [expr {$lef_bare eq $raw_pins ? "as" : "differ from"}] write_abstract_lef of the routed database, with $antenna antenna lines"
+  set occupied [dict keys [lef_boxes $raw_obs $dbu]]
+
+  # Find the reserved tracks and the keep-out as the flow sets them
+  set pitch [expr {round($rule(reserved_pitch) * $dbu)}]
+  set origin [expr {round($rule(metal5_offset) * $dbu)}]
+  set half_corridor [expr {round($rule(metal5_width) * $dbu / 2) + round($rule(metal5_spacing) * $dbu)}]
+  set tracks {}
+  set corridors {}
+  for {set y $origin} {$y < [$die yMax]} {incr y $pitch} {
+    lappend tracks $y
+    lappend corridors [clip [list [$die xMin] [expr {$y - $half_corridor}] [$die xMax] [expr {$y + $half_corridor}]] $die_box]
+  }
+  set keepout {}
+  if {[info exists floorplan(keepout_width)]} {
+    set keepout [list [expr {round(double([$die dx]) / $dbu * (1 - $floorplan(keepout_width)) * $dbu)}] [$die yMin] \
+      [$die xMax] [expr {round(double([$die dy]) / $dbu * $floorplan(keepout_height) * $dbu)}]]
+  }
+
+  # Take the slices' shapes from their hand-off abstracts, since the routed
+  # database holds the views they were placed with
+  set hardened {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set view $check(handoff)/[$master getName]/[$master getName].lef
+    if {![$master isBlock] || ![file isfile $view]} {
+      continue
+    }
+    if {[$inst getOrient] ne "R0"} {
+      result slices 0 "[$inst getName] is placed [$inst getOrient], and only R0 is handled"
+      finish
+    }
+    lappend hardened [list [$inst getName] [[$inst getBBox] xMin] [[$inst getBBox] yMin] $view]
+  }
+
+  # Write the block's own shapes without bloat, the routing blockages and
+  # the slices taken out of this session's copy
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach entry $hardened {
+    odb::dbInst_destroy [$block findInst [lindex $entry 0]]
+  }
+  set detailed $check(out)/abstract_shapes_$level.lef
+  write_abstract_lef -bloat_factor 0 $detailed
+  if {[catch {
+    lassign [lef_sections $detailed] detailed_pins detailed_obs
+    set shapes [lef_boxes $detailed_obs $dbu]
+    dict for {layer boxes} [lef_boxes $detailed_pins $dbu] {
+      dict lappend shapes $layer {*}$boxes
+    }
+    foreach entry $hardened {
+      lassign $entry inst x y view
+      foreach section [lef_sections $view] {
+        dict for {layer boxes} [lef_boxes $section $dbu] {
+          foreach box $boxes {
+            lassign $box xl yl xh yh
+            dict lappend shapes $layer [list [expr {$xl + $x}] [expr {$yl + $y}] [expr {$xh + $x}] [expr {$yh + $y}]]
+          }
+        }
+      }
+    }
+  } message]} {
+    result shapes 0 $message
+    finish
+  }
+  file delete $detailed
+  result shapes [expr {[dict size $shapes] > 0}] [format "%d shapes of the routed database on %s%s" \
+    [tcl::mathop::+ 0 {*}[lmap layer [dict keys $shapes] {llength [dict get $shapes $layer]}]] [join [dict keys $shapes] {, }] \
+    [expr {[llength $hardened] ? ", the [llength $hardened] slices by their hand-off abstracts" : ""}]]
+
+  # Gather the via cuts in the keep-out, which the detailed abstract leaves out
+  set cuts [dict create]
+  proc keepout_cuts {via x y} {
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+        set cut [clip [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] $::keepout]
+        if {[llength $cut]} {
+          dict lappend ::cuts [$layer getName] $cut
+        }
+      }
+    }
+  }
+  if {[llength $keepout]} {
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            keepout_cuts [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}] {*}[$box getViaXY]
+          }
+        }
+      }
+      if {[$net getWire] eq "NULL"} {
+        continue
+      }
+      set decoder [odb::dbWireDecoder]
+      $decoder begin [$net getWire]
+      set point {}
+      while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+          set point [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+          keepout_cuts [$decoder getTechVia] {*}$point
+        } elseif {$op == $::odb::dbWireDecoder_VIA} {
+          keepout_cuts [$decoder getVia] {*}$point
+        }
+      }
+      $decoder -delete
+    }
+  }
+
+  # Read the hand-off abstract back
+  if {[catch {read_lef $lef} message]} {
+    result lef_read 0 "$lef: $message"
+    finish
+  }
+  set master [[ord::get_db] findMaster $level]
+  if {$master eq "NULL"} {
+    result lef_read 0 "$lef has no macro $level"
+    finish
+  }
+  set obstructions [dict create]
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL"} {
+      dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set pin_boxes [dict create]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          dict lappend pin_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  result lef_read [expr {[dict size $obstructions] > 0}] [format "%s of %.2f x %.2f um, obstructions on %s" $level \
+    [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}] [join [dict keys $obstructions] {, }]]
+
+  # Index each layer's obstructions, which must not overlap for their areas
+  # to add up
+  set indexes [dict create]
+  set overlapping {}
+  dict for {layer boxes} $obstructions {
+    set index [index_boxes $boxes $step]
+    dict set indexes $layer $index
+    set number 0
+    foreach box $boxes {
+      if {[covered_area $box $boxes $index $step $number] > 0} {
+        lappend overlapping "$layer [join $box { }]"
+      }
+      incr number
+    }
+  }
+  result obstruction_overlap [expr {![llength $overlapping]}] \
+    "[llength $overlapping] obstruction rectangles overlap others[expr {[llength $overlapping] ? ", first [lrange $overlapping 0 2]" : ""}]"
+  if {$failures} {
+    finish
+  }
+
+  # Check that each corridor is free of obstructions and pins in the LEF
+  # and of shapes in the routed database
+  set blocked {}
+  set entered {}
+  set metal5 [expr {[dict exists $obstructions Metal5] ? [dict get $obstructions Metal5] : {}}]
+  set metal5_index [expr {[dict exists $indexes Metal5] ? [dict get $indexes Metal5] : {}}]
+  set metal5_pins [expr {[dict exists $pin_boxes Metal5] ? [dict get $pin_boxes Metal5] : {}}]
+  set metal5_shapes [expr {[dict exists $shapes Metal5] ? [dict get $shapes Metal5] : {}}]
+  foreach corridor $corridors track $tracks {
+    set label [format %.2f [expr {double($track) / $dbu}]]
+    set pins_inside 0
+    foreach box $metal5_pins {
+      if {[llength [clip $box $corridor]]} {
+        incr pins_inside
+      }
+    }
+    if {[covered_area $corridor $metal5 $metal5_index $step] > 0 || $pins_inside} {
+      lappend blocked $label
+    }
+  }
+  foreach box $metal5_shapes {
+    lassign $box xl yl xh yh
+    set below [expr {$origin + int(floor(double($yl - $origin) / $pitch)) * $pitch}]
+    foreach track [list $below [expr {$below + $pitch}]] {
+      if {$track >= $origin && $track < [$die yMax] && $yl < $track + $half_corridor && $yh > $track - $half_corridor} {
+        lappend entered [format "%.2f" [expr {double($track) / $dbu}]]
+      }
+    }
+  }
+  result corridors [expr {![llength $blocked]}] [format "%d corridors of %.2f um on the reserved Metal5 tracks, %d obstructed or holding a pin in the abstract%s" \
+    [llength $corridors] [expr {2.0 * $half_corridor / $dbu}] [llength $blocked] \
+    [expr {[llength $blocked] ? " (tracks at [lrange $blocked 0 4] um ...)" : ""}]]
+  result corridor_shapes [expr {![llength $entered]}] [format "%d Metal5 shapes of the routed database, %d inside a corridor%s" \
+    [llength $metal5_shapes] [llength $entered] [expr {[llength $entered] ? " (tracks at [lrange [lsort -unique $entered] 0 4] um)" : ""}]]
+
+  # Check that every shape is obstructed, the keep-out's cuts included
+  dict for {layer boxes} [dict merge $shapes $cuts] {
+    set obstruction [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+    set index [expr {[dict exists $indexes $layer] ? [dict get $indexes $layer] : {}}]
+    set area 0.0
+    set uncovered 0.0
+    set open 0
+    foreach box $boxes {
+      set missing [expr {[box_area $box] - [covered_area $box $obstruction $index $step]}]
+      set area [expr {$area + [box_area $box]}]
+      if {$missing > 0} {
+        set uncovered [expr {$uncovered + $missing}]
+        incr open
+      }
+    }
+    result coverage [expr {$open == 0}] [format "%s, %d shapes of %.1f um2, %d not wholly obstructed (%.3f um2 open)" \
+      $layer [llength $boxes] [expr {$area / $dbu / $dbu}] $open [expr {$uncovered / $dbu / $dbu}]]
+  }
+
+  # Check that the obstructions fill the outline outside the corridors and
+  # the keep-out
+  set outside_keepout [expr {[box_area $die_box] - ([llength $keepout] ? [box_area $keepout] : 0)}]
+  set corridor_area 0.0
+  foreach corridor $corridors {
+    set corridor_area [expr {$corridor_area + [box_area $corridor]}]
+    if {[llength $keepout] && [llength [clip $corridor $keepout]]} {
+      set corridor_area [expr {$corridor_area - [box_area [clip $corridor $keepout]]}]
+    }
+  }
+  foreach layer $occupied {
+    set obstruction [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+    set area 0.0
+    foreach box $obstruction {
+      set area [expr {$area + [box_area $box]}]
+      if {[llength $keepout] && [llength [clip $box $keepout]]} {
+        set area [expr {$area - [box_area [clip $box $keepout]]}]
+      }
+    }
+    set expected [expr {$outside_keepout - ($layer eq "Metal5" ? $corridor_area : 0)}]
+    result obstruction [expr {abs($area - $expected) < 1}] [format "%s obstructs %.1f um2 outside the keep-out, %.1f um2 expected%s" \
+      $layer [expr {$area / $dbu / $dbu}] [expr {$expected / $dbu / $dbu}] [expr {$layer eq "Metal5" ? " outside the corridors" : ""}]]
+  }
+
+  # Check that the keep-out is obstructed only where the block has shapes
+  if {[llength $keepout]} {
+    set open {}
+    foreach layer [$tech getLayers] {
+      set name [$layer getName]
+      if {[$layer getType] ni {ROUTING CUT}} {
+        continue
+      }
+      set inside {}
+      foreach box [expr {[dict exists $shapes $name] ? [dict get $shapes $name] : {}}] {
+        set clipped [clip $box $keepout]
+        if {[llength $clipped]} {
+          lappend inside $clipped
+        }
+      }
+      lappend inside {*}[expr {[dict exists $cuts $name] ? [dict get $cuts $name] : {}}]
+      set inside [lsort -unique $inside]
+      set inside_index [index_boxes $inside $step]
+      set shape_area 0.0
+      set overlap 0
+      set number 0
+      foreach box $inside {
+        set shape_area [expr {$shape_area + [box_area $box]}]
+        if {[covered_area $box $inside $inside_index $step $number] > 0} {
+          incr overlap
+        }
+        incr number
+      }
+      set obstructed 0.0
+      set beyond 0.0
+      foreach box [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}] {
+        set clipped [clip $box $keepout]
+        if {[llength $clipped]} {
+          set obstructed [expr {$obstructed + [box_area $clipped]}]
+          set beyond [expr {$beyond + [box_area $clipped] - [covered_area $clipped $inside $inside_index $step]}]
+        }
+      }
+      if {$obstructed == 0 && ![llength $inside]} {
+        lappend open $name
+        continue
+      }
+      result keepout [expr {$overlap == 0 && $beyond == 0}] [format "%s obstructed over %.1f um2 of the keep-out, the block's shapes there %.1f um2 (rectangles: %d), %.3f um2 obstructed beyond them%s" \
+        $name [expr {$obstructed / $dbu / $dbu}] [expr {$shape_area / $dbu / $dbu}] [llength $inside] [expr {$beyond / $dbu / $dbu}] \
+        [expr {$overlap ? ", $overlap shapes overlapping, so their area can't be judged" : ""}]]
+    }
+    result keepout_open [expr {[llength $open] > 0}] [format "keep-out (%.2f, %.2f) to (%.2f, %.2f) open on %s" \
+      {*}[lmap value $keepout {expr {double($value) / $dbu}}] [join $open {, }]]
+  }
+  finish
+}
+
+if {$check(part) in {sdc_project sdc_handoff}} {
+  # Check the inputs: the routed database, the hand-off parasitics and the
+  # cell views of the corner
+  lassign [split $check(case) .] level mode corner
+  set results $::env(CHECK_FLOW_BUILD)/$level/results/ihp-sg13g2/$level/base
+  set views $check(handoff)/$level
+  set spef $views/${level}_$corner.spef
+  set record [expr {[info exists ::env(CHECK_RECORD)] ? $::env(CHECK_RECORD) : "$check(out)/sdc_project_$check(case).txt"}]
+  if {$check(part) eq "sdc_project"} {
+    set sdc $check(root)/constraints/$level.$mode.sdc
+  } else {
+    set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$views/$level.$mode.sdc"}]
+  }
+  puts "Hand-off check: $level, $mode mode at the $corner corner, $sdc on $results/6_final.odb"
+  set cells_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+  set sram_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+  foreach file [list $results/6_final.odb $spef $sdc] {
+    result input [expr {[file isfile $file] && [file size $file] > 0}] $file
+  }
+  if {$failures} {
+    finish
+  }
+  read_db $results/6_final.odb
+  set liberty [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells_view.lib]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![$master isBlock]} {
+        continue
+      } elseif {[string match RM_IHPSG13_* [$master getName]]} {
+        lappend liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/[$master getName]_$sram_view.lib
+      } else {
+        lappend liberty $check(handoff)/[$master getName]/[$master getName]_$corner.lib
+      }
+    }
+  }
+  foreach file $liberty {
+    result input [expr {[file isfile $file] && [file size $file] > 0}] $file
+  }
+  if {$failures} {
+    finish
+  }
+  foreach file $liberty {
+    read_liberty $file
+  }
+  read_spef $spef
+
+  # Read a hand-off SDC, which must stand alone, in this fresh session
+  if {$check(part) eq "sdc_handoff"} {
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    set first [lindex [split $text "\n"] 0]
+    set header_corner ""
+    result sdc_header [regexp {^# Generated .* from constraints/\S+\.sdc on \S+6_final\.odb, (\w+) corner} $first -> header_corner] $first
+    set helpers [regexp -all -line -inline {^.*(?:\msource\M|clock_arrival|/opt/signoff).*$} $text]
+  } else {
+    set ::clock_tree_built 1
+  }
+  set status [catch {read_sdc $sdc} message]
+  result sdc_read [expr {!$status}] [expr {$status ? $message : "read [file tail $sdc]"}]
+  if {$failures && $status} {
+    finish
+  }
+  if {$check(part) eq "sdc_handoff"} {
+    set loaded [expr {[namespace exists ::clock_arrival] || [info procs ::at_mean_arrival] ne ""}]
+    result sdc_standalone [expr {![llength $helpers] && !$loaded}] \
+      [format "%d lines name a helper or the sign-off tool%s, helper %s" [llength $helpers] \
+        [expr {[llength $helpers] ? " ([string trim [lindex $helpers 0]])" : ""}] [expr {$loaded ? "loaded" : "not loaded"}]]
+  }
+
+  # Time the block as the routed timing does
+  set_propagated_clock [all_clocks]
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  read_spef $spef
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set written $check(out)/[string map {sdc_ ""} $check(part)]_$check(case).sdc
+  write_sdc -digits 4 -no_timestamp $written
+  puts [format "Constraints: %s %s %s, setup WNS %.4f ns, hold WNS %.4f ns with %s" $level $mode $corner $setup $hold [file tail $sdc]]
+
+  # Keep the project's figures for the hand-off session
+  if {$check(part) eq "sdc_project"} {
+    set handle [open $record w]
+    puts $handle "setup $setup"
+    puts $handle "hold $hold"
+    puts $handle "written $written"
+    close $handle
+    result sdc_timing [expr {abs($setup) < 1e6 && abs($hold) < 1e6}] "figures kept in $record"
+    finish
+  }
+
+  # Compare with the project's SDC in its own session: the worst slacks and
+  # the constraints as write_sdc gives them. At a corner other than the one
+  # the hand-off SDC was written at, the project's SDC may pick other
+  # reference registers, so the difference is only reported there.
+  if {![file isfile $record]} {
+    result input 0 "no $record from the session on the project's SDC"
+    finish
+  }
+  set handle [open $record]
+  set project [dict create {*}[read $handle]]
+  close $handle
+  set constraints {}
+  foreach file [list [dict get $project written] $written] {
+    set handle [open $file]
+    lappend constraints [regsub -all -line {^#.*\n} [read $handle] {}]
+    close $handle
+  }
+  set same [expr {[lindex $constraints 0] eq [lindex $constraints 1]}]
+  set setup_difference [expr {$setup - [dict get $project setup]}]
+  set hold_difference [expr {$hold - [dict get $project hold]}]
+  set detail [format "setup %.4f against %.4f ns (%+.1f ps), hold %.4f against %.4f ns (%+.1f ps), constraints %s as write_sdc gives them after the project's SDC (%d lines)" \
+    $setup [dict get $project setup] [expr {$setup_difference * 1000}] $hold [dict get $project hold] [expr {$hold_difference * 1000}] \
+    [expr {$same ? "the same" : "not the same"}] [llength [split [lindex $constraints 1] "\n"]]]
+  if {$corner eq $header_corner} {
+    result sdc_slack [expr {abs($setup_difference) <= 0.001 && abs($hold_difference) <= 0.001 && $same}] $detail
+  } else {
+    puts "Note: $detail, not judged at this corner"
+  }
+  finish
+}
+
+result part 0 "CHECK_PART is '$check(part)', not blackbox, flat, abstract, sdc_project or sdc_handoff"
 finish
