@@ -340,9 +340,10 @@ if {$pass == 1} {
 puts "Clock trunks, pass $pass: [llength $routing] trunk nets to route, [llength $routed] routed already"
 
 if {[llength $routing]} {
-  # Hold the other nets and the waiting trunks back. The routed trunks have
-  # fixed wires, which the router neither rips up nor clears.
-  set aside [set_guides_aside [concat $others $routed $waiting]]
+  # Hold the other nets and the waiting trunks back. The routed trunks keep
+  # their guides, without which the router doesn't see their wires, and their
+  # wires are fixed, which the router neither rips up nor clears.
+  set aside [set_guides_aside [concat $others $waiting]]
   set blockages [block_outside_windows $block $routing]
   set violations [route_with_report 5_1_trunks_$pass]
 
