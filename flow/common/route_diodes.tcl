@@ -20,12 +20,13 @@ puts "Antenna repair: [llength $trunks] clock trunks with fixed wires left out"
 # Repair, then legalize the new diodes and route their nets again. The
 # repair places diodes without padding and can put one under a supply strap
 # that its pin can't reach, which the router then never clears, so the
-# legalizer moves them while every other cell is locked.
+# legalizer moves them while every other cell is locked. The repair keeps a
+# margin of 30% under the ratio, because the stricter deck on the layout
+# reads some nets well above this checker: a hold buffer's input at 231 and a
+# delta SRAM data pin at 247, where the limit is 200 (top-route-4).
 for {set round 1} {$round <= 3} {incr round} {
   set before [diode_names $block]
-  if {[check_antennas]} {
-    repair_antennas
-  }
+  repair_antennas -ratio_margin 30
   set moving [crowding_diodes $block $padding $rule(padded_masters)]
   dict for {name inst} [diode_names $block] {
     if {![dict exists $before $name]} {
