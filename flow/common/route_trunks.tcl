@@ -148,13 +148,37 @@ proc route_with_report {name} {
   set report $::env(REPORTS_DIR)/$name.rpt
   file delete $report
   detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_trunks.log -verbose 1
-  set violations 0
+  set violations {}
   if {[file exists $report]} {
     set stream [open $report]
-    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+    set text [read $stream]
     close $stream
+    foreach {match names x0 y0 x1 y1} [regexp -all -inline \
+        {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+      lappend violations [list [regexp -all -inline {net:(\S+)} $names] $x0 $y0 $x1 $y1]
+    }
+    if {[llength $violations] != [regexp -all -line {^\s*violation type:} $text]} {
+      utl::error FLW 959 "Clock trunks: can't read every violation in $report"
+    }
   }
   return $violations
+}
+
+# Trunks whose wire comes within a micron of a box given in microns
+proc trunks_near {nets x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set near {}
+  lassign [lmap value [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]] {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
+  foreach net $nets {
+    foreach shape [wire_shapes $net] {
+      lassign [lindex $shape 2] sx0 sy0 sx1 sy1
+      if {$sx0 < $bx1 && $bx0 < $sx1 && $sy0 < $by1 && $by0 < $sy1} {
+        lappend near $net
+        break
+      }
+    }
+  }
+  return $near
 }
 
 # Write a net's wire again as FIXED, which the router neither rips up nor
@@ -252,6 +276,101 @@ proc fix_wires {block nets} {
   }
 }
 
+# Boxes of the patches (min-area rectangles) of the given nets' wires, as
+# {layer xmin ymin xmax ymax}, read from a DEF, since the wire decoder's Tcl
+# binding can't return them
+proc patch_boxes {nets} {
+  set names [dict create]
+  foreach net $nets {
+    dict set names [$net getName] 1
+  }
+  set def_file $::env(RESULTS_DIR)/5_1_trunks.def
+  write_def $def_file
+  set stream [open $def_file]
+  set text [read $stream]
+  close $stream
+  file delete $def_file
+  set text [string range $text [string first "\nNETS " $text] end]
+  set boxes {}
+  foreach net_text [lrange [split [string map [list "\n    - " "\x01"] $text] "\x01"] 1 end] {
+    if {![dict exists $names [lindex [split $net_text " "] 0]] || [string first "RECT" $net_text] < 0} {
+      continue
+    }
+    foreach statement [split [regsub -all {\s+NEW\s+} $net_text "\x01"] "\x01"] {
+      if {![regexp {(\S+)(?:\s+TAPER)?\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+          $statement match layer x y dx1 dy1 dx2 dy2]} {
+        continue
+      }
+      lappend boxes [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+  }
+  return $boxes
+}
+
+# Block the wires of the trunks routed in earlier passes on Metal2 to Metal5.
+# The router did not keep clear of their fixed wires in a later session
+# (top-route-4: a Metal4 short between two trunks), while it keeps clear of
+# blockages.
+proc block_routed_trunks {block nets} {
+  set tech [ord::get_db_tech]
+  set layers {Metal2 Metal3 Metal4 Metal5}
+  set blockages {}
+  set boxes [patch_boxes $nets]
+  foreach net $nets {
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer length box
+      lappend boxes [list $layer {*}$box]
+    }
+  }
+  foreach box $boxes {
+    lassign $box name x0 y0 x1 y1
+    if {$name in $layers} {
+      lappend blockages [odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1]
+    }
+  }
+  puts "Clock trunks: [llength $blockages] blockages over the wires of [llength $nets] routed trunks"
+  return $blockages
+}
+
+# Find the pairs of trunk nets whose wires overlap on a layer, binning the
+# boxes on a coarse grid, and return the nets involved
+proc trunk_shorts {nets} {
+  set bin 20000
+  set boxes [dict create]
+  foreach net $nets {
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer length box
+      lassign $box x0 y0 x1 y1
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+          dict lappend boxes "$layer $bx $by" [list $net $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  set shorted [dict create]
+  dict for {key entries} $boxes {
+    set count [llength $entries]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $entries $i] net_a ax0 ay0 ax1 ay1
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $entries $j] net_b bx0 by0 bx1 by1
+        if {$net_a ne $net_b && $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+          if {![dict exists $shorted "$net_a $net_b"]} {
+            puts "Clock trunks: [$net_a getName] and [$net_b getName] overlap on [lindex $key 0] at [expr {double($bx0) / 1000}], [expr {double($by0) / 1000}]"
+          }
+          dict set shorted "$net_a $net_b" 1
+        }
+      }
+    }
+  }
+  set found {}
+  foreach pair [dict keys $shorted] {
+    lappend found {*}$pair
+  }
+  return [lsort -unique $found]
+}
+
 # Find the trunk nets, and the other signal nets
 set trunks {}
 set trunk_names [dict create]
@@ -345,6 +464,7 @@ if {[llength $routing]} {
   # wires are fixed, which the router neither rips up nor clears.
   set aside [set_guides_aside [concat $others $waiting]]
   set blockages [block_outside_windows $block $routing]
+  lappend blockages {*}[block_routed_trunks $block $routed]
   set violations [route_with_report 5_1_trunks_$pass]
 
   # Judge the routed trunks
@@ -363,12 +483,23 @@ if {[llength $routing]} {
     }
   }
   set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_1_trunks_antennas_$pass.log]
-  puts "Clock trunks, pass $pass: $unrouted unrouted, [llength $retry] nets with [llength $strays] shapes off the trunk layers, $violations routing violations, $antennas antenna violations"
+  puts "Clock trunks, pass $pass: $unrouted unrouted, [llength $retry] nets with [llength $strays] shapes off the trunk layers, [llength $violations] routing violations, $antennas antenna violations"
   foreach stray [lrange $strays 0 9] {
     puts "Clock trunks, pass $pass: off the trunk layers: $stray"
   }
-  if {$unrouted || $violations || $antennas} {
+  if {$unrouted || $antennas || ($pass == 1 && [llength $violations])} {
     utl::error FLW 946 "Clock trunks: routing on the trunk layers failed in pass $pass[expr {[llength $strays] ? ": [lrange $strays 0 4]" : ""}]"
+  }
+
+  # Where a trunk of this pass can't keep clear of a trunk routed before,
+  # clear both, so that the next pass routes them together
+  foreach violation $violations {
+    lassign $violation names x0 y0 x1 y1
+    foreach net [concat [lmap name $names {$block findNet [lindex $name 1]}] [trunks_near $routed $x0 $y0 $x1 $y1]] {
+      if {$net ne "NULL" && $net ni $retry} {
+        lappend retry $net
+      }
+    }
   }
 
   # Clear the trunks that strayed, for the next pass
@@ -382,6 +513,13 @@ if {[llength $routing]} {
   }
   restore_guides $aside
   fix_wires $block [lmap net $routing {expr {$net in $retry ? [continue] : $net}}]
+
+  # Clear both trunks of any pair whose wires overlap, for the next pass
+  set shorted [trunk_shorts [lmap net $trunks {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]]
+  foreach net $shorted {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "Clock trunks, pass $pass: [llength $shorted] trunk nets in overlapping pairs cleared"
 }
 
 # Stop when trunks are still unrouted after the last pass
