@@ -195,3 +195,27 @@ core.
      - 15,424
      - 58.6%
      - top-route-3.rst
+   * - route-5
+     - 90e5124
+     - slice, C = 10
+     - GDS, clean checkout, SIGNOFF PASS
+     - +0.395
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 26,638
+     - 60.1%
+     - signoff-clean.rst, trunk-layers.rst
+   * - top-route-4
+     - 90e5124
+     - top, C = 10
+     - GDS with routed ECO, clean checkout, SIGNOFF FAIL (one trunk short)
+     - +0.111
+     - 0
+     - +0.078
+     - 0
+     - 0 (router), 1 short (sign-off)
+     - 15,392
+     - 58.6%
+     - signoff-clean.rst, antenna-strict.rst
