@@ -64,6 +64,19 @@ internal metal. A fix must put a diode on the low metal beside each of these
 gates (the way the top already does beside the gates that the slices drive),
 which was not done in this round.
 
-The check stays open in ``signoff/pending`` with its figure.
+top-route-6 (clean-checkout ``make signoff`` at bd7bdb7)::
+
+   antenna-strict: klayout took 609 s
+   antenna-strict: Ant.b_Metal4: 2 markers, 0 over 220, highest ratio 200.211
+   PASS antenna-strict: 8 markers, none over a ratio of 220 in 6_final.gds (31 rules read)
+
+   antenna-strict-fault (the top's diodes removed): failed, as it must
+
+The three gates of top-route-4 and top-route-5 are clear. The 8 markers stand
+on one gate at (2846.46, 1248.16) um, at a ratio of 200.2, within the 220 that
+may stand. Between top-route-5 and top-route-6 the slice's views and the
+trunk routing changed, and with them the top's tree and routes, so this run
+does not show whether the margin or the new routes cleared the three gates.
+The check passes, and the pending row is removed.
 
 

@@ -31,54 +31,55 @@ Fix
   most, while the spread of the estimated arrivals at the four pins shrinks.
 - The ECO no longer buffers any clock net.
 
-From the clock tree stage of top-route-4 (clean-checkout ``make signoff``
-at commit 90e5124)::
+From the clock tree stage of top-route-6 (clean-checkout ``make signoff``
+at commit bd7bdb7)::
 
    Slice balance: insertion delay inside the slice 1.637 ns (slow view)
    slice         before ns     after ns   registers ns
-   u_slice0          1.506        1.506          3.143
-   u_slice1          1.526        1.526          3.163
-   u_slice2          1.548        1.548          3.185
-   u_slice3          1.193        1.514          3.151
-   Slice balance: 2 buffers added, spread across the slice clock pins 0.042 ns, was 0.355 (slow, estimated)
+   u_slice0          1.504        1.504          3.141
+   u_slice1          1.524        1.524          3.161
+   u_slice2          1.546        1.546          3.183
+   u_slice3          1.191        1.512          3.149
+   Slice balance: 2 buffers added, spread across the slice clock pins 0.042 ns, was 0.354 (slow, estimated)
 
 After
 -----
 
-Flat timing (``make flat-timing``) of route-5 and top-route-4, extracted,
+Flat timing (``make flat-timing``) of route-7 and top-route-6, extracted,
 every mode at both corners::
 
    mode   corner   setup WNS  hold WNS   insert    skew  result
-   func   slow         0.111     0.204    3.529   0.660  PASS
-   func   fast         2.714     0.033    1.586   0.305  PASS
-   slice clock pins, slow: 1.457 to 1.656 ns, spread 0.199 ns
-   slice clock pins, fast: 0.658 to 0.769 ns, spread 0.111 ns
+   func   slow         0.213     0.206    3.516   0.630  PASS
+   func   fast         2.766     0.033    1.575   0.286  PASS
+   slice clock pins, slow: 1.467 to 1.642 ns, spread 0.175 ns
+   slice clock pins, fast: 0.661 to 0.737 ns, spread 0.076 ns
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (ns)
      - top-route-3 with ECO buffers
-     - top-route-4
+     - top-route-6
    * - Insertion delay, slow / fast
      - 3.497 / 1.568
-     - 3.529 / 1.586
+     - 3.516 / 1.575
    * - Skew across partitions, slow / fast
      - 0.663 / 0.295
-     - 0.660 / 0.305
-   * - Slice clock pin spread, slow
+     - 0.630 / 0.286
+   * - Slice clock pin spread, slow / fast
      - not reported
-     - 0.199
+     - 0.175 / 0.076
    * - Top's own sinks, slow (min to max)
      - 2.834 to 3.497
-     - 2.869 to 3.529
+     - 2.886 to 3.516
 
-The skew now comes from the top's own sinks: its earliest flop at 2.869 ns
-and the delta SRAM clock pin of ``u_delta3`` at 3.529 ns. The slices' registers
-lie between 2.939 and 3.434 ns. Once extracted, the slice clock pins spread by
-0.199 ns where the tree's estimate gave 0.042 ns, with slice 0 the earliest,
-so the estimate of the balance is still about 0.15 ns off the routes. The
-margin to the limit is 0.040 ns at the slow corner.
+The skew now comes from the top's own sinks: its earliest flop at 2.886 ns
+and the delta SRAM clock pin of ``u_delta3`` at 3.516 ns. The slices' registers
+lie between 2.948 and 3.372 ns. Once extracted, the slice clock pins spread by
+0.175 ns where the tree's estimate gave 0.042 ns, with slice 0 the earliest,
+so the estimate of the balance is still about 0.13 ns off the routes. The
+margin to the limit is 0.070 ns at the slow corner. The first clean run
+(top-route-4, commit 90e5124) read 0.660 ns of skew with the same tree.
 
 Not done: the top's own tree was not tightened, and the balance step does not
 use extracted parasitics.

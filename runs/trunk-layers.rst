@@ -90,30 +90,30 @@ no longer puts buffers on a clock net.
 After
 -----
 
-Routed checks of route-5 and top-route-4, the clean-checkout ``make signoff``
-at commit 90e5124::
+Routed checks of route-7 and top-route-6, the clean-checkout ``make signoff``
+at commit bd7bdb7::
 
    slice  Clock trunks, pass 1: 0 unrouted, 13 nets with 45 shapes off the trunk layers, 0 routing violations, 0 antenna violations
-   slice  Clock trunks, pass 2: 0 unrouted, 0 nets with 0 shapes off the trunk layers, 0 routing violations, 0 antenna violations
    slice  Clock trunks, pass 3: 514 trunk nets routed with fixed wires
-   slice  Clock wire, trunk nets (um): Metal1 0.0, Metal2 6.3, Metal3 130.6, Metal4 31031.8, Metal5 31576.4
+   slice  Clock wire, trunk nets (um): Metal1 0.0, Metal2 6.3, Metal3 130.6, Metal4 31028.5, Metal5 31580.5
    slice  PASS trunk_layers: 514 trunk nets, 0 shapes off Metal4 and Metal5 away from their pins
-   top    Clock trunks, pass 1: 0 unrouted, 12 nets with 49 shapes off the trunk layers, 0 routing violations, 0 antenna violations
-   top    Clock trunks, pass 3: 393 trunk nets routed with fixed wires
-   top    Clock wire, trunk nets (um): Metal1 0.0, Metal2 10.0, Metal3 86.8, Metal4 22070.1, Metal5 37876.6
-   top    PASS trunk_layers: 393 trunk nets, 0 shapes off Metal4 and Metal5 away from their pins
+   top    Clock trunks, pass 1: 0 unrouted, 19 nets with 74 shapes off the trunk layers, 0 routing violations, 0 antenna violations
+   top    Clock trunks, pass 4: 0 unrouted, 0 nets with 0 shapes off the trunk layers, 0 routing violations, 0 antenna violations
+   top    Clock wire, trunk nets (um): Metal1 0.0, Metal2 11.5, Metal3 95.9, Metal4 22401.8, Metal5 37508.6
+   top    PASS trunk_layers: 392 trunk nets, 0 shapes off Metal4 and Metal5 away from their pins
+   top    PASS  routing      6 of 6 items passed (sign-off run)
 
-The global routing stage with the trunk passes took 436 s in the slice and
-336 s at the top.
+The global routing stage with the trunk passes took 494 s in the slice and
+392 s at the top.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Slice route-4
-     - Slice route-5
+     - Slice route-7
      - Top top-route-3
-     - Top top-route-4
+     - Top top-route-6
    * - Trunk shapes off Metal4 and Metal5
      - 1,096
      - 0
@@ -123,17 +123,17 @@ The global routing stage with the trunk passes took 436 s in the slice and
      - 2,028 um
      - 137 um, within the windows
      - 1,964 um
-     - 97 um, within the windows
+     - 107 um, within the windows
    * - Setup WNS, func slow (routed checks)
      - +0.410 ns
      - +0.395 ns
      - +0.160 ns
-     - +0.111 ns
+     - +0.213 ns
    * - Hold WNS, fast
      - +0.048 ns
      - +0.030 ns
      - +0.080 ns
-     - +0.078 ns
+     - +0.091 ns
 
 Not checked by the routed check: the router's patches (min-area rectangles),
 which the wire decoder's Tcl binding can't return. A Metal2 or Metal3 patch on
