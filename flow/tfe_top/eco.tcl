@@ -84,6 +84,21 @@ foreach inst [$block getInsts] {
 report_worst_slack -max -digits 3
 repair_design
 repair_timing -setup -setup_margin 0.05
+
+# Give every output port's buffer of the smallest size the next size up. The
+# sign-off's extraction read the load of scan_out[1]'s buffer at 304.8 fF
+# against its 300 fF limit (top-route-6), where this session's read it just
+# under, so the repair above left it.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_1"} {
+    replace_cell [[$driver getInst] getName] sg13g2_buf_2
+  }
+}
 report_worst_slack -max -digits 3
 set repaired 0
 foreach inst [$block getInsts] {
