@@ -219,3 +219,51 @@ core.
      - 15,392
      - 58.6%
      - signoff-clean.rst, antenna-strict.rst
+   * - route-6
+     - e7c39da
+     - slice, C = 10
+     - GDS, clean checkout, SIGNOFF PASS
+     - +0.395
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 26,638
+     - 60.1%
+     - signoff-clean.rst
+   * - top-route-5
+     - e7c39da
+     - top, C = 10
+     - GDS with routed ECO, clean checkout, run stopped (same trunk short)
+     - +0.111
+     - 0
+     - +0.078
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+     - signoff-clean.rst
+   * - route-7
+     - bd7bdb7
+     - slice, C = 10
+     - GDS, clean checkout, SIGNOFF PASS
+     - +0.395
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 26,638
+     - 60.1%
+     - signoff-clean.rst, trunk-layers.rst
+   * - top-route-6
+     - bd7bdb7
+     - top, C = 10
+     - GDS with routed ECO, clean checkout, SIGNOFF FAIL (one pin over its capacitance limit)
+     - +0.213
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 15,331
+     - 58.6%
+     - signoff-clean.rst, top-clock.rst

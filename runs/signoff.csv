@@ -2,33 +2,33 @@ name,figure,value
 tfe_slice,bench_frame_drain_cycles,57
 tfe_slice,bench_pen_latency_cycles,18
 tfe_slice,bench_slice_channels,10
-tfe_slice,cell_area_um2,475659
+tfe_slice,cell_area_um2,475708
 tfe_slice,core_area_um2,1.03081e+06
 tfe_slice,die_area_um2,1.09363e+06
 tfe_slice,excepted_endpoints,1414
 tfe_slice,exceptions,16
-tfe_slice,hold_slack_ns,0.048343
+tfe_slice,hold_slack_ns,0.030448
 tfe_slice,max_delays_ns,8
 tfe_slice,period_ns,8.695
-tfe_slice,power_mw,15.3642
-tfe_slice,setup_slack_ns,0.409875
+tfe_slice,power_mw,15.3602
+tfe_slice,setup_slack_ns,0.415284
 tfe_slice,synth_cells,23181
 tfe_slice,timed_endpoints,16006
-tfe_slice,wire_length_um,1.21681e+06
+tfe_slice,wire_length_um,1.21552e+06
 tfe_top,bench_frame_drain_cycles,57
 tfe_top,bench_pen_latency_cycles,18
 tfe_top,bench_slice_channels,10
-tfe_top,cell_area_um2,274749
+tfe_top,cell_area_um2,273347
 tfe_top,core_area_um2,8.47805e+06
 tfe_top,die_area_um2,8.6702e+06
 tfe_top,drain_cycles_per_channel,5.7
 tfe_top,excepted_endpoints,2092
 tfe_top,exceptions,18
-tfe_top,hold_slack_ns,0.079721
+tfe_top,hold_slack_ns,0.091042
 tfe_top,max_delays_ns,8
 tfe_top,period_ns,8.695
-tfe_top,power_mw,14.3379
-tfe_top,setup_slack_ns,0.160039
+tfe_top,power_mw,75.7877
+tfe_top,setup_slack_ns,0.213299
 tfe_top,synth_cells,8948
 tfe_top,timed_endpoints,10434
-tfe_top,wire_length_um,2.04794e+06
+tfe_top,wire_length_um,2.04007e+06

@@ -1,0 +1,113 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` (``scripts/signoff.sh``) builds both levels from a fresh
+clone with an empty ``build/``, runs the sign-off command on each level with
+``--record``, and runs the project's own checks and each of them on a bad
+input. The slice's checks and sign-off run beside the top's flow, and the own
+checks beside the top's sign-off run. From the third run on, each clone stood
+beside a link to the locked limits, so that the lock check could compare
+them.
+
+First clean run: 90e5124
+------------------------
+
+Runs route-5 and top-route-4, 5,387 s in all::
+
+   signoff: slice-views passed as it must, in 1529 s
+   signoff: signoff-slice passed as it must, in 925 s
+   signoff: top-checks passed as it must, in 1427 s
+   signoff: antenna-strict FAILED: it failed where it must pass
+   signoff: signoff-top FAILED: it failed where it must pass
+   signoff: failed: antenna-strict signoff-top
+
+   SIGNOFF PASS tfe_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL tfe_top (not signed off): 27 passed; failed: routing, lvs; not applicable: lock, frozen, rebuilt, faults, record
+
+The top's routing and LVS checks found one Metal4 short between two clock
+trunks, ``clknet_5_26_1_core_clk_regs`` and ``u_regs/g_entry[14].entry_clk``
+at (1840.80, 1775.13 to 1777.44) um. Both had fixed wires from different
+passes of the trunk routing, and in the later pass the router had not seen
+the earlier trunk's wire, because that trunk's guides had been set aside
+with the other nets'. The trunks routed in earlier passes now keep their
+guides (commit 1a80169). The stricter antenna deck found three nets over the
+ratio, which led to the margin of the antenna repair after detailed routing
+(commit e7c39da, ``runs/antenna-strict.rst``). The slice's run found the lock
+check not applicable, because its clone had no link to the locked limits yet.
+
+A second clean run at 1a80169 was stopped in the slice's flow once the
+antenna margin was added.
+
+Third clean run: e7c39da
+------------------------
+
+Runs route-6 and top-route-5, stopped during the top's sign-off run::
+
+   SIGNOFF PASS tfe_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL antenna-strict: 22 of 32 markers over a ratio of 220 in 6_final.gds (31 rules read)
+
+With its clone now beside the link to the locked limits, the slice's run
+judged the lock as well. The top's trunks still held the same Metal4 short
+right after the trunk routing, so keeping the guides had not been the cure,
+and the antenna margin left the three nets as they were
+(``runs/antenna-strict.rst``). The run was stopped, and later passes of the
+trunk routing now block the wires of the trunks routed before
+(``runs/trunk-layers.rst``).
+
+Final clean run: bd7bdb7
+------------------------
+
+Runs route-7 and top-route-6, 5,975 s in all::
+
+   signoff: slice-views passed as it must, in 1744 s
+   signoff: signoff-slice passed as it must, in 1055 s
+   signoff: top-checks passed as it must, in 1689 s
+   signoff: flat-timing passed as it must, in 333 s
+   signoff: antenna-strict passed as it must, in 609 s
+   signoff: scan-shift-sim-final passed as it must, in 80 s
+   signoff: reset-sim-final passed as it must, in 50 s
+   signoff: handoff-check passed as it must, in 143 s
+   signoff: antenna-strict-fault failed as it must, in 642 s
+   signoff: ir-total passed as it must, in 0 s
+   signoff: took 5975 s
+   signoff: failed: signoff-top
+
+   SIGNOFF PASS tfe_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL tfe_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst output434/X 304.8 fF (at most 300)
+
+Every own check passed and every fault target failed as it must. The top's
+trunks had no short this time, its DRC and LVS passed, and the stricter
+antenna deck passed (``runs/antenna-strict.rst``). The one miss is the port
+buffer of ``scan_out[1]`` (``output434``, ``sg13g2_buf_1``), whose load the
+sign-off's extraction reads at 304.8 fF against 300 fF, in both modes. The
+ECO's capacitance repair reads it just under the limit in its own extraction
+and so leaves it. It stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice route-7
+     - Top top-route-6
+   * - Setup WNS, slow (sign-off)
+     - +0.415 ns
+     - +0.213 ns
+   * - Hold WNS, fast (sign-off)
+     - +0.030 ns
+     - +0.091 ns
+   * - Standard cells
+     - 26,638
+     - 15,331
+   * - Utilization
+     - 60.1%
+     - 58.6%
+   * - Power, typical, sustained workload
+     - 15.36 mW
+     - 75.8 mW with the four slices
+   * - Static IR drop, worst rail
+     - 0.063%
+     - 0.284%, 0.343% with the slice's added
+   * - DRC, LVS
+     - pass
+     - pass
