@@ -1,0 +1,1141 @@
+Jubail-TFE integration
+======================
+
+Jubail-TFE is the pen-touch sensing scheduler and mutual-capacitance image
+front end of a touch and stylus controller, built on IHP SG13G2 with a
+115 MHz core clock. You place it on the chip as one hard block, ``tfe_top``.
+The block holds four hardened sense slices (``tfe_slice``, instances
+``u_slice0`` to ``u_slice3``) and 16 SRAMs of the kit, three in each slice and
+four delta SRAMs in the top. It takes four ADC buses from the AFE, drives the
+AFE's slot controls, streams delta frames and pen reports to the MCU, and is
+configured through a four-phase register port. The ports and registers are
+specified in the Jubail-TFE interface, and the design in the Jubail-TFE plan.
+
+Both levels were built from a clean checkout at commit |top_commit| by one
+``make signoff``, which also runs the sign-off command on each level, the
+project's own checks and the hand-off. The slice is signed off. Its whole
+sign-off run on |slice_run| ends in SIGNOFF PASS. The top is not signed off.
+Its whole sign-off run on |top_run| ends in SIGNOFF FAIL on one electrical
+item, and the section Open items and estimates says where it stands. After
+routing the block holds |cells_total| standard cells, |cells_split| in the
+four slices and the top.
+
+Every measured figure in these notes names the run it comes from, with the
+run names of the project's runs table. Figures that are set by the
+constraints or the flow settings name no run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their routed databases
+(``6_final.odb`` in each level's flow results) into ``build/handoff/``. The
+slice is handed off first, and the top's views are then written against the
+slice's hand-off views, so both folders describe the same slice. The target
+fails when a view is missing or empty, when a level's SPEF is older than its
+database, or when a file in a folder has no recorded source.
+
+You need ``build/handoff/tfe_top/`` to place the block. ``build/handoff/tfe_slice/``
+holds the same set of views for the slice, which you need only if you time or
+verify the top hierarchically. ``make handoff-check`` reads the views back.
+It compares each level's LEF with the shapes of its routed database, loads
+each SDC alone and compares its slacks with those of the project's
+constraints, and times the top's views as a black box against flat timing of
+the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - File in ``tfe_top/`` (``tfe_slice/`` alike)
+     - Contents
+     - Made from
+   * - ``tfe_top.gds``
+     - Layout of the whole block, with the four slices and the kit's SRAM
+       layouts merged in
+     - Copy of the flow's ``6_final.gds``
+   * - ``tfe_top.lef``
+     - Abstract with the outline, the signal and supply pins, the gate and
+       diffusion areas of each signal pin, and obstructions that leave the
+       reserved Metal5 tracks and the keep-out open
+     - Pins of ``write_abstract_lef`` of ``6_final.odb``, with the antenna
+       areas of the cell pins on each port's net added. The obstructions are
+       written by the hand-off from the routed shapes.
+   * - ``tfe_top.v``
+     - Netlist without supplies and without fill and decap cells, antenna
+       diodes kept (|top_v_instances| instances)
+     - ``write_verilog`` of ``6_final.odb``
+   * - ``tfe_top.pg.v``
+     - Netlist with supply pins and every cell, for LVS
+       (|top_pg_instances| instances)
+     - ``write_verilog -include_pwr_gnd`` of ``6_final.odb``
+   * - ``tfe_top_slow.lib``, ``tfe_top_typ.lib``, ``tfe_top_fast.lib``
+     - Timing model of one corner each, with ``VDD`` and ``VSS`` as supply
+       pins
+     - ``write_timing_model`` of ``6_final.odb`` with the corner's SPEF, the
+       functional constraints without their driving cells, and propagated
+       clocks
+   * - ``tfe_top_slow.spef``, ``tfe_top_typ.spef``, ``tfe_top_fast.spef``
+     - Extracted parasitics of each corner
+     - Slow and fast are copies of the flow's routed extraction. The typical
+       SPEF is extracted by the hand-off, since the top's flow runs no
+       typical session. The slice's three come from its flow.
+   * - ``tfe_top.func.sdc``, ``tfe_top.shift.sdc``
+     - Constraints of the functional and the scan shift mode, which need no
+       other file
+     - ``write_sdc`` after the project's constraints are read on
+       ``6_final.odb`` with the slow SPEF and propagated clocks
+   * - ``MANIFEST.txt``
+     - Size, SHA-256 and source of every file, the date of the source
+       database, and the commit and state of the tree
+     - Written last by the target
+   * - ``../rule-compliance.txt``
+     - Trunk layers, padding and reserved tracks of both levels, with the
+       route DRC and antenna counts
+     - The routed checks of both levels
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+
+The views described here come from |slice_run| (database of
+|slice_odb_date|) and |top_run| (database of |top_odb_date|). They were
+written by the same ``make signoff`` at commit |handoff_commit|. Each
+``MANIFEST.txt`` records the tree as not clean, with |handoff_dirty| path
+changed. That path is ``runs/signoff.csv``, where the sign-off runs record
+their figures. Check the hashes in the manifest before you take the files.
+
+Note the following before you read the views into your own tools.
+
+- The SDC files need no other file. They were written by ``write_sdc`` from
+  a session that read the project's constraints on the routed database at
+  the slow corner, with propagated clocks. Every constraint is given with its
+  value, and each port budget names the reference register of its clock
+  (see Skew) with ``-reference_pin``. The reference registers are those
+  chosen at the slow corner.
+- The Liberty models carry the block's clock trees as minimum and maximum
+  clock tree paths on ``core_clk``, ``reg_clk`` and ``adc_clk``.
+- The LEF obstructs each layer that the block uses over the whole outline,
+  except for a corridor along each reserved Metal5 track (see Reserved Metal5
+  tracks) and the keep-out, where only the block's own shapes are obstructed
+  (see Keep-out).
+- Of the top's |top_signal_pins| signal pins, |top_gate_pins| carry a gate
+  area and |top_diff_pins| a diffusion area for your antenna check.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline of ``tfe_top``
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - Die
+     - |die_width| x |die_height| um (|die_aspect|), origin at (0, 0)
+     - |top_run|
+   * - Die area
+     - |die_area| um2, against the specification's goal of at most
+       8,720,000 um2
+     - |top_run|, whole sign-off run
+   * - Core
+     - |core_width| x |core_height| um, margins of 15.36 um in x and
+       15.12 um in y
+     - |top_run|
+   * - Keep-out, south-east corner
+     - |keepout_width| x |keepout_height| um (see Keep-out)
+     - |top_run|
+   * - Slice outline
+     - |slice_width| x |slice_height| um
+     - |slice_run|
+
+The outline is a rectangle in the LEF (``SIZE``). The slices and the delta
+SRAMs are placed as follows, all in R0. You need the positions only to read
+the block's DRC and LVS reports.
+
+.. list-table:: Macros inside the block, |top_run|
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+   * - ``u_slice0``, ``u_slice1``, ``u_slice2``
+     - |slice0_origin|, |slice1_origin|, |slice2_origin|
+   * - ``u_slice3``
+     - |slice3_origin|
+   * - ``u_delta0``, ``u_delta2``, ``u_delta1``, ``u_delta3`` (west to east)
+     - |delta0_origin|, |delta2_origin|, |delta1_origin|, |delta3_origin|
+
+Every signal pin is a rectangle on the die edge, 0.20 um wide and 0.72 um
+deep. The LEF gives the rectangle of each pin. The table gives the span of
+each group along its edge, as pin centres in x for the north and south edges
+and in y for the west edge, read from the routed database of |top_run|.
+
+.. list-table:: Pins of ``tfe_top`` by edge, |top_run|
+   :header-rows: 1
+   :widths: 10 44 10 10 26
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Span along the edge (um)
+   * - South
+     - ``adc0_valid``, ``adc0_data[47:0]``
+     - Metal2
+     - 49
+     - |pin_adc0|
+   * - South
+     - ``adc_clk``, ``adc_rst_n``
+     - Metal2
+     - 2
+     - |pin_adc_clock|
+   * - South
+     - ``adc1_valid``, ``adc1_data[47:0]``
+     - Metal2
+     - 49
+     - |pin_adc1|
+   * - South
+     - ``adc2_valid``, ``adc2_data[47:0]``
+     - Metal2
+     - 49
+     - |pin_adc2|
+   * - South
+     - ``afe_drive_en``, ``afe_beacon``, ``afe_drive_sel[4:0]``,
+       ``afe_slot_strobe``, in the pocket west of the keep-out
+     - Metal2
+     - 8
+     - |pin_afe|
+   * - South
+     - ``adc3_valid``, ``adc3_data[47:0]``
+     - Metal2
+     - 49
+     - |pin_adc3|
+   * - North
+     - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``, ``reg_rst_n``
+     - Metal2
+     - 84
+     - |pin_reg|
+   * - North
+     - ``frame_ready``, ``frame_valid``, ``frame_data[31:0]``
+     - Metal2
+     - 34
+     - |pin_frame|
+   * - North
+     - ``reg_clk``
+     - Metal2
+     - 1
+     - |pin_reg_clk|
+   * - North
+     - ``pen_valid``, ``pen_data[63:0]``
+     - Metal2
+     - 65
+     - |pin_pen|
+   * - North
+     - ``core_clk``
+     - Metal2
+     - 1
+     - |pin_core_clk|
+   * - North
+     - ``core_rst_n``
+     - Metal2
+     - 1
+     - |pin_core_rst|
+   * - West
+     - ``test_mode``, ``scan_en``
+     - Metal3
+     - 2
+     - |pin_test|
+   * - West
+     - ``scan_in[42:0]``
+     - Metal3
+     - 43
+     - |pin_scan_in|
+   * - West
+     - ``scan_out[42:0]``
+     - Metal3
+     - 43
+     - |pin_scan_out|
+   * - East
+     - none
+     -
+     -
+     -
+
+The west pins are 0.72 um deep along x and 0.20 um wide along y. The supply
+pins are described in Supplies and IR drop.
+
+Keep-out
+--------
+
+The south-east corner of the outline is kept out for the chip's fuse bank. Its
+size is set in the top's floorplan settings as one sixth of the die width by
+one third of its height, which gives |keepout_width| x |keepout_height| um
+from (|keepout_x|, 0) to (|die_width|, |keepout_height|) in |top_run|. Slice 3
+stands above it with a channel of |slice3_channel| um, and the AFE control
+pins sit in the pocket between slice 2 and the keep-out's west edge.
+
+The flow puts a hard placement blockage over the keep-out and routing
+obstructions on Metal1 to Metal4, so no cell and no wire of those layers of
+the block lies in it. Metal5, TopMetal1 and TopMetal2 of the block may cross
+it. In the routed GDS of |top_run| only the block's supply grid does, with
+|keepout_topmetal1| TopMetal1 straps, |keepout_topmetal2| TopMetal2 straps and
+|keepout_topvia2| TopVia2 cuts between them. There is no Metal2 to Metal5
+shape in it. The Metal1 rail and the cell edges of the row along its north
+edge reach |keepout_overhang| um into it. The reserved Metal5 tracks run
+across it as across the rest of the block.
+
+In the keep-out the LEF obstructs only these shapes: the strip of the Metal1
+rail (|keepout_metal1_area| um2), the TopMetal1 and TopMetal2 straps and the
+TopVia2 cuts. Metal2 to Metal5 are open over the whole keep-out, and Metal1,
+TopMetal1 and TopMetal2 are open wherever the block has no shape. Whatever
+you place in the keep-out must stand under the block's straps and keep its
+spacing from them and from the rail strip.
+
+Reserved Metal5 tracks
+----------------------
+
+One Metal5 track in four is kept empty across both levels for the chip's AFE
+control routes. Metal5 runs horizontally on a 0.42 um track pitch with its
+origin 0.21 um above the level's lower edge, and tracks 0, 4, 8 and so on
+are reserved. The reserved tracks therefore lie at y = 0.21 + 1.68 n um from
+the block's origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reserved tracks
+     - First and last centre (um)
+     - Extent in x (um)
+     - Metal5 shapes within spacing of a reserved track
+   * - ``tfe_top``
+     - |top_reserved_tracks|
+     - |top_reserved_span|
+     - 0 to |die_width|, the whole width
+     - 0 of |top_metal5_shapes| (|top_run|)
+   * - ``tfe_slice``
+     - |slice_reserved_tracks|
+     - |slice_reserved_span|
+     - 0 to |slice_width|, the whole width
+     - 0 of |slice_metal5_shapes| (|slice_run|)
+
+The slices' origins lie on multiples of 1.68 um in y, so their reserved
+tracks continue the top's. Both levels are 0.42 + 1.68 k um high, so the
+pattern is the same counted from either edge, and it holds when you place the
+block mirrored in y (MX). Place the block so that its reserved tracks fall on
+yours. If your reserved tracks are counted like the block's, 0.21 um above a
+multiple of 1.68 um, the block's y origin must lie on a multiple of 1.68 um.
+
+Each reserved track carries a 0.20 um Metal5 routing obstruction in the
+routed databases. A block shape clears a track when it keeps the Metal5
+spacing from a minimum-width wire on it (0.21 um, or 0.24 um beside a shape
+wider than 0.39 um over a run of 1 um or more). Your AFE control routes may
+take any reserved track at minimum width. The block's Metal5 straps over the
+SRAMs are at most 1.0 um wide and stand midway between two reserved tracks.
+
+The hand-off LEF of each level leaves every reserved track open in a
+corridor 0.62 um high across the whole level, which is the 0.20 um track
+with the 0.21 um Metal5 spacing on each side. Metal5 is obstructed between
+the corridors, in strips 1.06 um high. The corridors keep the minimum
+spacing only. A router that applies the 0.24 um wide-metal spacing to the
+obstruction itself won't accept a minimum-width wire on a track. The LEF
+gives no ``DESIGNRULEWIDTH`` on the obstruction, and no route through a
+corridor has been tried with the hand-off LEF.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are
+the top's horizontal TopMetal2 straps, which form the main grid across the
+block and join each slice's TopMetal1 supply pins through TopVia2.
+
+.. list-table:: Supply pins, |top_run|
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Extent in x (um)
+     - Centres in y (um)
+   * - ``VSS``
+     - TopMetal2
+     - |supply_straps|
+     - 4.0
+     - |strap_x_span|
+     - |vss_strap_centres|
+   * - ``VDD``
+     - TopMetal2
+     - |supply_straps|
+     - 4.0
+     - |strap_x_span|
+     - |vdd_strap_centres|
+
+The straps stay 4 um wide, below the 5 um width from which the kit asks for
+5 um of space along parallel runs of over 50 um (rule TM2.bR). If you run a
+TopMetal2 line wider than 5 um beside a strap for more than 50 um, keep it
+5 um away. ``make topmetal2-check`` finds no line wider than 5 um in
+|top_run|.
+
+The sign-off IR analysis of the top feeds each strap at both ends, at
+x = |feed_x| um on the strap's centre line, which gives |top_feed_points|
+feed points for each net. The slice's analysis feeds it at the top's TopVia2
+cuts over its TopMetal1 straps (|slice_feed_points| for each net). Connect
+your grid to every strap at both ends. If you feed the block in another way,
+the figures below no longer hold and the analysis must be repeated with your
+feed points.
+
+The plan gives each rail a static drop of at most 3% (36 mV), 2.0% (24 mV)
+to the slice from its pins to its cells and 1.0% (12 mV) to the top from its
+supply pins to the slice pins and its own cells.
+
+.. list-table:: Static IR drop, worst point of each rail
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``tfe_slice``
+     - 2.0%
+     - |ir_slice_vdd|
+     - |ir_slice_vss|
+     - whole sign-off run on |slice_run| (commit |slice_signoff_commit|)
+   * - ``tfe_top``
+     - 1.0%
+     - |ir_top_vdd|
+     - |ir_top_vss|
+     - whole sign-off run on |top_run| (commit |top_commit|)
+   * - Both, added (``make ir-total``)
+     - 3.0%
+     - |ir_total_vdd|
+     - |ir_total_vss|
+     - the two runs above
+
+The top's run counts each slice with the power of the slice's own run and
+draws the slices' current at their supply pins, so its figure covers the
+top's grid under the load of the whole block. Its worst points lie on the
+slices (|ir_top_vdd_at| for VDD, |ir_top_vss_at| for VSS). The power of the
+bench's workload run (func mode, typical corner, activity without cell
+delays, so glitch power is left out) is |power_top| for the whole block, in
+which each slice counts with the |power_slice| of its own run.
+
+Clocks
+------
+
+Each clock enters at its own port. There is no clock mux and no divided
+clock. The three clocks are asynchronous to each other in ``func``, and in
+``shift`` each runs at 40 ns from its own port.
+
+.. list-table:: Clock ports, pins of |top_run|
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - ``func`` period
+     - ``shift`` period
+     - Flops
+   * - ``core_clk``
+     - north, x = |pin_core_clk| um
+     - 8.695 ns (115 MHz)
+     - 40.0 ns
+     - all processing, both levels
+   * - ``reg_clk``
+     - north, x = |pin_reg_clk| um
+     - 41.666 ns (24 MHz)
+     - 40.0 ns
+     - register half of the register port, top only
+   * - ``adc_clk``
+     - south, x = |pin_adc_clk| um
+     - 166.666 ns (6 MHz)
+     - 40.0 ns
+     - write side of each sample FIFO, slices only
+
+Both constraint files set a clock uncertainty of 0.26 ns for setup and
+0.05 ns for hold on every clock, and derates of 0.95 (early) and 1.05 (late)
+on cells and nets. The sign-off runs time both modes at the slow, typical and
+fast corners.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the clock arrival from each clock port, in ns, with the
+derates of the constraints. A range runs from the earliest to the latest
+sink.
+
+.. list-table:: Clock insertion from the port (ns)
+   :header-rows: 1
+   :widths: 12 34 12 12 12 18
+
+   * - Clock
+     - To
+     - slow
+     - typ
+     - fast
+     - Run
+   * - ``core_clk``
+     - latest sink of the whole block (the clock pin of ``u_delta3``)
+     - |ins_core_flat_slow|
+     - not reported
+     - |ins_core_flat_fast|
+     - |flat_run|
+   * - ``core_clk``
+     - latest sink of the top timed alone
+     - |ins_core_top_slow|
+     - not reported
+     - |ins_core_top_fast|
+     - |top_run|
+   * - ``core_clk``
+     - mean over the top's registers, the reference of the port budgets
+     - |mean_core_slow|
+     - |mean_core_typ|
+     - |mean_core_fast|
+     - sign-off run on |top_run|
+   * - ``core_clk``
+     - minimum and maximum clock tree path of the Liberty view (rise)
+     - |lib_core_slow|
+     - |lib_core_typ|
+     - |lib_core_fast|
+     - hand-off of |top_run|
+   * - ``reg_clk``
+     - its |reg_clk_sinks| sinks
+     - |ins_reg_slow|
+     - not reported
+     - |ins_reg_fast|
+     - |top_run|
+   * - ``reg_clk``
+     - mean over the top's registers, the reference of the port budgets
+     - |mean_reg_slow|
+     - |mean_reg_typ|
+     - |mean_reg_fast|
+     - sign-off run on |top_run|
+   * - ``reg_clk``
+     - minimum and maximum clock tree path of the Liberty view (rise)
+     - |lib_reg_slow|
+     - |lib_reg_typ|
+     - |lib_reg_fast|
+     - hand-off of |top_run|
+   * - ``adc_clk``
+     - the four slices' ``adc_clk`` pins
+     - |ins_adc_top_slow|
+     - not reported
+     - |ins_adc_top_fast|
+     - |top_run|
+   * - ``adc_clk``
+     - minimum and maximum clock tree path of the Liberty view (rise)
+     - |lib_adc_slow|
+     - |lib_adc_typ|
+     - |lib_adc_fast|
+     - hand-off of |top_run|
+
+Inside a slice, from the slice's own clock pins:
+
+.. list-table:: Clock insertion from the slice's pins (ns)
+   :header-rows: 1
+   :widths: 12 34 12 12 12 18
+
+   * - Clock
+     - To
+     - slow
+     - typ
+     - fast
+     - Run
+   * - ``core_clk``
+     - the slice's sinks
+     - |ins_core_slice_slow|
+     - not reported
+     - |ins_core_slice_fast|
+     - |slice_run|
+   * - ``core_clk``
+     - mean over the slice's registers
+     - |mean_slice_core_slow|
+     - |mean_slice_core_typ|
+     - |mean_slice_core_fast|
+     - sign-off run on |slice_run|
+   * - ``adc_clk``
+     - the sample FIFO's |adc_clk_sinks| flops
+     - |ins_adc_slice_slow|
+     - not reported
+     - |ins_adc_slice_fast|
+     - |slice_run|
+   * - ``adc_clk``
+     - mean over the slice's registers
+     - |mean_slice_adc_slow|
+     - |mean_slice_adc_typ|
+     - |mean_slice_adc_fast|
+     - sign-off run on |slice_run|
+
+The plan limits the core clock insertion to 5.1 ns at the slow corner. No run
+reports the ``adc_clk`` insertion from the top's port to the FIFO flops in
+one figure. The Liberty's clock tree paths come from OpenSTA's timing model
+and cover a different set of sinks from the flow's clock reports, so the
+two do not agree exactly.
+
+Skew
+~~~~
+
+Each port budget is counted from the clock's arrival at a reference
+register of the top, the one nearest the mean arrival over the top's own
+registers (``at_mean_arrival`` in the project's constraints, a
+``-reference_pin`` in the hand-off SDCs), and not from the edge at the clock
+port. The
+block therefore assumes that the register on the far side of each port is
+clocked at that mean arrival, within the clock uncertainty of 0.26 ns for
+setup and 0.05 ns for hold. Balance your clock tree with the block's clock
+port as a sink that lies the mean arrival deeper than the pin. The top has no
+``adc_clk`` registers of its own, so the ADC budgets count from the
+``adc_clk`` edge at the port.
+
+Inside the block, the top's clock tree takes each slice's clock pin as a
+sink with the slice's own insertion delay, so that it reaches the pin early
+by that delay, and it balances the four slice clock pins itself. No cell of
+the routed ECO stands on a clock net. The plan allows 0.7 ns of core clock
+skew across partitions at the slow corner. The clock trunks of both levels,
+from the root of each tree to its last buffer level before the flops, run on
+Metal4 and Metal5, with Metal2 and Metal3 only within 0.6 um of their own
+pins: |trunk_slice| in the slice (|slice_run|) and |trunk_top| in the top
+(|top_run|).
+
+.. list-table:: Measured skew and spread (ns)
+   :header-rows: 1
+   :widths: 12 46 12 12 18
+
+   * - Clock
+     - Over
+     - slow
+     - fast
+     - Run
+   * - ``core_clk``
+     - every sink of the block, spread of the late arrivals
+     - |spread_core_flat_slow|
+     - |spread_core_flat_fast|
+     - |flat_run|
+   * - ``core_clk``
+     - the four slices' clock pins, spread of the late arrivals
+     - |spread_slice_pins_flat_slow|
+     - |spread_slice_pins_flat_fast|
+     - |flat_run|
+   * - ``core_clk``
+     - the top's port registers about their mean, ``func``
+     - |port_skew_core_slow|
+     - |port_skew_core_fast|
+     - sign-off run on |top_run|
+   * - ``core_clk``
+     - the top's port registers about their mean, ``shift``
+     - |port_skew_core_shift_slow|
+     - |port_skew_core_shift_fast|
+     - sign-off run on |top_run|
+   * - ``core_clk``
+     - the sinks of one slice
+     - |skew_core_slice_slow|
+     - |skew_core_slice_fast|
+     - |slice_run|
+   * - ``reg_clk``
+     - the top's port registers about their mean, ``func``
+     - |port_skew_reg_slow|
+     - |port_skew_reg_fast|
+     - sign-off run on |top_run|
+   * - ``reg_clk``
+     - its sinks
+     - |skew_reg_slow|
+     - |skew_reg_fast|
+     - |top_run|
+   * - ``adc_clk``
+     - the four slices' clock pins
+     - |skew_adc_pins_slow|
+     - |skew_adc_pins_fast|
+     - |top_run|
+   * - ``adc_clk``
+     - the FIFO flops of one slice
+     - |skew_adc_slice_slow|
+     - |skew_adc_slice_fast|
+     - |slice_run|
+
+Resets
+~~~~~~
+
+Each clock has an active-low reset, asserted asynchronously and released
+inside the block through a reset synchronizer on its clock. All three clocks
+must run while any reset is asserted, since every reset is released through
+synchronizers and some cross into other domains. The constraints bound
+every path from a reset port at 8.0 ns, with no hold, recovery or removal
+check at the port, so you may drive the resets without regard to any clock.
+
+.. list-table:: Reset ports, pins of |top_run|
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Minimum low time
+     - Clears
+   * - ``core_rst_n``
+     - north, x = |pin_core_rst| um
+     - 1000 ns (six ``adc_clk`` cycles)
+     - all core logic of both levels, and through synchronizers the sample
+       FIFOs and the register clock half of the register port
+   * - ``adc_rst_n``
+     - south, x = |pin_adc_rst| um
+     - 1000 ns (six ``adc_clk`` cycles)
+     - the write side of every sample FIFO, and through synchronizers its
+       read side
+   * - ``reg_rst_n``
+     - north, x = |pin_reg_rst| um
+     - 250 ns (six ``reg_clk`` cycles)
+     - the register clock half of the register port, and through a
+       synchronizer the handshake state of its core half
+
+The lengths are those of the Jubail-TFE interface (section Minimum reset
+lengths). In ``test_mode`` every register's reset follows the reset port of
+its domain directly.
+
+Port budgets
+------------
+
+An input delay is the time after the clock's mean arrival (see Skew) at which
+the signal reaches the pin. An output delay is the time before the next edge
+that the far side needs. The minimum delay of every port is 0 in both modes.
+The sign-off configuration of the top holds the same budgets.
+
+.. list-table:: Budgets of ``tfe_top``
+   :header-rows: 1
+   :widths: 34 8 10 12 12 12 12
+
+   * - Ports
+     - Direction
+     - Clock
+     - ``func`` max (ns)
+     - % of period
+     - ``shift`` max (ns)
+     - % of 40 ns
+   * - ``adcK_data[47:0]``, ``adcK_valid`` (K = 0 to 3)
+     - in
+     - ``adc_clk``
+     - 67.0
+     - 40.2%
+     - 16.0
+     - 40.0%
+   * - ``afe_drive_sel[4:0]``, ``afe_drive_en``, ``afe_beacon``,
+       ``afe_slot_strobe``
+     - out
+     - ``core_clk``
+     - 3.5
+     - 40.3%
+     - 3.5
+     - 8.8%
+   * - ``frame_data[31:0]``, ``frame_valid``, ``pen_data[63:0]``,
+       ``pen_valid``
+     - out
+     - ``core_clk``
+     - 4.8
+     - 55.2%
+     - 4.8
+     - 12.0%
+   * - ``frame_ready``
+     - in
+     - ``core_clk``
+     - 4.3
+     - 49.5%
+     - 4.3
+     - 10.8%
+   * - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - in
+     - ``reg_clk``
+     - 18.8
+     - 45.1%
+     - 18.8
+     - 47.0%
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - ``reg_clk``
+     - 18.8
+     - 45.1%
+     - 18.8
+     - 47.0%
+   * - ``scan_in[42:0]``
+     - in
+     - chain's clock
+     - not timed
+     -
+     - 16.0
+     - 40.0%
+   * - ``scan_out[42:0]``
+     - out
+     - chain's clock
+     - not timed
+     -
+     - 16.0
+     - 40.0%
+
+In ``func`` the scan ports carry no data and are false paths, and ``scan_en``
+and ``test_mode`` are held at 0 by case analysis. Tie both low in your
+functional mode. In ``shift`` both are 1, and the tester drives the ADC buses
+and the scan ports. Each side of the 40 ns shift cycle then gets 16 ns at the
+block's pins, for pad delay and tester skew.
+
+Every input is driven by a ``sg13g2_buf_4`` (pin ``X``) and every output
+drives 20 fF (``set_load 0.020``), in both modes. Your drivers must be at
+least that strong and your loads at most that large, or the block's boundary
+must be timed again with yours. The Liberty views are written without the
+driving cells, so their arcs start at the pins.
+
+The slice's own constraints give its boundary with the top. You need them
+only for a hierarchical analysis.
+
+.. list-table:: Budgets of ``tfe_slice``
+   :header-rows: 1
+   :widths: 40 8 12 14 26
+
+   * - Ports
+     - Direction
+     - Clock
+     - Max (ns)
+     - % of period
+   * - ``slot_*``, ``update_*``, ``cfg_*``, ``rb_req``, ``rb_bank``,
+       ``rb_addr``
+     - in
+     - ``core_clk``
+     - 5.2
+     - 59.8% of 8.695 ns
+   * - ``rb_valid``, ``rb_data``, ``delta_*``, ``pen_*``, ``status_*``
+     - out
+     - ``core_clk``
+     - 4.6
+     - 52.9% of 8.695 ns
+   * - ``adc_data[47:0]``, ``adc_valid``
+     - in
+     - ``adc_clk``
+     - 68.0
+     - 40.8% of 166.666 ns
+   * - ``scan_in[8:0]``, ``scan_out[8:0]`` (``shift``)
+     - in, out
+     - chain's clock
+     - 18.0
+     - 45.0% of 40 ns
+
+Scan chains
+-----------
+
+Every register is a scan flop, and each chain holds flops of one clock, so
+no lockup latch is needed. To shift, set ``scan_en`` and ``test_mode`` to 1
+and run each clock at 40 ns from its own port. The chains' ports sit on the
+west edge of the top (``scan_in[42:0]``, ``scan_out[42:0]``), beside
+``scan_en`` and ``test_mode``.
+
+.. list-table:: Chains of ``tfe_top``
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+     - Clock
+     - Flops in each
+   * - 9k to 9k+6 (k = 0 to 3)
+     - chains 0 to 6 of ``u_slicek``
+     - ``core_clk``
+     - |chain_slice_core|
+   * - 9k+7
+     - chain 7 of ``u_slicek``
+     - ``core_clk``
+     - |chain_slice_core_last|
+   * - 9k+8
+     - chain 8 of ``u_slicek``
+     - ``adc_clk``
+     - |chain_slice_adc|
+   * - 36 to 40
+     - the top's own
+     - ``core_clk``
+     - |chain_top_core|
+   * - 41
+     - the top's own
+     - ``core_clk``
+     - |chain_top_core_last|
+   * - 42
+     - the top's own
+     - ``reg_clk``
+     - |chain_top_reg|
+
+The slice's 9 chains come out at its north edge on ``scan_in[8:0]`` and
+``scan_out[8:0]``, with chains 0 to 6 of |chain_slice_core| flops, chain 7 of
+|chain_slice_core_last| and chain 8 (``adc_clk``) of |chain_slice_adc|. The
+longest chain of the block has |chain_slice_adc| flops, which sets the
+number of shift cycles of a pattern.
+
+The lengths are those that the scan shift simulation of ``make signoff``
+traced and shifted on the final netlists of |slice_run| and |top_run|, with
+fill cells, antenna diodes and the cells of the routed ECO. All 9 chains of
+the slice and all 43 of the top shifted correctly. The flow's scan report of
+|top_run| gives the same lengths for the top's own chains.
+
+Open items and estimates
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Item
+     - Figure
+     - Where it stands
+   * - Top sign-off
+     - The whole run on |top_run| (commit |top_commit|) passes
+       |top_signoff_passed| checks and fails electrical. The port buffer of
+       ``scan_out[1]`` (``output434``, ``sg13g2_buf_1``) drives
+       |scan_out1_cap| at the slow corner against 300 fF, in both modes.
+     - Listed in ``signoff/pending``, so the top is not signed off. The
+       routed ECO's own extraction reads the pin just under the limit and
+       left it. Commit bf03558 sizes up every output port's smallest buffer
+       in the ECO. A scratch ECO with it on the database of |top_run| passes
+       electrical and slack, but no whole run has been made with it. DRC,
+       LVS and levels pass, with the slice taken as a hardened block with
+       its GDS and judged by its own run.
+   * - Core clock skew across partitions
+     - |spread_core_flat_slow| ns at the slow corner against 0.7 ns
+       (|flat_run|)
+     - The slice clock pins lie within |spread_slice_pins_flat_slow| ns, and
+       the rest is the spread of the top's own sinks, which was not
+       tightened. The top's balance of the slice pins works on estimated
+       parasitics, which gave a spread of |slice_pins_estimated| ns.
+   * - Revision of the cell views
+     - The slice's worst setup path has a slack of |slice_setup| in
+       |slice_run|. The kit's later revision of the standard-cell views
+       costs that path about 0.36 ns (route-4).
+     - The flow, the sign-off and flat timing read the platform's cell
+       views. Which revision holds is not settled (run record Flat timing
+       against the slice timed alone).
+   * - Hand-off Liberty
+     - The black box reads |blackbox_frame_ready| ns of setup on
+       ``frame_ready`` better than flat timing, apart from the difference in
+       the budget reference (hand-off check of |top_run|).
+     - ``write_timing_model`` sets the derates aside, so the view's setup and
+       hold arcs hold no on-chip variation inside the top. Long input paths
+       read optimistic in the view.
+   * - Reserved track corridors
+     - not tried
+     - A router that applies the 0.24 um wide-metal spacing to the LEF's
+       Metal5 obstruction won't accept a minimum-width wire in a corridor
+       (see Reserved Metal5 tracks).
+   * - Router patches on clock trunks
+     - not checked
+     - The trunk rule's check reads wire segments and vias, not the router's
+       min-area patches, which can reach 0.57 um from a via at a trunk pin.
+   * - Antenna ratio, stricter deck on the top's GDS
+     - |antenna_strict_markers| markers on one gate of the top's own logic
+       at a ratio of |antenna_strict_ratio|, none over 220 (|top_run|)
+     - The check allows 220 against the kit's 200. It stands in for the
+       sign-off command at the slice inputs, which have no gate area in the
+       slice LEF that the top's run reads, and finds no marker there.
+   * - Power
+     - |power_top| for the whole block, each slice at |power_slice|
+       (|top_run| and |slice_run|)
+     - The activity comes from a run without cell delays, so glitch power
+       is left out.
+   * - IR drop
+     - |ir_total_vdd| (VDD), |ir_total_vss| (VSS), slice and top added
+     - Static, with ideal supplies at the feed points of Supplies and IR
+       drop.
+
+.. Measured figures, kept here so that they can be refreshed together when
+   the routed databases are rebuilt. Each group names the file it was read
+   from.
+
+.. Runs, from the runs table and the progress log of make signoff
+.. |top_run| replace:: top-route-6
+.. |slice_run| replace:: route-7
+.. |top_commit| replace:: bd7bdb7
+.. |slice_signoff_commit| replace:: bd7bdb7
+.. |flat_run| replace:: flat timing of route-7 and top-route-6
+
+.. Hand-off, build/handoff/tfe_slice/MANIFEST.txt, build/handoff/tfe_top/MANIFEST.txt,
+   build/handoff/rule-compliance.txt (the changed path) and
+   build/handoff/work/tfe_top/handoff_abstract.log
+.. |slice_odb_date| replace:: 2026-12-26 01:02 UTC
+.. |top_odb_date| replace:: 2026-12-26 01:30 UTC
+.. |handoff_commit| replace:: bd7bdb7
+.. |handoff_dirty| replace:: 1
+.. |top_v_instances| replace:: 15,339
+.. |top_pg_instances| replace:: 218,855
+.. |top_signal_pins| replace:: 480
+.. |top_gate_pins| replace:: 298
+.. |top_diff_pins| replace:: 210
+
+.. Outline, build/signoff/tfe_top/report.json (die_*, core_*),
+   build/signoff/tfe_slice/report.json (die_*), and the top's
+   2_1_floorplan.log and 2_2_floorplan_macro.log
+.. |die_width| replace:: 4,368.96
+.. |die_height| replace:: 1,984.50
+.. |die_aspect| replace:: 2.202:1
+.. |die_area| replace:: 8,670,201
+.. |core_width| replace:: 4,338.24
+.. |core_height| replace:: 1,954.26
+.. |keepout_x| replace:: 3,640.80
+.. |keepout_width| replace:: 728.16
+.. |keepout_height| replace:: 661.50
+.. |slice3_channel| replace:: 39.06
+.. |slice_width| replace:: 1,044.48
+.. |slice_height| replace:: 1,047.06
+.. |slice0_origin| replace:: (35.52, 75.60)
+.. |slice1_origin| replace:: (1,119.84, 75.60)
+.. |slice2_origin| replace:: (2,204.16, 75.60)
+.. |slice3_origin| replace:: (3,288.48, 700.56)
+.. |delta0_origin| replace:: (228.90, 1,258.74)
+.. |delta2_origin| replace:: (1,032.42, 1,258.74)
+.. |delta1_origin| replace:: (1,835.46, 1,258.74)
+.. |delta3_origin| replace:: (2,638.98, 1,258.74)
+
+.. Pins, block terminals of the top's 6_final.odb (pin centres)
+.. |pin_adc0| replace:: 73.44 to 120.48
+.. |pin_adc_clock| replace:: 1,137.12 and 1,138.08
+.. |pin_adc_clk| replace:: 1,137.12
+.. |pin_adc_rst| replace:: 1,138.08
+.. |pin_adc1| replace:: 1,157.28 to 1,204.32
+.. |pin_adc2| replace:: 2,242.08 to 2,289.12
+.. |pin_afe| replace:: 3,249.12 to 3,255.84
+.. |pin_adc3| replace:: 3,325.92 to 3,372.96
+.. |pin_reg| replace:: 1,670.88 to 1,943.52
+.. |pin_reg_rst| replace:: 1,765.92
+.. |pin_frame| replace:: 1,832.16 to 2,137.44
+.. |pin_reg_clk| replace:: 2,145.12
+.. |pin_pen| replace:: 2,146.08 to 2,842.08
+.. |pin_core_clk| replace:: 2,223.84
+.. |pin_core_rst| replace:: 3,516.00
+.. |pin_test| replace:: 1,739.22 and 1,757.70
+.. |pin_scan_in| replace:: 1,097.46 to 1,981.98
+.. |pin_scan_out| replace:: 1,098.30 to 1,869.42
+
+.. Keep-out contents, the top's 6_final.gds clipped to the keep-out, and the
+   obstructed Metal1 area from build/handoff/work/tfe_top/handoff_abstract.log
+.. |keepout_topmetal1| replace:: 28
+.. |keepout_topmetal2| replace:: 26
+.. |keepout_topvia2| replace:: 728
+.. |keepout_overhang| replace:: 0.22
+.. |keepout_metal1_area| replace:: 156.8
+
+.. Reserved tracks, Metal5 obstructions of each level's 6_final.odb and
+   build/handoff/rule-compliance.txt
+.. |top_reserved_tracks| replace:: 1,182
+.. |top_reserved_span| replace:: 0.21 and 1,984.29
+.. |top_metal5_shapes| replace:: 41,665
+.. |slice_reserved_tracks| replace:: 624
+.. |slice_reserved_span| replace:: 0.21 and 1,046.85
+.. |slice_metal5_shapes| replace:: 15,991
+
+.. Supply pins, the top's 6_final.odb, and the feed points of
+   signoff/tfe_top.toml and signoff/tfe_slice.toml
+.. |supply_straps| replace:: 39
+.. |strap_x_span| replace:: 15.36 to 4,353.60
+.. |vss_strap_centres| replace:: 27.72 + 50.4 n, n = 0 to 38
+.. |vdd_strap_centres| replace:: 52.92 + 50.4 n, n = 0 to 38
+.. |feed_x| replace:: 17.36 and 4,351.60
+.. |top_feed_points| replace:: 78
+.. |slice_feed_points| replace:: 400
+
+.. IR drop and power, build/signoff/tfe_slice/report.json and
+   build/signoff/tfe_top/report.json (checks ir and power), and
+   build/logs/signoff-ir-total.log
+.. |ir_slice_vdd| replace:: 0.05458% (0.655 mV)
+.. |ir_slice_vss| replace:: 0.06325% (0.759 mV)
+.. |ir_top_vdd| replace:: 0.284% (3.41 mV)
+.. |ir_top_vss| replace:: 0.280% (3.36 mV)
+.. |ir_top_vdd_at| replace:: ``u_slice1`` at (1,651.80, 599.34)
+.. |ir_top_vss_at| replace:: ``u_slice2`` at (2,710.92, 599.10)
+.. |ir_total_vdd| replace:: 0.338% (4.07 mV)
+.. |ir_total_vss| replace:: 0.343% (4.12 mV)
+.. |power_top| replace:: 75.79 mW
+.. |power_slice| replace:: 15.36 mW
+
+.. Clocks, build/flat/summary.txt, the 6_timing_*.log of each level's flow,
+   the report.json of each level (clock_arrival_*, check clocks) and the
+   clock pins of the hand-off Liberty views (rise values)
+.. |ins_core_flat_slow| replace:: 3.516
+.. |ins_core_flat_fast| replace:: 1.575
+.. |ins_core_top_slow| replace:: 3.516
+.. |ins_core_top_fast| replace:: 1.575
+.. |mean_core_slow| replace:: 3.050
+.. |mean_core_typ| replace:: 1.957
+.. |mean_core_fast| replace:: 1.367
+.. |lib_core_slow| replace:: 2.550 to 3.149
+.. |lib_core_typ| replace:: 1.656 to 2.034
+.. |lib_core_fast| replace:: 1.168 to 1.441
+.. |reg_clk_sinks| replace:: 93
+.. |ins_reg_slow| replace:: 0.501 to 0.508
+.. |ins_reg_fast| replace:: 0.217 to 0.222
+.. |mean_reg_slow| replace:: 0.481
+.. |mean_reg_typ| replace:: 0.307
+.. |mean_reg_fast| replace:: 0.209
+.. |lib_reg_slow| replace:: 0.359 to 0.365
+.. |lib_reg_typ| replace:: 0.238 to 0.243
+.. |lib_reg_fast| replace:: 0.171 to 0.176
+.. |ins_adc_top_slow| replace:: 0.989 to 1.100
+.. |ins_adc_top_fast| replace:: 0.434 to 0.506
+.. |lib_adc_slow| replace:: 0.796 to 0.902
+.. |lib_adc_typ| replace:: 0.518 to 0.602
+.. |lib_adc_fast| replace:: 0.371 to 0.439
+.. |ins_core_slice_slow| replace:: 1.674 to 1.919
+.. |ins_core_slice_fast| replace:: 0.741 to 0.844
+.. |mean_slice_core_slow| replace:: 1.693
+.. |mean_slice_core_typ| replace:: 1.090
+.. |mean_slice_core_fast| replace:: 0.753
+.. |adc_clk_sinks| replace:: 422
+.. |ins_adc_slice_slow| replace:: 0.741 to 0.774
+.. |ins_adc_slice_fast| replace:: 0.326 to 0.342
+.. |mean_slice_adc_slow| replace:: 0.724
+.. |mean_slice_adc_typ| replace:: 0.464
+.. |mean_slice_adc_fast| replace:: 0.319
+.. |spread_core_flat_slow| replace:: 0.630
+.. |spread_core_flat_fast| replace:: 0.286
+.. |spread_slice_pins_flat_slow| replace:: 0.175
+.. |spread_slice_pins_flat_fast| replace:: 0.076
+.. |port_skew_core_slow| replace:: 0.110
+.. |port_skew_core_fast| replace:: 0.047
+.. |port_skew_core_shift_slow| replace:: 0.129
+.. |port_skew_core_shift_fast| replace:: 0.067
+.. |port_skew_reg_slow| replace:: 0.003
+.. |port_skew_reg_fast| replace:: 0.003
+.. |skew_core_slice_slow| replace:: 0.245
+.. |skew_core_slice_fast| replace:: 0.103
+.. |skew_reg_slow| replace:: 0.006
+.. |skew_reg_fast| replace:: 0.005
+.. |skew_adc_pins_slow| replace:: 0.111
+.. |skew_adc_pins_fast| replace:: 0.072
+.. |skew_adc_slice_slow| replace:: 0.033
+.. |skew_adc_slice_fast| replace:: 0.016
+
+.. Scan chains, the 3_3_place_gp.log of each level (Scan lines) and
+   build/logs/signoff-scan-shift-sim-final.log
+.. |chain_slice_core| replace:: 394
+.. |chain_slice_core_last| replace:: 393
+.. |chain_slice_adc| replace:: 422
+.. |chain_top_core| replace:: 286
+.. |chain_top_core_last| replace:: 287
+.. |chain_top_reg| replace:: 93
+
+.. Trunks and cells, the 6_checks.log of each level (Clock wire, trunk nets)
+   and placed_cells of both report.json
+.. |trunk_slice| replace:: 6 um on Metal2 and 131 um on Metal3 of 62.7 mm
+.. |trunk_top| replace:: 12 um on Metal2 and 96 um on Metal3 of 60.0 mm
+.. |cells_total| replace:: 121,883
+.. |cells_split| replace:: 4 x 26,638 + 15,331
+
+.. Open items, build/signoff/tfe_top/report.json (checks electrical and the
+   verdict), build/signoff/tfe_slice/report.json (setup_slack_ns), the top's
+   4_1_cts.log (Slice balance), build/logs/signoff-handoff-check.log (rest of
+   the frame_ready setup arc) and build/logs/signoff-antenna-strict.log
+.. |top_signoff_passed| replace:: 29
+.. |scan_out1_cap| replace:: 304.8 fF
+.. |slice_pins_estimated| replace:: 0.042
+.. |slice_setup| replace:: +0.415 ns
+.. |blackbox_frame_ready| replace:: 0.239
+.. |antenna_strict_markers| replace:: 8
+.. |antenna_strict_ratio| replace:: 200.2
