@@ -267,3 +267,15 @@ core.
      - 15,331
      - 58.6%
      - signoff-clean.rst, top-clock.rst
+   * - top-route-7
+     - bf03558
+     - top, C = 10
+     - routed ECO rerun on top-route-6's routed database, SIGNOFF PASS
+     - +0.206
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 15,338
+     - 58.6%
+     - signoff-clean.rst

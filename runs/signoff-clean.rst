@@ -111,3 +111,24 @@ and so leaves it. It stands in ``signoff/pending``.
    * - DRC, LVS
      - pass
      - pass
+
+ECO fix on the routed database: bf03558
+---------------------------------------
+
+The routed ECO now gives every output port's smallest buffer
+(``sg13g2_buf_1``) the next size up. A 10% margin on the ECO's capacitance
+repair was tried first and left the pin at 304.8 fF. The ECO stage, the final
+stage and the top's whole sign-off run were run again on top-route-6's
+routed database (``5_route_pre_eco.odb``), in a copy of the checkout, with
+the slice's sign-off run of route-7 for the levels check (run top-route-7)::
+
+   ECO: 259 cells added or resized, 518 nets routed again
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed, 2286 s
+   SIGNOFF PASS tfe_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.206 ns, hold +0.091 ns, 15,338 standard cells, 58.6% utilization.
+This is not a clean-checkout ``make signoff``: the own checks were not run
+again on this database, and the hand-off and release come from top-route-6.
+A debug session of the pin's load also left a log (``x_capdbg.log``) in the
+clean checkout's top logs during the final clean run; no stage read it.

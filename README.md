@@ -37,9 +37,17 @@ ran the sign-off command on each and the project's own checks:
   simulations on the final and placed netlists, and the hand-off with its
   check. The run took 5,975 s and failed only on the top's sign-off run.
 
-The slice is signed off. The top, and so the block, is not signed off: it
-misses by that one electrical item. `signoff run --release` gives SIGNOFF
-PASS for the slice and SIGNOFF FAIL for the top (`runs/release-1.0.rst`).
+The slice is signed off. The top, and so the block, is not signed off by
+that run: it misses by that one electrical item. `signoff run --release`
+gives SIGNOFF PASS for the slice and SIGNOFF FAIL for the top
+(`runs/release-1.0.rst`).
+
+The routed ECO now gives every output port's smallest buffer the next size up
+(commit bf03558). Run as the ECO stage on top-route-6's routed database, in a
+copy of that checkout (run top-route-7), the top's whole sign-off run gives
+SIGNOFF PASS, 31 checks passed, with setup +0.206 ns and hold +0.091 ns
+(`runs/signoff-clean.rst`). That run is not a clean-checkout `make signoff`,
+so the block counts as signed off only once one at bf03558 or later passes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -105,6 +113,10 @@ fail, and `make signoff` counts it as passing only when it fails.
   `runs/handoff-check.rst`), and the release (`runs/release-1.0.rst`).
 
 ### Open items and known weaknesses
+
+- The clean-checkout run's top misses on one pin, `scan_out[1]`'s port buffer
+  at 304.8 fF against 300 fF (`signoff/pending`). The ECO fix passes in
+  top-route-7 but has not been through a clean-checkout `make signoff`.
 
 - Skew across partitions is 0.630 ns against 0.7 ns. The slice clock pins are
   balanced within 0.175 ns; the rest is the spread of the top's own sinks,
