@@ -30,7 +30,7 @@ ran the sign-off command on each and the project's own checks:
 - Top: SIGNOFF FAIL, 29 checks passed and one failed. Electrical finds one
   pin over its limit: the port buffer of `scan_out[1]` (`output434`,
   `sg13g2_buf_1`) drives 304.8 fF at the slow corner against 300 fF, in both
-  modes. It stands in `signoff/pending`.
+  modes.
 - Own checks: all pass, and each fails on its bad input as it must: flat
   timing, floorplan and routed rule checks, TopMetal2 spacing, the IR drop of
   both levels added, the stricter antenna deck, the scan shift and reset
@@ -48,6 +48,8 @@ copy of that checkout (run top-route-7), the top's whole sign-off run gives
 SIGNOFF PASS, 31 checks passed, with setup +0.206 ns and hold +0.091 ns
 (`runs/signoff-clean.rst`). That run is not a clean-checkout `make signoff`,
 so the block counts as signed off only once one at bf03558 or later passes.
+The two pending rows of that pin are removed ahead of that run, because the
+sign-off command fails a pending row under which nothing fails.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -115,7 +117,7 @@ fail, and `make signoff` counts it as passing only when it fails.
 ### Open items and known weaknesses
 
 - The clean-checkout run's top misses on one pin, `scan_out[1]`'s port buffer
-  at 304.8 fF against 300 fF (`signoff/pending`). The ECO fix passes in
+  at 304.8 fF against 300 fF. The ECO fix passes in
   top-route-7 but has not been through a clean-checkout `make signoff`.
 
 - Skew across partitions is 0.630 ns against 0.7 ns. The slice clock pins are
