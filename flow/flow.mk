@@ -176,7 +176,7 @@ slice-checks: slice-final
 # Each corner's timing view in a session of its own, so that the fast view
 # keeps the fast clock-to-output
 slice-views: slice-final
-	$(call stage,$(SLICE_STAMPS)/views,$(SLICE_STAMPS)/final $(addprefix $(COMMON)/,final_views.tcl final_parasitics.tcl),\
+	$(call stage,$(SLICE_STAMPS)/views,$(SLICE_STAMPS)/final $(addprefix $(COMMON)/,final_views.tcl final_parasitics.tcl antenna_areas.tcl),\
 	  $(SLICE_ROUTE_ORFS) run CORNERS=slow RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_slow && \
 	  $(SLICE_ROUTE_ORFS) run CORNERS=fast RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_fast && \
 	  $(SLICE_ROUTE_ORFS) run CORNERS=typ RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_typ)

@@ -14,67 +14,10 @@ set dbu [$block getDbUnitsPerMicron]
 set raw $work/$name.abstract.lef
 write_abstract_lef -bloat_occupied_layers $raw
 
-# Take the gate and diffusion areas of every cell pin from the cell LEFs.
-# Several entries for one pin (one a layer) name the same gate, so the
-# largest is kept. Only the OXIDE1 model is read, the one model these LEFs use.
-set areas [dict create]
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  set file [open $lef]
-  set macro ""
-  set pin ""
-  set model OXIDE1
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
-      set pin ""
-    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> found] && $macro ne ""} {
-      set pin $found
-      set model OXIDE1
-      dict set areas $macro $pin {gate 0.0 diff 0.0}
-    } elseif {$pin eq ""} {
-      continue
-    } elseif {[regexp {^\s*ANTENNAMODEL\s+(\S+)} $line -> model]} {
-    } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> value] && $model eq "OXIDE1"} {
-      dict set areas $macro $pin gate [expr {max([dict get $areas $macro $pin gate], $value)}]
-    } elseif {[regexp {^\s*ANTENNADIFFAREA\s+([0-9.eE+-]+)} $line -> value]} {
-      dict set areas $macro $pin diff [expr {max([dict get $areas $macro $pin diff], $value)}]
-    } elseif {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $pin} {
-      set pin ""
-    }
-  }
-  close $file
-}
-puts "Antenna: [dict size $areas] macros read from [llength [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]] cell LEFs"
-
-# Sum the areas of the cell pins on each signal port's net
-set port_areas [dict create]
-set unknown {}
-set counted 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set gate 0.0
-  set diff 0.0
-  set net [$bterm getNet]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      set key [list [$master getName] [[$iterm getMTerm] getName]]
-      if {![dict exists $areas {*}$key]} {
-        lappend unknown [join $key /]
-        continue
-      }
-      set gate [expr {$gate + [dict get $areas {*}$key gate]}]
-      set diff [expr {$diff + [dict get $areas {*}$key diff]}]
-    }
-  }
-  dict set port_areas [$bterm getName] [list $gate $diff]
-  incr counted
-}
-set unknown [lsort -unique $unknown]
-if {[llength $unknown]} {
-  utl::error FLW 961 "Antenna: [llength $unknown] cell pins have no entry in the cell LEFs, first [lrange $unknown 0 4]"
-}
+# Sum the antenna areas of the cell pins on each signal port's net
+source $::env(TFE_FLOW)/common/antenna_areas.tcl
+set port_areas [port_areas $block [cell_pin_areas [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]]]
+set counted [dict size $port_areas]
 
 # Write the netlist for timing without fill, tap and decap cells. Antenna
 # diodes stay in, because the extracted SPEF names their pins.
@@ -436,15 +379,9 @@ foreach line $text {
     set pending [dict exists $port_areas $pin]
   } elseif {$pin ne "" && $pending && [regexp {^    PORT} $line]} {
     lassign [dict get $port_areas $pin] gate diff
-    if {$diff > 0} {
-      puts $file [format "    ANTENNADIFFAREA %.4f ;" $diff]
-      incr diff_pins
-    }
-    if {$gate > 0} {
-      puts $file "    ANTENNAMODEL OXIDE1 ;"
-      puts $file [format "      ANTENNAGATEAREA %.4f ;" $gate]
-      incr gate_pins
-    }
+    put_port_areas $file $gate $diff
+    incr diff_pins [expr {$diff > 0}]
+    incr gate_pins [expr {$gate > 0}]
     set pending 0
   }
   puts $file $line
