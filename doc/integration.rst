@@ -13,12 +13,13 @@ specified in the Jubail-TFE interface, and the design in the Jubail-TFE plan.
 
 Both levels were built from a clean checkout at commit |top_commit| by one
 ``make signoff``, which also runs the sign-off command on each level, the
-project's own checks and the hand-off. The slice is signed off. Its whole
-sign-off run on |slice_run| ends in SIGNOFF PASS. The top is not signed off.
-Its whole sign-off run on |top_run| ends in SIGNOFF FAIL on one electrical
-item, and the section Open items and estimates says where it stands. After
-routing the block holds |cells_total| standard cells, |cells_split| in the
-four slices and the top.
+project's own checks and the hand-off. The block is signed off by that run.
+The sign-off command ends in SIGNOFF PASS on both levels, with
+|slice_signoff_passed| checks passed on the slice (|slice_run|) and
+|top_signoff_passed| on the top (|top_run|). The project's own checks all
+pass, and each fails on its bad input as it must. After routing the block
+holds |cells_total| standard cells, |cells_split| in the four slices and the
+top.
 
 Every measured figure in these notes names the run it comes from, with the
 run names of the project's runs table. Figures that are set by the
@@ -111,10 +112,12 @@ the whole block.
 
 The views described here come from |slice_run| (database of
 |slice_odb_date|) and |top_run| (database of |top_odb_date|). They were
-written by the same ``make signoff`` at commit |handoff_commit|. Each
-``MANIFEST.txt`` records the tree as not clean, with |handoff_dirty| path
-changed. That path is ``runs/signoff.csv``, where the sign-off runs record
-their figures. Check the hashes in the manifest before you take the files.
+written again after the sign-off run, from the same databases, by
+``make handoff`` at commit |handoff_commit|, and ``make handoff-check``
+passes on them. That commit differs from the sign-off commit only in
+``runs/signoff.csv``, where the sign-off runs record their figures. Each
+``MANIFEST.txt`` records the tree as |handoff_dirty|. Check the hashes in the
+manifest before you take the files.
 
 Note the following before you read the views into your own tools.
 
@@ -881,6 +884,13 @@ the slice and all 43 of the top shifted correctly. The flow's scan report of
 Open items and estimates
 ------------------------
 
+The load on the port buffer of ``scan_out[1]``, which held back the top in
+the sign-off run before this one, is closed. The routed ECO sizes every
+output port's smallest buffer (``sg13g2_buf_1``) up to ``sg13g2_buf_2``, and
+the top passes electrical. Its most loaded pin at the slow corner is now the
+input buffer ``input283``, with |top_worst_cap| against 300 fF (|top_run|).
+The items below remain open.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 44 30
@@ -888,18 +898,6 @@ Open items and estimates
    * - Item
      - Figure
      - Where it stands
-   * - Top sign-off
-     - The whole run on |top_run| (commit |top_commit|) passes
-       |top_signoff_passed| checks and fails electrical. The port buffer of
-       ``scan_out[1]`` (``output434``, ``sg13g2_buf_1``) drives
-       |scan_out1_cap| at the slow corner against 300 fF, in both modes.
-     - Listed in ``signoff/pending``, so the top is not signed off. The
-       routed ECO's own extraction reads the pin just under the limit and
-       left it. Commit bf03558 sizes up every output port's smallest buffer
-       in the ECO. A scratch ECO with it on the database of |top_run| passes
-       electrical and slack, but no whole run has been made with it. DRC,
-       LVS and levels pass, with the slice taken as a hardened block with
-       its GDS and judged by its own run.
    * - Core clock skew across partitions
      - |spread_core_flat_slow| ns at the slow corner against 0.7 ns
        (|flat_run|)
@@ -951,21 +949,25 @@ Open items and estimates
    from.
 
 .. Runs, from the runs table and the progress log of make signoff
-.. |top_run| replace:: top-route-6
+.. |top_run| replace:: top-route-7
 .. |slice_run| replace:: route-7
-.. |top_commit| replace:: bd7bdb7
-.. |slice_signoff_commit| replace:: bd7bdb7
-.. |flat_run| replace:: flat timing of route-7 and top-route-6
+.. |top_commit| replace:: 6636dac
+.. |slice_signoff_commit| replace:: 6636dac
+.. |flat_run| replace:: flat timing of route-7 and top-route-7
 
-.. Hand-off, build/handoff/tfe_slice/MANIFEST.txt, build/handoff/tfe_top/MANIFEST.txt,
-   build/handoff/rule-compliance.txt (the changed path) and
-   build/handoff/work/tfe_top/handoff_abstract.log
-.. |slice_odb_date| replace:: 2026-12-26 01:02 UTC
-.. |top_odb_date| replace:: 2026-12-26 01:30 UTC
-.. |handoff_commit| replace:: bd7bdb7
-.. |handoff_dirty| replace:: 1
-.. |top_v_instances| replace:: 15,339
-.. |top_pg_instances| replace:: 218,855
+.. Verdicts, the checks of build/signoff/tfe_slice/report.json and
+   build/signoff/tfe_top/report.json
+.. |slice_signoff_passed| replace:: 29
+.. |top_signoff_passed| replace:: 30
+
+.. Hand-off, build/handoff/tfe_slice/MANIFEST.txt, build/handoff/tfe_top/MANIFEST.txt
+   and build/handoff/work/tfe_top/handoff_abstract.log
+.. |slice_odb_date| replace:: 2026-12-26 03:32 UTC
+.. |top_odb_date| replace:: 2026-12-26 03:59 UTC
+.. |handoff_commit| replace:: a17911b
+.. |handoff_dirty| replace:: clean
+.. |top_v_instances| replace:: 15,346
+.. |top_pg_instances| replace:: 218,828
 .. |top_signal_pins| replace:: 480
 .. |top_gate_pins| replace:: 298
 .. |top_diff_pins| replace:: 210
@@ -1026,7 +1028,7 @@ Open items and estimates
    build/handoff/rule-compliance.txt
 .. |top_reserved_tracks| replace:: 1,182
 .. |top_reserved_span| replace:: 0.21 and 1,984.29
-.. |top_metal5_shapes| replace:: 41,665
+.. |top_metal5_shapes| replace:: 41,582
 .. |slice_reserved_tracks| replace:: 624
 .. |slice_reserved_span| replace:: 0.21 and 1,046.85
 .. |slice_metal5_shapes| replace:: 15,991
@@ -1059,15 +1061,15 @@ Open items and estimates
    the report.json of each level (clock_arrival_*, check clocks) and the
    clock pins of the hand-off Liberty views (rise values)
 .. |ins_core_flat_slow| replace:: 3.516
-.. |ins_core_flat_fast| replace:: 1.575
+.. |ins_core_flat_fast| replace:: 1.576
 .. |ins_core_top_slow| replace:: 3.516
-.. |ins_core_top_fast| replace:: 1.575
+.. |ins_core_top_fast| replace:: 1.576
 .. |mean_core_slow| replace:: 3.050
-.. |mean_core_typ| replace:: 1.957
-.. |mean_core_fast| replace:: 1.367
-.. |lib_core_slow| replace:: 2.550 to 3.149
-.. |lib_core_typ| replace:: 1.656 to 2.034
-.. |lib_core_fast| replace:: 1.168 to 1.441
+.. |mean_core_typ| replace:: 1.958
+.. |mean_core_fast| replace:: 1.368
+.. |lib_core_slow| replace:: 2.550 to 3.150
+.. |lib_core_typ| replace:: 1.657 to 2.035
+.. |lib_core_fast| replace:: 1.169 to 1.441
 .. |reg_clk_sinks| replace:: 93
 .. |ins_reg_slow| replace:: 0.501 to 0.508
 .. |ins_reg_fast| replace:: 0.217 to 0.222
@@ -1098,14 +1100,14 @@ Open items and estimates
 .. |spread_slice_pins_flat_slow| replace:: 0.175
 .. |spread_slice_pins_flat_fast| replace:: 0.076
 .. |port_skew_core_slow| replace:: 0.110
-.. |port_skew_core_fast| replace:: 0.047
+.. |port_skew_core_fast| replace:: 0.046
 .. |port_skew_core_shift_slow| replace:: 0.129
 .. |port_skew_core_shift_fast| replace:: 0.067
-.. |port_skew_reg_slow| replace:: 0.003
+.. |port_skew_reg_slow| replace:: 0.004
 .. |port_skew_reg_fast| replace:: 0.003
 .. |skew_core_slice_slow| replace:: 0.245
 .. |skew_core_slice_fast| replace:: 0.103
-.. |skew_reg_slow| replace:: 0.006
+.. |skew_reg_slow| replace:: 0.007
 .. |skew_reg_fast| replace:: 0.005
 .. |skew_adc_pins_slow| replace:: 0.111
 .. |skew_adc_pins_fast| replace:: 0.072
@@ -1125,17 +1127,16 @@ Open items and estimates
    and placed_cells of both report.json
 .. |trunk_slice| replace:: 6 um on Metal2 and 131 um on Metal3 of 62.7 mm
 .. |trunk_top| replace:: 12 um on Metal2 and 96 um on Metal3 of 60.0 mm
-.. |cells_total| replace:: 121,883
-.. |cells_split| replace:: 4 x 26,638 + 15,331
+.. |cells_total| replace:: 121,890
+.. |cells_split| replace:: 4 x 26,638 + 15,338
 
-.. Open items, build/signoff/tfe_top/report.json (checks electrical and the
-   verdict), build/signoff/tfe_slice/report.json (setup_slack_ns), the top's
-   4_1_cts.log (Slice balance), build/logs/signoff-handoff-check.log (rest of
+.. Open items, build/signoff/tfe_top/report.json (check electrical),
+   build/signoff/tfe_slice/report.json (setup_slack_ns), the top's
+   4_1_cts.log (Slice balance), build/handoff/check/summary.txt (rest of
    the frame_ready setup arc) and build/logs/signoff-antenna-strict.log
-.. |top_signoff_passed| replace:: 29
-.. |scan_out1_cap| replace:: 304.8 fF
+.. |top_worst_cap| replace:: 296.8 fF
 .. |slice_pins_estimated| replace:: 0.042
 .. |slice_setup| replace:: +0.415 ns
-.. |blackbox_frame_ready| replace:: 0.239
+.. |blackbox_frame_ready| replace:: 0.241
 .. |antenna_strict_markers| replace:: 8
 .. |antenna_strict_ratio| replace:: 200.2

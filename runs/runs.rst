@@ -244,9 +244,9 @@ core.
      - not recorded
      - signoff-clean.rst
    * - route-7
-     - bd7bdb7
+     - bd7bdb7, 6636dac
      - slice, C = 10
-     - GDS, clean checkout, SIGNOFF PASS
+     - GDS, clean checkout, SIGNOFF PASS; rebuilt bit for bit from a clean checkout at 6636dac, SIGNOFF PASS
      - +0.395
      - 0
      - +0.030
@@ -268,9 +268,9 @@ core.
      - 58.6%
      - signoff-clean.rst, top-clock.rst
    * - top-route-7
-     - bf03558
+     - bf03558, 6636dac
      - top, C = 10
-     - routed ECO rerun on top-route-6's routed database, SIGNOFF PASS
+     - routed ECO rerun on top-route-6's routed database, SIGNOFF PASS; GDS from a clean checkout at 6636dac with the same DEF and netlist, SIGNOFF PASS
      - +0.206
      - 0
      - +0.091

@@ -54,8 +54,8 @@ and the antenna margin left the three nets as they were
 trunk routing now block the wires of the trunks routed before
 (``runs/trunk-layers.rst``).
 
-Final clean run: bd7bdb7
-------------------------
+Fourth clean run: bd7bdb7
+-------------------------
 
 Runs route-7 and top-route-6, 5,975 s in all::
 
@@ -82,7 +82,7 @@ antenna deck passed (``runs/antenna-strict.rst``). The one miss is the port
 buffer of ``scan_out[1]`` (``output434``, ``sg13g2_buf_1``), whose load the
 sign-off's extraction reads at 304.8 fF against 300 fF, in both modes. The
 ECO's capacitance repair reads it just under the limit in its own extraction
-and so leaves it. It stands in ``signoff/pending``.
+and so leaves it. It stood in ``signoff/pending`` until the run at 6636dac.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,75 @@ This is not a clean-checkout ``make signoff``: the own checks were not run
 again on this database, and the hand-off and release come from top-route-6.
 A debug session of the pin's load also left a log (``x_capdbg.log``) in the
 clean checkout's top logs during the final clean run; no stage read it.
+
+Final clean run: 6636dac
+------------------------
+
+With the two pending rows of that pin removed, since the sign-off command
+fails a pending row under which nothing fails, ``make signoff`` was run once
+more from a fresh clone with an empty ``build/``. It rebuilt route-7 bit for
+bit (the same ``6_final.odb``, netlist, Liberty and LEF as at bd7bdb7), and
+the top's routed ECO gave the same DEF and netlist as the scratch run
+top-route-7, so the top's run keeps that name. 5,667 s in all::
+
+   signoff: slice-views passed as it must, in 1551 s
+   signoff: signoff-slice passed as it must, in 1003 s
+   signoff: top-checks passed as it must, in 1642 s
+   signoff: flat-timing passed as it must, in 328 s
+   signoff: antenna-strict passed as it must, in 595 s
+   signoff: handoff passed as it must, in 318 s
+   signoff: antenna-strict-fault failed as it must, in 594 s
+   signoff: signoff-top passed as it must, in 2474 s
+   signoff: took 5667 s
+   signoff: every step passed
+
+   SIGNOFF PASS tfe_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tfe_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed, 2470 s
+
+Both levels pass, every own check passes and every fault target fails as it
+must, so the block is signed off by this run. Flat timing of the whole
+block reads setup +0.206 ns at the slow corner and hold +0.033 ns at the
+fast one, against +0.213 ns and +0.033 ns at bd7bdb7. The record check is not
+applicable in a recording run. The release runs that followed compare with
+the figures that it wrote (``runs/release-1.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice route-7
+     - Top top-route-6 (bd7bdb7)
+     - Top top-route-7 (6636dac)
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (electrical)
+     - SIGNOFF PASS
+   * - Worst port buffer load, slow
+     - within 300 fF
+     - 304.8 fF on ``scan_out[1]``
+     - within 300 fF
+   * - Setup WNS, slow (sign-off)
+     - +0.415 ns
+     - +0.213 ns
+     - +0.206 ns
+   * - Hold WNS, fast (sign-off)
+     - +0.030 ns
+     - +0.091 ns
+     - +0.091 ns
+   * - Standard cells
+     - 26,638
+     - 15,331
+     - 15,338
+   * - Power, typical, sustained workload
+     - 15.36 mW
+     - 75.79 mW with the four slices
+     - 75.79 mW with the four slices
+   * - Static IR drop, worst rail, slice added
+     - 0.063%
+     - 0.343%
+     - 0.343%
+
+Not run in it: the pictures (``make pictures``), which were made afterwards
+from the same databases.
