@@ -115,9 +115,11 @@ The views described here come from |slice_run| (database of
 written again after the sign-off run, from the same databases, by
 ``make handoff`` at commit |handoff_commit|, and ``make handoff-check``
 passes on them. That commit differs from the sign-off commit only in
-``runs/signoff.csv``, where the sign-off runs record their figures. Each
-``MANIFEST.txt`` records the tree as |handoff_dirty|. Check the hashes in the
-manifest before you take the files.
+documents, the generator of the cell table and the run records, among them
+``runs/signoff.csv``, where the sign-off runs record their figures. Neither
+the flow nor the hand-off reads these files. Each ``MANIFEST.txt`` records
+the tree as |handoff_dirty|. Check the hashes in the manifest before you take
+the files.
 
 Note the following before you read the views into your own tools.
 
@@ -884,12 +886,15 @@ the slice and all 43 of the top shifted correctly. The flow's scan report of
 Open items and estimates
 ------------------------
 
-The load on the port buffer of ``scan_out[1]``, which held back the top in
-the sign-off run before this one, is closed. The routed ECO sizes every
-output port's smallest buffer (``sg13g2_buf_1``) up to ``sg13g2_buf_2``, and
-the top passes electrical. Its most loaded pin at the slow corner is now the
-input buffer ``input283``, with |top_worst_cap| against 300 fF (|top_run|).
-The items below remain open.
+The load on the port buffer of ``scan_out[1]``, which held back the top's
+sign-off on top-route-6, stays closed. The routed ECO sizes every output
+port's smallest buffer (``sg13g2_buf_1``) up to ``sg13g2_buf_2``, and the top
+passes electrical. Its most loaded pin at the slow corner is the input
+buffer ``input283``, with |top_worst_cap| against 300 fF (|top_run|). The
+slice's LEF gives the antenna areas of its pins, so the antenna check of the
+sign-off command on the top judges the nets that end at the slice pins. It
+passes with no net or pin violation. The items below remain open after the
+sign-off run at commit |top_commit|.
 
 .. list-table::
    :header-rows: 1
@@ -931,9 +936,10 @@ The items below remain open.
    * - Antenna ratio, stricter deck on the top's GDS
      - |antenna_strict_markers| markers on one gate of the top's own logic
        at a ratio of |antenna_strict_ratio|, none over 220 (|top_run|)
-     - The check allows 220 against the kit's 200. It stands in for the
-       sign-off command at the slice inputs, which have no gate area in the
-       slice LEF that the top's run reads, and finds no marker there.
+     - The check allows 220 against the kit's 200. It is kept as the
+       project's own check on the top's GDS, because the kit's deck passes a
+       net that only a higher metal joins to its driver. It finds no marker
+       at the slice pins.
    * - Power
      - |power_top| for the whole block, each slice at |power_slice|
        (|top_run| and |slice_run|)
@@ -949,11 +955,11 @@ The items below remain open.
    from.
 
 .. Runs, from the runs table and the progress log of make signoff
-.. |top_run| replace:: top-route-7
+.. |top_run| replace:: top-route-8
 .. |slice_run| replace:: route-7
-.. |top_commit| replace:: 6636dac
-.. |slice_signoff_commit| replace:: 6636dac
-.. |flat_run| replace:: flat timing of route-7 and top-route-7
+.. |top_commit| replace:: 344bc2f
+.. |slice_signoff_commit| replace:: 344bc2f
+.. |flat_run| replace:: flat timing of route-7 and top-route-8
 
 .. Verdicts, the checks of build/signoff/tfe_slice/report.json and
    build/signoff/tfe_top/report.json
@@ -962,12 +968,12 @@ The items below remain open.
 
 .. Hand-off, build/handoff/tfe_slice/MANIFEST.txt, build/handoff/tfe_top/MANIFEST.txt
    and build/handoff/work/tfe_top/handoff_abstract.log
-.. |slice_odb_date| replace:: 2026-12-26 03:32 UTC
-.. |top_odb_date| replace:: 2026-12-26 03:59 UTC
-.. |handoff_commit| replace:: a17911b
+.. |slice_odb_date| replace:: 2026-12-26 05:25 UTC
+.. |top_odb_date| replace:: 2026-12-26 05:52 UTC
+.. |handoff_commit| replace:: 6583403
 .. |handoff_dirty| replace:: clean
-.. |top_v_instances| replace:: 15,346
-.. |top_pg_instances| replace:: 218,828
+.. |top_v_instances| replace:: 15,335
+.. |top_pg_instances| replace:: 218,818
 .. |top_signal_pins| replace:: 480
 .. |top_gate_pins| replace:: 298
 .. |top_diff_pins| replace:: 210
@@ -1028,7 +1034,7 @@ The items below remain open.
    build/handoff/rule-compliance.txt
 .. |top_reserved_tracks| replace:: 1,182
 .. |top_reserved_span| replace:: 0.21 and 1,984.29
-.. |top_metal5_shapes| replace:: 41,582
+.. |top_metal5_shapes| replace:: 41,672
 .. |slice_reserved_tracks| replace:: 624
 .. |slice_reserved_span| replace:: 0.21 and 1,046.85
 .. |slice_metal5_shapes| replace:: 15,991
@@ -1060,16 +1066,16 @@ The items below remain open.
 .. Clocks, build/flat/summary.txt, the 6_timing_*.log of each level's flow,
    the report.json of each level (clock_arrival_*, check clocks) and the
    clock pins of the hand-off Liberty views (rise values)
-.. |ins_core_flat_slow| replace:: 3.516
-.. |ins_core_flat_fast| replace:: 1.576
-.. |ins_core_top_slow| replace:: 3.516
-.. |ins_core_top_fast| replace:: 1.576
+.. |ins_core_flat_slow| replace:: 3.511
+.. |ins_core_flat_fast| replace:: 1.573
+.. |ins_core_top_slow| replace:: 3.511
+.. |ins_core_top_fast| replace:: 1.573
 .. |mean_core_slow| replace:: 3.050
-.. |mean_core_typ| replace:: 1.958
-.. |mean_core_fast| replace:: 1.368
-.. |lib_core_slow| replace:: 2.550 to 3.150
-.. |lib_core_typ| replace:: 1.657 to 2.035
-.. |lib_core_fast| replace:: 1.169 to 1.441
+.. |mean_core_typ| replace:: 1.957
+.. |mean_core_fast| replace:: 1.367
+.. |lib_core_slow| replace:: 2.550 to 3.145
+.. |lib_core_typ| replace:: 1.657 to 2.031
+.. |lib_core_fast| replace:: 1.169 to 1.438
 .. |reg_clk_sinks| replace:: 93
 .. |ins_reg_slow| replace:: 0.501 to 0.508
 .. |ins_reg_fast| replace:: 0.217 to 0.222
@@ -1082,7 +1088,7 @@ The items below remain open.
 .. |ins_adc_top_slow| replace:: 0.989 to 1.100
 .. |ins_adc_top_fast| replace:: 0.434 to 0.506
 .. |lib_adc_slow| replace:: 0.796 to 0.902
-.. |lib_adc_typ| replace:: 0.518 to 0.602
+.. |lib_adc_typ| replace:: 0.519 to 0.602
 .. |lib_adc_fast| replace:: 0.371 to 0.439
 .. |ins_core_slice_slow| replace:: 1.674 to 1.919
 .. |ins_core_slice_fast| replace:: 0.741 to 0.844
@@ -1095,11 +1101,11 @@ The items below remain open.
 .. |mean_slice_adc_slow| replace:: 0.724
 .. |mean_slice_adc_typ| replace:: 0.464
 .. |mean_slice_adc_fast| replace:: 0.319
-.. |spread_core_flat_slow| replace:: 0.630
-.. |spread_core_flat_fast| replace:: 0.286
-.. |spread_slice_pins_flat_slow| replace:: 0.175
-.. |spread_slice_pins_flat_fast| replace:: 0.076
-.. |port_skew_core_slow| replace:: 0.110
+.. |spread_core_flat_slow| replace:: 0.625
+.. |spread_core_flat_fast| replace:: 0.283
+.. |spread_slice_pins_flat_slow| replace:: 0.169
+.. |spread_slice_pins_flat_fast| replace:: 0.073
+.. |port_skew_core_slow| replace:: 0.108
 .. |port_skew_core_fast| replace:: 0.046
 .. |port_skew_core_shift_slow| replace:: 0.129
 .. |port_skew_core_shift_fast| replace:: 0.067
@@ -1127,8 +1133,8 @@ The items below remain open.
    and placed_cells of both report.json
 .. |trunk_slice| replace:: 6 um on Metal2 and 131 um on Metal3 of 62.7 mm
 .. |trunk_top| replace:: 12 um on Metal2 and 96 um on Metal3 of 60.0 mm
-.. |cells_total| replace:: 121,890
-.. |cells_split| replace:: 4 x 26,638 + 15,338
+.. |cells_total| replace:: 121,879
+.. |cells_split| replace:: 4 x 26,638 + 15,327
 
 .. Open items, build/signoff/tfe_top/report.json (check electrical),
    build/signoff/tfe_slice/report.json (setup_slack_ns), the top's
@@ -1137,6 +1143,6 @@ The items below remain open.
 .. |top_worst_cap| replace:: 296.8 fF
 .. |slice_pins_estimated| replace:: 0.042
 .. |slice_setup| replace:: +0.415 ns
-.. |blackbox_frame_ready| replace:: 0.241
+.. |blackbox_frame_ready| replace:: 0.236
 .. |antenna_strict_markers| replace:: 8
 .. |antenna_strict_ratio| replace:: 200.2

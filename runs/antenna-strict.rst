@@ -79,4 +79,8 @@ trunk routing changed, and with them the top's tree and routes, so this run
 does not show whether the margin or the new routes cleared the three gates.
 The check passes, and the pending row is removed.
 
-
+In top-route-7 and top-route-8 the deck gives the same 8 markers at 200.2.
+From top-route-8 on, the slice's LEF carries the antenna areas of its pins,
+and the sign-off command's own antenna check judges the nets into the slices
+(``runs/slice-pin-antennas.rst``). The deck stays in ``make signoff`` as the
+project's own check on the top's GDS.

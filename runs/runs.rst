@@ -244,9 +244,9 @@ core.
      - not recorded
      - signoff-clean.rst
    * - route-7
-     - bd7bdb7, 6636dac
+     - bd7bdb7, 6636dac, 344bc2f
      - slice, C = 10
-     - GDS, clean checkout, SIGNOFF PASS; rebuilt bit for bit from a clean checkout at 6636dac, SIGNOFF PASS
+     - GDS, clean checkout, SIGNOFF PASS; rebuilt bit for bit from clean checkouts at 6636dac and 344bc2f (LEF with antenna areas at 344bc2f), SIGNOFF PASS
      - +0.395
      - 0
      - +0.030
@@ -279,3 +279,15 @@ core.
      - 15,338
      - 58.6%
      - signoff-clean.rst
+   * - top-route-8
+     - 344bc2f
+     - top, C = 10
+     - GDS with routed ECO, clean checkout, slice LEF with antenna areas, SIGNOFF PASS
+     - +0.227
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 15,327
+     - 58.6%
+     - signoff-clean.rst, slice-pin-antennas.rst

@@ -131,9 +131,9 @@ Setup +0.206 ns, hold +0.091 ns, 15,338 standard cells, 58.6% utilization.
 This is not a clean-checkout ``make signoff``: the own checks were not run
 again on this database, and the hand-off and release come from top-route-6.
 A debug session of the pin's load also left a log (``x_capdbg.log``) in the
-clean checkout's top logs during the final clean run; no stage read it.
+clean checkout's top logs during the fourth clean run; no stage read it.
 
-Final clean run: 6636dac
+Sixth clean run: 6636dac
 ------------------------
 
 With the two pending rows of that pin removed, since the sign-off command
@@ -164,7 +164,9 @@ must, so the block is signed off by this run. Flat timing of the whole
 block reads setup +0.206 ns at the slow corner and hold +0.033 ns at the
 fast one, against +0.213 ns and +0.033 ns at bd7bdb7. The record check is not
 applicable in a recording run. The release runs that followed compare with
-the figures that it wrote (``runs/release-1.1.rst``).
+the figures that it wrote (``runs/release-1.1.rst``). The fifth clean run, at
+6636dac's parent, was stopped in its first minutes, because its pending list
+still held the two rows of the pin.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +206,59 @@ the figures that it wrote (``runs/release-1.1.rst``).
 
 Not run in it: the pictures (``make pictures``), which were made afterwards
 from the same databases.
+
+Final clean run: 344bc2f
+------------------------
+
+Commit 344bc2f gives the routed slice's LEF the antenna areas of its ports
+(``runs/slice-pin-antennas.rst``). The slice's database is the same as in
+route-7, and the top was routed again from its floorplan on (run
+top-route-8). 5,894 s in all::
+
+   signoff: slice-views passed as it must, in 1645 s
+   signoff: signoff-slice passed as it must, in 993 s
+   signoff: top-checks passed as it must, in 1647 s
+   signoff: flat-timing passed as it must, in 342 s
+   signoff: antenna-strict passed as it must, in 646 s
+   signoff: handoff passed as it must, in 298 s
+   signoff: signoff-top passed as it must, in 2389 s
+   signoff: antenna-strict-fault failed as it must, in 644 s
+   signoff: took 5894 s
+   signoff: every step passed
+
+   SIGNOFF PASS tfe_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tfe_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  antenna      1 of 1 items passed, 44 s
+
+The top's antenna check no longer notes the slice inputs as not checked.
+Both levels pass, every own check passes and every fault target fails as it
+must, so the block is signed off by this run, which is the one the README,
+the integration notes and release 1.2 (``runs/release-1.2.rst``) refer to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top top-route-7 (6636dac)
+     - Top top-route-8 (344bc2f)
+   * - Setup WNS, slow (sign-off)
+     - +0.206 ns
+     - +0.227 ns
+   * - Hold WNS, fast (sign-off)
+     - +0.091 ns
+     - +0.092 ns
+   * - Flat timing, setup slow and hold fast
+     - +0.206 ns, +0.033 ns
+     - +0.227 ns, +0.033 ns
+   * - Skew across partitions, slow
+     - 0.630 ns
+     - 0.625 ns
+   * - Standard cells
+     - 15,338
+     - 15,327
+   * - Power, typical, with the four slices
+     - 75.79 mW
+     - 75.79 mW
+   * - Static IR drop, worst rail, slice added
+     - 0.343%
+     - 0.343%

@@ -7,8 +7,9 @@ ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: antenna-strict antenna-strict-fault
 
-# The sign-off command does not judge the nets that cross a slice's edge.
-# This stricter copy of the kit's deck, written at run time, stands in there.
+# The kit's deck passes a gate whose diode only a higher metal joins. This
+# stricter copy of it, written at run time, counts a diode only on the level
+# of the stack that joins it to the gate.
 antenna-strict:
 	$(ANTENNA_PYTHON) $(ANTENNA_ROOT)/scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top tfe_top --out $(ANTENNA_OUT)/top
 

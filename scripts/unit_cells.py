@@ -17,7 +17,7 @@ LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.l
 
 # Recorded standard-cell counts of the runs that the plan cites
 SLICE_RUN = ("route-7", 26638)
-TOP_RUN = ("top-route-7", 15338)
+TOP_RUN = ("top-route-8", 15327)
 
 UNITS = {
     "tfe_sample_fifo": "Sample FIFO",

@@ -22,8 +22,8 @@ RTL freeze is declared at commit 7a03c51: the files under `rtl/` have not
 changed since, and any later change to them needs a reason from a report, a
 review or a failing test.
 
-One `make signoff` from a clean checkout at 6636dac (runs route-7 and
-top-route-7, record `runs/signoff-clean.rst`) rebuilt both levels to GDS and
+One `make signoff` from a clean checkout at 344bc2f (runs route-7 and
+top-route-8, record `runs/signoff-clean.rst`) rebuilt both levels to GDS and
 ran the sign-off command on each and the project's own checks:
 
 - Slice: SIGNOFF PASS, 29 checks passed.
@@ -32,49 +32,40 @@ ran the sign-off command on each and the project's own checks:
   timing, floorplan and routed rule checks, TopMetal2 spacing, the IR drop of
   both levels added, the stricter antenna deck, the scan shift and reset
   simulations on the final and placed netlists, and the hand-off with its
-  check. The run took 5,667 s and every step passed.
+  check. The run took 5,894 s and every step passed.
 
 The block is signed off by that run. `signoff run --release` on its
-databases gives SIGNOFF PASS at both levels, 30 checks on the slice and 31 on
-the top (`runs/release-1.1.rst`). `signoff/pending` is empty.
-
-Commit 344bc2f, after that run, gives the routed slice's LEF the antenna
-areas of its ports, so that the top's antenna repair and the sign-off
-command's antenna check see the nets that end at the slice pins. It changes
-the slice's LEF and, through it, the top's routing, and it has not yet been
-through a clean-checkout `make signoff`.
-
-The run before it, at bd7bdb7, missed at the top by one pin: the port buffer
-of `scan_out[1]` (`sg13g2_buf_1`) drove 304.8 fF at the slow corner against
-300 fF. The routed ECO now gives every output port's smallest buffer the next
-size up (commit bf03558).
+databases gives SIGNOFF PASS at both levels, 30 checks on the slice and 31
+on the top (`runs/release-1.2.rst`). `signoff/pending`
+is empty. The run before it, at 6636dac, also passed at both levels, with the
+slice's LEF still without antenna areas.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice, slow corner | 8.695 ns | setup +0.415 ns, hold +0.030 ns (fast corner), every mode and corner, extracted | route-7, 6636dac (sign-off run) |
-| Core clock, top, slow corner | 8.695 ns | setup +0.206 ns, hold +0.091 ns (fast corner), every mode and corner, extracted | top-route-7, 6636dac (sign-off run) |
-| Flat timing of the whole block | no negative slack | setup +0.206 ns (slow), hold +0.033 ns (fast), every mode; paths across slice edges +3.791 ns setup and +0.094 ns hold at least | `make flat-timing`, route-7 and top-route-7 |
-| Core clock insertion delay | at most 5.1 ns | 3.516 ns (slow), 1.576 ns (fast), at the delta SRAM clock pin | `make flat-timing`, route-7 and top-route-7 |
-| Core clock skew across partitions | at most 0.7 ns | 0.630 ns (slow), 0.286 ns (fast); slice clock pins within 0.175 ns | `make flat-timing`, route-7 and top-route-7 |
+| Core clock, slice, slow corner | 8.695 ns | setup +0.415 ns, hold +0.030 ns (fast corner), every mode and corner, extracted | route-7, 344bc2f (sign-off run) |
+| Core clock, top, slow corner | 8.695 ns | setup +0.227 ns, hold +0.092 ns (fast corner), every mode and corner, extracted | top-route-8, 344bc2f (sign-off run) |
+| Flat timing of the whole block | no negative slack | setup +0.227 ns (slow), hold +0.033 ns (fast), every mode; paths across slice edges +3.798 ns setup and +0.095 ns hold at least | `make flat-timing`, route-7 and top-route-8 |
+| Core clock insertion delay | at most 5.1 ns | 3.511 ns (slow), 1.573 ns (fast), at the delta SRAM clock pin | `make flat-timing`, route-7 and top-route-8 |
+| Core clock skew across partitions | at most 0.7 ns | 0.625 ns (slow), 0.283 ns (fast); slice clock pins within 0.169 ns | `make flat-timing`, route-7 and top-route-8 |
 | Static IR drop, slice plus top | at most 3% a rail | VDD 0.338% (slice 0.055% + top 0.284%), VSS 0.343% (slice 0.063% + top 0.280%) | `make ir-total`, both sign-off runs |
 | Outline, slice | at most 1,100,000 um2 | 1,044.48 x 1,047.06 um = 1,093,633 um2 | route-7 |
-| Outline, top | at most 8,720,000 um2 | 4,368.96 x 1,984.50 um = 8,670,201 um2 (2.202:1) | top-route-7 |
-| Standard cells, four slices and top | about 82,000 (first estimate) | 121,890 (4 x 26,638 + 15,338); plan corrected to the measured size, with a table per unit in `doc/plan.rst` | route-7, top-route-7 |
-| SRAMs | 16 | 16 | route-7, top-route-7 |
+| Outline, top | at most 8,720,000 um2 | 4,368.96 x 1,984.50 um = 8,670,201 um2 (2.202:1) | top-route-8 |
+| Standard cells, four slices and top | about 82,000 (first estimate) | 121,879 (4 x 26,638 + 15,327); plan corrected to the measured size, with a table per unit in `doc/plan.rst` | route-7, top-route-8 |
+| SRAMs | 16 | 16 | route-7, top-route-8 |
 | Pen report latency | at most 20 core cycles | 18 | bench workload, slice sign-off run |
 | Frame drain per channel | at most 35 cycles | 5.7 (57 cycles at 10 channels) | bench workload, slice sign-off run |
 | Coverage | 90% of lines and branches | 99.7% of lines, 97.7% of branches | slice sign-off run; CI |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 75% | slice sign-off run |
 | Slice utilization | 52% at floorplan | 60.1% routed | route-7 |
-| Channels between partitions | at most 40 um | 39.06 to 39.84 um | `make flow-check-routed`, top-route-7 |
-| Scan chains | at most 500 flops | slice 8 core and 1 ADC chain, top 6 core and 1 register chain, all within 500; all 9 and 43 chains shift on the final netlists | `make scan-shift-sim-final`, route-7 and top-route-7 |
-| Reserved Metal5 tracks | no Metal5 shape within spacing | 0 shapes at both levels | routed checks, route-7 and top-route-7 |
-| Clock trunks | Metal4 and Metal5 only | 0 shapes off Metal4 and Metal5 at both levels (137 um and 107 um on Metal2 and Metal3 within 0.6 um of the trunks' own pins) | routed checks, route-7 and top-route-7 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places | `make topmetal2-check`, top-route-7 |
-| Stricter antenna deck on the top | ratio at most 220 | 8 markers on one gate at 200.2, none over 220 | `make antenna-strict`, top-route-7 |
+| Channels between partitions | at most 40 um | 39.06 to 39.84 um | `make flow-check-routed`, top-route-8 |
+| Scan chains | at most 500 flops | slice 8 core and 1 ADC chain, top 6 core and 1 register chain, all within 500; all 9 and 43 chains shift on the final netlists | `make scan-shift-sim-final`, route-7 and top-route-8 |
+| Reserved Metal5 tracks | no Metal5 shape within spacing | 0 shapes at both levels | routed checks, route-7 and top-route-8 |
+| Clock trunks | Metal4 and Metal5 only | 0 shapes off Metal4 and Metal5 at both levels (137 um and 107 um on Metal2 and Metal3 within 0.6 um of the trunks' own pins) | routed checks, route-7 and top-route-8 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places | `make topmetal2-check`, top-route-8 |
+| Stricter antenna deck on the top | ratio at most 220 | 8 markers on one gate at 200.2, none over 220 | `make antenna-strict`, top-route-8 |
 
 Every figure of the table comes from the clean-checkout `make signoff` at
-6636dac (runs route-7 and top-route-7, record `runs/signoff-clean.rst`),
+344bc2f (runs route-7 and top-route-8, record `runs/signoff-clean.rst`),
 unless its row names another run.
 
 Only SIGNOFF PASS from the installed `signoff` command counts as signed off.
@@ -82,10 +73,11 @@ The project's own scripts cover what the command does not measure: the scan
 shift through every chain and the four-state reset simulation on the final
 netlists, flat timing across the levels with insertion delay and skew, the
 floorplan and routed rule checks, TopMetal2 spacing, the IR drop of both
-levels added, and the stricter antenna deck on the top's layout. The command
-does not judge the nets that cross a slice's edge for antennas, so the
-stricter deck, written at run time from the kit's deck, stands in for it
-there (`make antenna-strict`). Each own check has a fault target that must
+levels added, and the stricter antenna deck on the top's layout
+(`make antenna-strict`, written at run time from the kit's deck), which also
+finds nets that only a higher metal joins to their driver. The slice's LEF
+gives the antenna areas of its pins, so the command's antenna check on the
+top judges the nets that cross a slice's edge. Each own check has a fault target that must
 fail, and `make signoff` counts it as passing only when it fails.
 
 ### Closed in this round
@@ -105,21 +97,32 @@ fail, and `make signoff` counts it as passing only when it fails.
   buffers a clock net (`runs/top-clock.rst`).
 - The routed ECO of the top repairs setup, slew and capacitance on the
   extracted routes, and the antenna repair after detailed routing keeps a
-  margin. The stricter antenna deck on the top's layout, the stand-in for the
-  command at the slice edges, passes (`runs/antenna-strict.rst`).
+  margin. The stricter antenna deck on the top's layout passes
+  (`runs/antenna-strict.rst`).
+- The slice's LEF carries the antenna areas of its ports, and the command's
+  antenna check on the top now judges the nets into the slices, which it had
+  noted as not checked (`runs/slice-pin-antennas.rst`).
 - The port buffer of `scan_out[1]` drove 304.8 fF against 300 fF in the run
   at bd7bdb7, where the ECO's own extraction had read it just under the
   limit. The routed ECO now sizes every output port's smallest buffer up, and
   the top passes electrical (`runs/signoff-clean.rst`).
-- The plan gives the size as built: 121,890 standard cells, with a table of
+- The plan gives the size as built: 121,879 standard cells, with a table of
   cells and registers per unit (`doc/plan.rst`, section Size).
 - Hand-off views of both levels with their check (`make handoff`,
-  `runs/handoff-check.rst`), and the release (`runs/release-1.1.rst`).
+  `runs/handoff-check.rst`), and the release (`runs/release-1.2.rst`).
 
 ### Open items and known weaknesses
 
-- Skew across partitions is 0.630 ns against 0.7 ns. The slice clock pins are
-  balanced within 0.175 ns; the rest is the spread of the top's own sinks,
+- The top's electrical margins at the slow corner are thin in top-route-8:
+  the input buffer `input283` drives 296.8 fF against 300 fF, and the gate
+  pin of the clock gate `u_centroid/g_hold[3]` sees a slew of 2.487 ns
+  against 2.507 ns. The ECO repairs to its own extraction, which read
+  `scan_out[1]`'s buffer just under 300 fF in top-route-6 where the sign-off
+  read 304.8 fF, so a rebuild can cross these limits.
+- The placed slice abstract that CI's top placement reads has no antenna
+  areas; only the routed slice's LEF has them.
+- Skew across partitions is 0.625 ns against 0.7 ns. The slice clock pins are
+  balanced within 0.169 ns; the rest is the spread of the top's own sinks,
   which was not tightened. The balance step works on estimated parasitics and
   was 0.13 ns off the extracted routes (`runs/top-clock.rst`).
 - Flow and sign-off time the cells with the flow platform's cell views. The
@@ -173,7 +176,7 @@ want results outside the checkout.
 | Command | What it does |
 |---|---|
 | `make test` | The CI run: lock, model self-test, bench, coverage and mutants through `signoff`, the slice through placement with its constraint gate, the top placed on the slice's placed views, the floorplan check, the early sign-off checks of both levels, the scan shift and reset simulations, and each own check on a bad input |
-| `make signoff` | Both levels from a clean checkout to GDS with their routed checks, the whole sign-off run of each level (recorded in `runs/signoff.csv`), flat timing, the floorplan, TopMetal2, IR and stricter antenna checks, the scan shift and reset simulations on the final netlists, the hand-off with its check, and every own check on a bad input. It took 5,667 s (1 h 34 min) at 6636dac on this machine. |
+| `make signoff` | Both levels from a clean checkout to GDS with their routed checks, the whole sign-off run of each level (recorded in `runs/signoff.csv`), flat timing, the floorplan, TopMetal2, IR and stricter antenna checks, the scan shift and reset simulations on the final netlists, the hand-off with its check, and every own check on a bad input. It took 5,894 s (1 h 38 min) at 344bc2f on this machine. |
 | `make slice-views`, `make top-final` | The flow of each level to GDS (the slice with its timing views) |
 | `make slice-checks top-checks` | Routed timing with extracted parasitics, one session for each corner and mode, and the routed rule checks (trunk layers, reserved tracks, padding, route and antenna violations) |
 | `make flat-timing` | Flat timing of the whole block with insertion delay and skew across partitions |
