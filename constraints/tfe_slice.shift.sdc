@@ -15,13 +15,21 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Transition limits
+# Data pins stay under 1.26 ns, the slow tables' next-to-last index, so that no
+# delay is read from the tables' coarse last segment
+set_max_transition 1.26 [current_design]
+set_max_transition 0.5 -clock_path [all_clocks]
+
 # Shift with the clock gates open and the reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+# Every output drives a route of the top, up to 2 mm from slice 3 to the
+# centroid unit, so the port buffers are sized for 0.45 pF
+set_load 0.450 [all_outputs]
 
 set core_outside [at_mean_arrival core_clk]
 set adc_outside [at_mean_arrival adc_clk]

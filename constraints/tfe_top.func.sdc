@@ -16,6 +16,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Transition limits
+# Data pins stay under 1.26 ns, the slow tables' next-to-last index, so that no
+# delay is read from the tables' coarse last segment
+set_max_transition 1.26 [current_design]
+set_max_transition 0.5 -clock_path [all_clocks]
+
 # Test controls held off in functional mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
