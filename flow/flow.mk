@@ -51,7 +51,7 @@ SLICE_FLOORPLAN_INPUTS = $(SLICE_STAMPS)/synth $(RULES) \
 	$(addprefix $(FLOW_ROOT)/tfe_slice/,settings.tcl floorplan.tcl tracks.tcl macros.tcl pdn.tcl) \
 	$(addprefix $(COMMON)/,fastroute.tcl post_floorplan.tcl scan_replace.tcl ties.tcl rows.tcl reserved_tracks.tcl)
 SLICE_GLOBAL_PLACE_INPUTS = $(SLICE_STAMPS)/floorplan $(FLOW_ROOT)/tfe_slice/pins.tcl \
-	$(addprefix $(COMMON)/,padding.tcl scan_stitch.tcl)
+	$(addprefix $(COMMON)/,padding.tcl scan_stitch.tcl spares.tcl)
 SLICE_PLACE_INPUTS = $(SLICE_STAMPS)/global_place $(COMMON)/supplies.tcl
 
 slice-synth:
@@ -109,7 +109,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth $(SLICE_STAMPS)/$(TOP_SLICE_STAGE) $(
 	$(addprefix $(FLOW_ROOT)/tfe_top/,settings.tcl floorplan.tcl tracks.tcl macros.tcl pdn.tcl) \
 	$(addprefix $(COMMON)/,fastroute.tcl post_floorplan.tcl scan_replace.tcl ties.tcl rows.tcl reserved_tracks.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan $(FLOW_ROOT)/tfe_top/pins.tcl \
-	$(addprefix $(COMMON)/,padding.tcl scan_stitch.tcl supplies.tcl)
+	$(addprefix $(COMMON)/,padding.tcl scan_stitch.tcl spares.tcl supplies.tcl)
 
 # The top's netlist needs no slice view, so it can be synthesized beside the
 # slice. Its database does, so it is written with the floorplan.
@@ -139,10 +139,11 @@ SLICE_ROUTE_ORFS = $(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES)
 SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place $(addprefix $(COMMON)/,cts_repair.tcl cts_trunks.tcl cts_latency.tcl)
 SLICE_GRT_INPUTS = $(SLICE_STAMPS)/cts $(addprefix $(COMMON)/,route_layers.tcl route_antennas.tcl cts_trunks.tcl route_trunks.tcl diodes.tcl padding.tcl)
 SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/grt $(addprefix $(COMMON)/,route_diodes.tcl diodes.tcl)
-SLICE_FINAL_INPUTS = $(SLICE_STAMPS)/route
+SLICE_ECO_INPUTS = $(SLICE_STAMPS)/route $(addprefix $(COMMON)/,eco.tcl eco_parasitics.tcl route_diodes.tcl diodes.tcl final_parasitics.tcl)
+SLICE_FINAL_INPUTS = $(SLICE_STAMPS)/eco
 SLICE_SIGNOFF_SDC = $(addprefix $(PROJECT_ROOT)/constraints/tfe_slice.,func.sdc shift.sdc)
 
-.PHONY: slice-cts slice-grt slice-route slice-final slice-checks slice-views
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-checks slice-views
 
 slice-cts: slice-place
 	$(call stage,$(SLICE_STAMPS)/cts,$(SLICE_CTS_INPUTS),$(SLICE_ROUTE_ORFS) do-4_1_cts do-4_cts)
@@ -155,13 +156,24 @@ trunks = for pass in $$(seq 1 $(TRUNK_PASSES)); do \
       RUN_LOG_NAME_STEM=5_1_trunks_$$pass || exit 1; \
   done
 
+# Extract each corner of the router's database in a session of its own,
+# then repair on both
+eco_rounds = $(1) run CORNERS=slow RUN_SCRIPT=$(COMMON)/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics_slow && \
+  $(1) run CORNERS=fast RUN_SCRIPT=$(COMMON)/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics_fast && \
+  $(1) run RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 slice-grt: slice-cts
 	$(call stage,$(SLICE_STAMPS)/grt,$(SLICE_GRT_INPUTS),$(SLICE_ROUTE_ORFS) do-5_1_grt && $(call trunks,$(SLICE_ROUTE_ORFS)))
 
 slice-route: slice-grt
-	$(call stage,$(SLICE_STAMPS)/route,$(SLICE_ROUTE_INPUTS),$(SLICE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,$(SLICE_STAMPS)/route,$(SLICE_ROUTE_INPUTS),rm -f $(SLICE_RESULTS)/5_route_pre_eco.odb && $(SLICE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-slice-final: slice-route
+# Repair of the last slew, capacitance and setup misses on the routed
+# database, as at the top
+slice-eco: slice-route
+	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_ECO_INPUTS),$(call eco_rounds,$(SLICE_ROUTE_ORFS)))
+
+slice-final: slice-eco
 	$(call stage,$(SLICE_STAMPS)/final,$(SLICE_FINAL_INPUTS),$(SLICE_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # Timing with extracted parasitics, one session for each corner and mode,
@@ -176,7 +188,7 @@ slice-checks: slice-final
 # Each corner's timing view in a session of its own, so that the fast view
 # keeps the fast clock-to-output
 slice-views: slice-final
-	$(call stage,$(SLICE_STAMPS)/views,$(SLICE_STAMPS)/final $(addprefix $(COMMON)/,final_views.tcl final_parasitics.tcl antenna_areas.tcl),\
+	$(call stage,$(SLICE_STAMPS)/views,$(SLICE_STAMPS)/final $(addprefix $(COMMON)/,final_views.tcl final_parasitics.tcl antenna_areas.tcl boundary_limits.tcl),\
 	  $(SLICE_ROUTE_ORFS) run CORNERS=slow RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_slow && \
 	  $(SLICE_ROUTE_ORFS) run CORNERS=fast RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_fast && \
 	  $(SLICE_ROUTE_ORFS) run CORNERS=typ RUN_SCRIPT=$(COMMON)/final_views.tcl RUN_LOG_NAME_STEM=6_views_typ)
@@ -204,9 +216,7 @@ top-route: top-grt
 # Fixes of the last violations on the routed database. The first run keeps
 # the router's database aside and every later one starts from it.
 top-eco: top-route
-	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route $(addprefix $(FLOW_ROOT)/tfe_top/,eco.tcl eco_parasitics.tcl) $(addprefix $(COMMON)/,route_diodes.tcl diodes.tcl final_parasitics.tcl),\
-	  $(TOP_ROUTE_ORFS) run CORNERS=slow RUN_SCRIPT=$(FLOW_ROOT)/tfe_top/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics && \
-	  $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/tfe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/route $(FLOW_ROOT)/tfe_top/eco_edits.tcl $(addprefix $(COMMON)/,eco.tcl eco_parasitics.tcl route_diodes.tcl diodes.tcl final_parasitics.tcl),$(call eco_rounds,$(TOP_ROUTE_ORFS)))
 
 top-final: top-eco
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco,$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

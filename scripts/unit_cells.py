@@ -44,6 +44,10 @@ GLUE_REGISTERS = [
 ]
 GLUE_REST = "Port, configuration, SRAM pin and control registers"
 
+# Spare cells stand at the level's top, and their flops are counted apart
+# from the design's registers
+SPARE_PREFIX = "spare_"
+
 # Cells the flow adds, by the start of the instance name's leaf. The longest
 # matching prefix wins, so the clock net splits are told from the tree's own
 # buffers.
@@ -61,6 +65,7 @@ ADDED_KINDS = [
     ("Antenna diodes at the slice edges", ["slice_diode_"], "CORE_ANTENNACELL"),
     ("ECO delay cells", ["eco_sram_data_"], None),
     ("ECO clock buffers", ["eco_slice3_clock_"], None),
+    ("Spare cells and their tie cells", [SPARE_PREFIX], None),
 ]
 
 DUMP_TCL = """\
@@ -264,7 +269,8 @@ def reconcile(level, netlist_cells, instances, liberty, expected):
 
     routed = sum(1 for master, master_type in instances.values()
                  if master_type not in ("CORE_SPACER", "BLOCK", "CORE_WELLTAP") and not master_type.startswith("ENDCAP"))
-    registers = sum(1 for master, master_type in instances.values() if liberty.get(master) == "register")
+    registers = sum(1 for path, (master, master_type) in instances.items()
+                    if liberty.get(master) == "register" and not (len(path) == 1 and path[0].startswith(SPARE_PREFIX)))
     netlist_registers = sum(1 for cell in synthesized.values() if cell[1] == "register")
     if registers != netlist_registers:
         raise Failure(f"{level}: {registers} registers routed, {netlist_registers} synthesized")

@@ -24,8 +24,17 @@ estimate_parasitics -placement
 # Unclocked registers and loops must be clean in every mode. An endpoint may
 # be left untimed in one mode if the other times it (the first register of a
 # chain shifts only in shift mode), so the make recipe compares the two lists.
-set clean [check_setup -verbose -no_clock -loops]
-gate "clocks/$::env(TFE_MODE)" $clean "unclocked registers and loops under $sdc"
+# A spare flop's clock pin is tied low on purpose, so the spares are left out
+# of the unclocked registers
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {![llength [get_property $pin clocks]] && ![string match spare_* [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set clean [expr {[check_setup -verbose -loops] && ![llength $unclocked]}]
+gate "clocks/$::env(TFE_MODE)" $clean \
+  "[llength $unclocked] unclocked registers besides the spares[expr {[llength $unclocked] ? " ([lrange $unclocked 0 4])" : ""}], and loops under $sdc"
 set untimed $::env(REPORTS_DIR)/$::env(TFE_STAGE)_$::env(TFE_MODE)_unconstrained.txt
 check_setup -verbose -unconstrained_endpoints > $untimed
 

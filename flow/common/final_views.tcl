@@ -21,6 +21,11 @@ read_spef $spef
 set lib $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $lib
+
+# Give the view's pins the limits of the cells on their ports
+source $::env(TFE_FLOW)/common/boundary_limits.tcl
+boundary_limits $lib $corner
+
 set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 write_abstract_lef -bloat_occupied_layers $lef.raw
 

@@ -48,7 +48,8 @@ export PRE_IO_PLACEMENT_TCL = $(TFE_LEVEL)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 export PRE_GLOBAL_PLACE_TCL = $(TFE_FLOW)/common/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(TFE_FLOW)/common/scan_stitch.tcl
+# The chains are stitched, then the spare cells are inserted
+export POST_GLOBAL_PLACE_TCL = $(TFE_FLOW)/common/spares.tcl
 export PRE_RESIZE_TCL = $(TFE_FLOW)/common/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(TFE_FLOW)/common/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TFE_FLOW)/common/supplies.tcl
@@ -68,6 +69,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
 # With a hold margin of 0.03 ns the SRAM data pins came out 14 ps short at
 # the fast corner once the routes were extracted
 export HOLD_SLACK_MARGIN = 0.08
+# Repair 15% under the slew and capacitance limits, so that the routed ECO
+# finds little left to mend
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TFE_FLOW)/common/cts_repair.tcl
 export SKIP_ANTENNA_REPAIR = 1

@@ -53,7 +53,8 @@ export PRE_IO_PLACEMENT_TCL = $(TFE_LEVEL)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 export PRE_GLOBAL_PLACE_TCL = $(TFE_FLOW)/common/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(TFE_FLOW)/common/scan_stitch.tcl
+# The chains are stitched, then the spare cells are inserted
+export POST_GLOBAL_PLACE_TCL = $(TFE_FLOW)/common/spares.tcl
 export PRE_RESIZE_TCL = $(TFE_FLOW)/common/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(TFE_FLOW)/common/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TFE_FLOW)/common/supplies.tcl
@@ -78,6 +79,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
 export SETUP_SLACK_MARGIN = 0.45
 export HOLD_SLACK_MARGIN = 0.2
 export SLEW_MARGIN = 30
+export CAP_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TFE_FLOW)/common/cts_repair.tcl
 export SKIP_ANTENNA_REPAIR = 1
@@ -85,3 +87,6 @@ export POST_GLOBAL_ROUTE_TCL = $(TFE_FLOW)/common/route_antennas.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(TFE_FLOW)/common/route_diodes.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Routed ECO
+export TFE_ECO_EDITS = $(TFE_LEVEL)/eco_edits.tcl

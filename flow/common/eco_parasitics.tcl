@@ -1,4 +1,4 @@
-# Parasitics of the routed top ahead of its ECO
+# Parasitics of the routed level ahead of its ECO
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
