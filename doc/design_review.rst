@@ -178,3 +178,18 @@ flow check that covers it.
        stream header carries the seed flag.
      - Bench run slot_faults: abandoned pairs, frames not streamed,
        DROP_COUNT.bad counted, the next complete frame correct.
+   * - R3-1
+     - The slice's port buffer ``u_slice3/output220`` (``sg13g2_buf_1``)
+       drives ``pen_valid`` across the top to the clock gate of
+       ``u_centroid/g_hold[3]``, 1.65 mm away, and carries 0.39 pF against
+       its 0.30 pF limit. The slice's sign-off loaded every output with
+       20 fF, and the slice's timing views gave the top no limit at the
+       slice pins, so neither level's sign-off saw it.
+     - serious
+     - The slice's timing views carry max_capacitance and max_transition on
+       their pins, the slice's outputs are sized for a 0.45 pF load, and
+       both levels' constraints set transition limits of 1.26 ns on data and
+       0.5 ns on clock paths.
+     - Flat electrical and clock tree slew checks in ``make signoff``
+       (``make flat-timing``), and their faults in ``make
+       flat-timing-fault``.

@@ -59,8 +59,9 @@ set top_verilog $::env(FLAT_TOP_VERILOG)
 set top_spef $::env(FLAT_TOP_SPEF)
 set slice_verilog $::env(FLAT_SLICE_VERILOG)
 set slice_spef $::env(FLAT_SLICE_SPEF)
-set sdc $root/constraints/tfe_top.$mode.sdc
-set slice_sdc $root/constraints/tfe_slice.$mode.sdc
+set constraints [expr {[info exists ::env(FLAT_CONSTRAINTS)] && $::env(FLAT_CONSTRAINTS) ne "" ? $::env(FLAT_CONSTRAINTS) : "$root/constraints"}]
+set sdc $constraints/tfe_top.$mode.sdc
+set slice_sdc $constraints/tfe_slice.$mode.sdc
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The kit has no 1.32 V cell view at -55 C, so the fast corner pairs the
 # cells at -40 C with the SRAMs at -55 C, as the flow does.
@@ -217,6 +218,13 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 result slice_exceptions [expr {$exceptions > 0}] "$exceptions exceptions between clocks from $slice_sdc"
+
+# Add the extra port load of a fault run
+if {[info exists ::env(FLAT_EXTRA_LOAD)] && $::env(FLAT_EXTRA_LOAD) ne ""} {
+  lassign $::env(FLAT_EXTRA_LOAD) port load
+  set_load -pin_load $load [get_ports $port]
+  puts "Extra load: $load pF on port $port"
+}
 
 # Read the parasitics again, since set_load came after them
 read_parasitics
@@ -413,12 +421,256 @@ if {[llength $all_times]} {
   set skew ""
 }
 
+# Take the clock-path transition limit from the constraints, the tightest where
+# several are set, unless the run gives its own
+set clock_limits {}
+set file [open $sdc]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]
+      && [regexp {\s(\d*\.?\d+)(\s|$)} $line -> value]} {
+    lappend clock_limits $value
+  }
+}
+close $file
+if {[info exists ::env(FLAT_CLOCK_SLEW_LIMIT)] && $::env(FLAT_CLOCK_SLEW_LIMIT) ne ""} {
+  set clock_limit $::env(FLAT_CLOCK_SLEW_LIMIT)
+  set clock_limit_source FLAT_CLOCK_SLEW_LIMIT
+} elseif {[llength $clock_limits]} {
+  set clock_limit [tcl::mathfunc::min {*}$clock_limits]
+  set clock_limit_source [file tail $sdc]
+} else {
+  set clock_limit ""
+  set clock_limit_source ""
+}
+
+# Collect the pins of every clock tree, top-level ports included. OpenSTA
+# applies a -clock_path limit to ideal clocks only, so the propagated trees
+# are judged here.
+set clock_pins {}
+foreach pin [get_pins -hierarchical *] {
+  if {[$pin is_leaf] && [sta::is_clock $pin]} {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+}
+foreach port [get_ports *] {
+  set pin [sta::get_port_pin $port]
+  if {[sta::is_clock $pin]} {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+}
+
+# Print an electrical result and keep it for the summary. A development run
+# has neither the top's parasitics nor its clock tree, so a limit exceeded
+# there is shown but not counted. A check that can't run counts in any run.
+set electrical_lines {}
+proc electrical {name ok detail {limit 1}} {
+  set word [expr {$ok ? "PASS" : "FAIL"}]
+  if {!$ok && $limit && !$::top_parasitics} {
+    set word DEV
+  } elseif {!$ok} {
+    incr ::failures
+  }
+  puts "$word $name: $detail"
+  lappend ::electrical_lines "$word $name: $detail"
+}
+
+# Print one more pin over its limit, not counted again
+proc electrical_pin {name detail} {
+  set line "[expr {$::top_parasitics ? "FAIL" : "DEV"}] $name: $detail"
+  puts $line
+  lappend ::electrical_lines $line
+}
+
+# Format one pin's figure against its limit
+proc pin_figure {entry unit} {
+  lassign $entry name limit value ratio
+  if {$unit eq ""} {
+    return [format "%s %d of %d (ratio %.3f)" $name $value $limit $ratio]
+  }
+  return [format "%s %.4f of %.4f %s (ratio %.3f)" $name $value $limit $unit $ratio]
+}
+
+# Read the slew, capacitance and fanout checks of every pin
+set checks [capture { report_check_types -max_slew -max_capacitance -max_fanout -max_count 100000000 -digits 4 }]
+set headers {"max slew" slew "max capacitance" capacitance "max fanout" fanout}
+set entries {slew {} capacitance {} fanout {}}
+set kind ""
+set unparsed {}
+foreach line [split $checks "\n"] {
+  if {[dict exists $headers $line]} {
+    set kind [dict get $headers $line]
+  } elseif {$kind ne "" && [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)?\s*\((MET|VIOLATED)\)$} $line -> name limit value]
+            && $limit > 0} {
+    dict lappend entries $kind [list $name $limit $value [expr {double($value) / $limit}]]
+  } elseif {[string trim $line] ne "" && ![regexp {^(Pin\s+Limit\s|-+$)} $line]} {
+    lappend unparsed $line
+  }
+}
+if {[llength $unparsed]} {
+  electrical electrical 0 "[llength $unparsed] unparsed lines from report_check_types, first '[lindex $unparsed 0]'" 0
+}
+
+# Judge one kind of limit by the ratio of value to limit, naming the worst pins
+proc judge_limits {kind list unit} {
+  if {![llength $list]} {
+    electrical electrical 0 "$kind: report_check_types gave no pin" 0
+    return ""
+  }
+  set sorted [lsort -real -decreasing -index 3 $list]
+  set over 0
+  foreach entry $sorted {
+    if {[lindex $entry 3] <= 1.0} {
+      break
+    }
+    incr over
+  }
+  set worst [lindex $sorted 0]
+  if {$over} {
+    electrical electrical 0 "$kind over the limit at $over of [llength $list] pins, worst [pin_figure $worst $unit]"
+    foreach entry [lrange $sorted 1 [expr {min($over, 5) - 1}]] {
+      electrical_pin electrical "$kind at [pin_figure $entry $unit]"
+    }
+  } else {
+    electrical electrical 1 "$kind within the limit at [llength $list] pins, worst [pin_figure $worst $unit]"
+  }
+  set shown [lrange $sorted 0 [expr {max($over, 20) - 1}]]
+  append_report "Electrical, $kind, worst pins by ratio" [join [lmap entry $shown {pin_figure $entry $unit}] "\n"]
+  return $worst
+}
+
+# Judge slew, with the clock-path limit on the clock trees, and capacitance
+set groups [dict create "data slew" {} "clock path slew" {}]
+foreach entry [dict get $entries slew] {
+  lassign $entry name limit value
+  if {![dict exists $clock_pins $name]} {
+    dict lappend groups "data slew" $entry
+    continue
+  }
+  if {$clock_limit ne "" && $clock_limit < $limit} {
+    set limit $clock_limit
+  }
+  dict lappend groups "clock path slew" [list $name $limit $value [expr {double($value) / $limit}]]
+}
+set worst_pins {}
+foreach {kind unit} {"data slew" ns "clock path slew" ns} {
+  dict set worst_pins $kind [judge_limits $kind [dict get $groups $kind] $unit]
+}
+dict set worst_pins capacitance [judge_limits capacitance [dict get $entries capacitance] pF]
+
+# Count the antenna diodes among the loads of a driver
+proc diode_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [sta::get_port_pin [get_ports $name]]
+  }
+  # A top-level port's pin has no net of its own, so the net of the same
+  # name stands in
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    set net [get_nets -quiet $name]
+  }
+  if {![llength $net]} {
+    return 0
+  }
+  set count 0
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set load [$iterator next]
+    if {[$load is_leaf] && [$load is_load]
+        && [string match sg13g2_antenna* [[[$load instance] liberty_cell] name]]} {
+      incr count
+    }
+  }
+  $iterator finish
+  return $count
+}
+
+# Judge fanout without the antenna diodes, which OpenSTA counts as loads.
+# Leaving them out only lowers a count, so the drivers are recounted in
+# OpenSTA's order until none left can be over the limit or beat the worst.
+set fanout [lsort -real -decreasing -index 3 [dict get $entries fanout]]
+set diodes 0
+set best ""
+set recounted 0
+foreach entry $fanout {
+  lassign $entry name limit value ratio
+  if {$ratio <= 1.0 && $best ne "" && $ratio <= $best} {
+    break
+  }
+  set found [diode_loads $name]
+  incr diodes $found
+  set ratio [expr {double($value - $found) / $limit}]
+  lset fanout $recounted [list $name $limit [expr {$value - $found}] $ratio]
+  if {$best eq "" || $ratio > $best} {
+    set best $ratio
+  }
+  incr recounted
+}
+puts "Fanout: $recounted drivers recounted without their $diodes antenna diode loads"
+dict set worst_pins fanout [judge_limits fanout $fanout ""]
+
+# Judge the slew at every clock tree pin against the clock-path limit
+set sinks [sta::all_registers -clock_pins]
+set missing [lmap pin $sinks {expr {[dict exists $clock_pins [get_full_name $pin]] ? [continue] : [get_full_name $pin]}}]
+set clock_read 0
+set clock_over {}
+set clock_worst ""
+set worst_text ""
+set unread {}
+dict for {name pin} $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    lappend unread $name
+    continue
+  }
+  incr clock_read
+  if {$clock_worst eq "" || $slew > [lindex $clock_worst 1]} {
+    set clock_worst [list $name $slew]
+  }
+  if {$clock_limit ne "" && $slew > $clock_limit} {
+    lappend clock_over [list $name $slew]
+  }
+}
+set sinks_found [expr {[llength $sinks] - [llength $missing]}]
+set counts "$clock_read clock tree pins read, $sinks_found of [llength $sinks] register and SRAM clock pins among them"
+if {$clock_worst ne ""} {
+  set worst_text [format "worst %s %.4f ns" {*}$clock_worst]
+}
+if {$clock_limit eq ""} {
+  electrical clock_slew 0 "$sdc sets no set_max_transition -clock_path, and FLAT_CLOCK_SLEW_LIMIT is not set" 0
+} elseif {!$clock_read} {
+  electrical clock_slew 0 "no clock tree pin read" 0
+} elseif {![llength $sinks]} {
+  electrical clock_slew 0 "$clock_read clock tree pins read, but the netlist has no register or SRAM clock pin" 0
+} elseif {[llength $missing]} {
+  electrical clock_slew 0 "$counts, first missing [lindex $missing 0]" 0
+} elseif {[llength $unread]} {
+  electrical clock_slew 0 "$counts, [llength $unread] without a slew, first [lindex $unread 0]" 0
+} elseif {[llength $clock_over]} {
+  electrical clock_slew 0 [format "%d of %d clock tree pins over %.3f ns (%s), %s" [llength $clock_over] $clock_read \
+    $clock_limit $clock_limit_source $worst_text]
+  foreach entry [lrange [lsort -real -decreasing -index 1 $clock_over] 1 4] {
+    electrical_pin clock_slew [format "%s %.4f ns" {*}$entry]
+  }
+} else {
+  electrical clock_slew 1 [format "%s, %s, limit %.3f ns (%s)" $counts $worst_text $clock_limit $clock_limit_source]
+}
+
+# Keep the electrical lines for the summary
+set file [open $out/${mode}_$corner.electrical w]
+puts $file [join $electrical_lines "\n"]
+close $file
+
 # Write the summary row
 set row [list $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 foreach key {"setup slice to top" "setup top to slice" "hold slice to top" "hold top to slice"} {
   lappend row [dict get $crossing $key]
 }
 lappend row $insertion $skew
+foreach kind {capacitance "data slew"} {
+  lappend row [lindex [dict get $worst_pins $kind] 3]
+}
+lappend row [lindex $clock_worst 1]
 set figures {}
 foreach value $row {
   if {[string is double -strict $value]} {
@@ -431,7 +683,7 @@ foreach value $row {
 }
 set verdict [expr {$failures ? "FAIL" : ($top_parasitics ? "PASS" : "DEV")}]
 set file [open $out/${mode}_$corner.row w]
-puts $file [format "%-6s %-5s %8s %9s %8s %9s %8s %8s %8s %8s %9s %7s  %s" {*}$figures $verdict]
+puts $file [format "%-6s %-5s %8s %9s %8s %9s %8s %8s %8s %8s %9s %7s %6s %6s %6s  %s" {*}$figures $verdict]
 close $file
 
 if {$failures} {
