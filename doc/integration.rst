@@ -69,12 +69,15 @@ the whole block.
      - Netlist with supply pins and every cell, for LVS
        (|top_pg_instances| instances)
      - ``write_verilog -include_pwr_gnd`` of ``6_final.odb``
-   * - ``tfe_top_slow.lib``, ``tfe_top_typ.lib``, ``tfe_top_fast.lib``
-     - Timing model of one corner each, with ``VDD`` and ``VSS`` as supply
-       pins
+   * - ``tfe_top_slow_late.lib``, ``tfe_top_slow_early.lib``, and the same
+       for ``typ`` and ``fast``
+     - Timing models of one corner each with the block's on-chip variation,
+       the late view for the longest paths and the early view for the
+       shortest (see Timing views), with ``VDD`` and ``VSS`` as supply pins
+       and the limits of the port cells on the signal pins
      - ``write_timing_model`` of ``6_final.odb`` with the corner's SPEF, the
-       functional constraints without their driving cells, and propagated
-       clocks
+       functional constraints and propagated clocks, every cell and net
+       delay derated
    * - ``tfe_top_slow.spef``, ``tfe_top_typ.spef``, ``tfe_top_fast.spef``
      - Extracted parasitics of each corner
      - Slow and fast are copies of the flow's routed extraction. The typical
@@ -130,13 +133,76 @@ Note the following before you read the views into your own tools.
   (see Skew) with ``-reference_pin``. The reference registers are those
   chosen at the slow corner.
 - The Liberty models carry the block's clock trees as minimum and maximum
-  clock tree paths on ``core_clk``, ``reg_clk`` and ``adc_clk``.
+  clock tree paths on ``core_clk``, ``reg_clk`` and ``adc_clk``, the
+  minimum at the early derate and the maximum at the late one.
 - The LEF obstructs each layer that the block uses over the whole outline,
   except for a corridor along each reserved Metal5 track (see Reserved Metal5
   tracks) and the keep-out, where only the block's own shapes are obstructed
   (see Keep-out).
 - Of the top's |top_signal_pins| signal pins, |top_gate_pins| carry a gate
   area and |top_diff_pins| a diffusion area for your antenna check.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner has a late and an early view of the block, and you need both.
+Read the late view for the longest paths (setup) and the early view for the
+shortest paths (hold) of the same corner, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -max tfe_top_slow_late.lib
+   read_liberty -min tfe_top_slow_early.lib
+
+The two views have the same pins, setup and hold arcs and clock tree paths.
+They differ in the clock-to-output arcs, which give the latest arrival at
+each output in the late view and the earliest in the early view. These
+views replace ``tfe_top_slow.lib``, ``tfe_top_typ.lib`` and
+``tfe_top_fast.lib`` of earlier hand-offs, which carried no on-chip
+variation and read the block's long input paths optimistic against flat
+timing of the whole block.
+
+The views carry the on-chip variation of the block's constraints, a derate
+of 0.95 on the shortest and 1.05 on the longest delay of every cell and net
+inside the block. A setup arc holds the late data path against the early
+capture clock, and a hold arc the early data path against the late clock.
+The derates are applied to the delays before the models are written,
+because a setup or hold arc is the difference of a data path and a clock
+path inside the block, and a derate on the arc can't stand in for 5% of
+each path. Set the derates of the block's own arcs to 1.0, so that yours
+don't act on them a second time, for example with the block placed as
+``u_tfe``:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_tfe]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_tfe]
+
+Your derates still apply to your nets up to the block's pins and to your
+drivers. The views were written with the driving cells and loads of Port
+budgets. The delay of each driving cell into the pin's own capacitance is
+left to your tool, which adds it when it times your driver into the block,
+and each output's delay table matches the routed net at the 20 fF load.
+``make handoff-check`` reads the views in exactly this way and fails when
+the black box reads any compared arc more optimistic than flat timing of
+the whole block.
+
+Each signal pin carries the limit of the cell behind it: ``max_capacitance``
+on an output from the cell pin that drives its port, and ``max_transition``
+on an input from the smallest limit of the cell pins that its port drives.
+An output whose driver allows more than the view's delay tables reach is
+held to the tables' last load index, with a comment on the pin. Your tool
+reports a load or slew over these limits at the block's pins as a design
+rule violation.
+
+The slice's views in ``tfe_slice/`` are written in the same way, except
+that each of the slice's inputs is driven with the slews that the top's
+routed database gives at the slice's pins, the slowest of the four
+instances for the late view and the fastest for the early view. The
+slice's own constraints drive its inputs with a ``sg13g2_buf_4``, whose
+slews lie far below those of the top's routes into the slice. The slice's
+views therefore hold for the slice inside this top, and the top's views
+were written with them.
 
 Outline and pins
 ----------------

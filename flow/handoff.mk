@@ -29,16 +29,16 @@ handoff_orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(HAND
   WORK_HOME=$(HANDOFF_WORK)/$(1) TFE_SLICE_VIEWS=$(HANDOFF_OUT)/tfe_slice \
   HANDOFF_SOURCE=$(call handoff_results,$(1)) HANDOFF_DIR=$(HANDOFF_OUT)/$(1) run
 
-.PHONY: handoff handoff-slice handoff-top handoff-rules handoff-check handoff-check-fault
+.PHONY: handoff handoff-context handoff-slice handoff-top handoff-rules handoff-check handoff-check-fault handoff-spares-fault
 
 handoff: handoff-slice handoff-top handoff-rules
 	@echo "handoff: views of tfe_slice and tfe_top in $(HANDOFF_OUT), rule compliance in $(HANDOFF_OUT)/rule-compliance.txt"
 
 # Run one session: level, script, corner, log name, extraction switch,
-# further settings. Only the session's own progress lines are shown, the
-# rest is in its log.
+# further settings, log folder if not the level's. Only the session's own
+# progress lines are shown, the rest is in its log.
 define handoff_session
-start=$$(date +%s); log=$(HANDOFF_WORK)/$(1)/$(4).log; \
+start=$$(date +%s); log=$(or $(7),$(HANDOFF_WORK)/$(1))/$(4).log; \
 echo "handoff: $(1) $(4)"; \
 if ! $(call handoff_orfs,$(1)) RUN_SCRIPT=$(HANDOFF_ROOT)/flow/common/$(2) CORNERS=$(3) \
     RUN_LOG_NAME_STEM=$(4) HANDOFF_EXTRACT=$(5) $(6) > $$log 2>&1; then \
@@ -52,6 +52,18 @@ endef
 # name in the folder
 define handoff_copy
 cp $(2) $(HANDOFF_OUT)/$(1)/$(3) && echo "$(3)|copy of $(call handoff_short,$(2))" >> $(HANDOFF_WORK)/$(1)/sources
+endef
+
+# List a level's spare cells for metal-only ECOs, with the list's source
+define handoff_spares
+log=$(HANDOFF_WORK)/$(1)/spare_list.log; \
+echo "handoff: $(1) spare list"; \
+if ! SPARE_ODB=$(call handoff_results,$(1))/6_final.odb SPARE_LIST=$(HANDOFF_OUT)/$(1)/$(1)_spares.txt \
+    openroad -no_init -no_splash -threads 1 -exit $(HANDOFF_ROOT)/flow/common/spare_list.tcl > $$log 2>&1; then \
+  grep -E '^\[ERROR' $$log | head -5; echo "FAIL handoff $(1): no spare list, see $$log"; exit 1; \
+fi; \
+grep '^Spare list: ' $$log | sed 's/^/handoff:   /'; \
+echo "$(1)_spares.txt|spare cells of 6_final.odb by instance, cell, origin, orientation and group (flow/common/spare_list.tcl)" >> $(HANDOFF_WORK)/$(1)/sources
 endef
 
 # Write every view of one level, then its manifest
@@ -81,12 +93,14 @@ echo "$(1).lef|pins of write_abstract_lef of 6_final.odb with antenna areas of t
 echo "$(1).v|write_verilog of 6_final.odb without fill, tap and decap cells, antenna diodes kept (flow/common/handoff_abstract.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
 echo "$(1).pg.v|write_verilog -include_pwr_gnd of 6_final.odb with every cell (flow/common/handoff_abstract.tcl)" >> $(HANDOFF_WORK)/$(1)/sources
 @$(foreach corner,$(HANDOFF_CORNERS),\
-  $(call handoff_session,$(1),handoff_views.tcl,$(corner),handoff_views_$(corner),$(if $(filter $(corner),$(HANDOFF_FLOW_SPEF_$(1))),0,1)); \
-  echo "$(1)_$(corner).lib|write_timing_model of 6_final.odb at the $(corner) corner alone, func SDC without driving cells, $(1)_$(corner).spef, supplies as pg_pin (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
+  $(call handoff_session,$(1),handoff_views.tcl,$(corner),handoff_views_$(corner),$(if $(filter $(corner),$(HANDOFF_FLOW_SPEF_$(1))),0,1),$(HANDOFF_VIEWS_$(1))); \
+  echo "$(1)_$(corner)_late.lib|write_timing_model of 6_final.odb at the $(corner) corner alone, $(HANDOFF_INPUTS_$(1)), $(1)_$(corner).spef$(if $(filter tfe_top,$(1)), with the slice's early and late views), every cell and net delay annotated at the func SDC's early derate for the shortest paths and its late derate for the longest, each output's delay tables matched to its routed net at the SDC's load, boundary limits of the port cells, supplies as pg_pin (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
+  echo "$(1)_$(corner)_early.lib|$(1)_$(corner)_late.lib with the output arcs of a second write_timing_model with every delay at the early derate (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
   $(if $(filter $(corner),$(HANDOFF_FLOW_SPEF_$(1))),,echo "$(1)_$(corner).spef|extracted from 6_final.odb by the hand-off with flow/common/final_parasitics.tcl, since the flow writes no $(corner) SPEF for $(1)" >> $(HANDOFF_WORK)/$(1)/sources;))
 @$(foreach mode,func shift,\
   $(call handoff_session,$(1),handoff_views.tcl,$(HANDOFF_SDC_CORNER),handoff_sdc_$(mode),0,HANDOFF_MODE=$(mode)); \
   echo "$(1).$(mode).sdc|write_sdc after constraints/$(1).$(mode).sdc on 6_final.odb and $(1)_$(HANDOFF_SDC_CORNER).spef with the clock tree propagated, reference registers as pin names (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources;)
+@$(call handoff_spares,$(1))
 @$(call handoff_manifest,$(1))
 endef
 
@@ -102,11 +116,11 @@ changed=$$(git -C $(HANDOFF_ROOT) status --porcelain | wc -l); \
   echo "Commit: $$commit, $$([ $$changed -eq 0 ] && echo 'tree clean' || echo "tree not clean ($$changed paths changed or untracked)")"; \
   echo "Written: $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; \
   echo; \
-  printf '%-22s %11s  %-64s  %s\n' file bytes sha256 source; \
+  printf '%-26s %11s  %-64s  %s\n' file bytes sha256 source; \
 } > $$manifest.part; \
 while IFS='|' read -r name source; do \
   if [ ! -s $$folder/$$name ]; then echo "FAIL handoff $(1): $$name was not written"; failed=1; continue; fi; \
-  printf '%-22s %11d  %-64s  %s\n' $$name $$(stat -c %s $$folder/$$name) $$(sha256sum $$folder/$$name | cut -c1-64) "$$source" >> $$manifest.part; \
+  printf '%-26s %11d  %-64s  %s\n' $$name $$(stat -c %s $$folder/$$name) $$(sha256sum $$folder/$$name | cut -c1-64) "$$source" >> $$manifest.part; \
 done < $(HANDOFF_WORK)/$(1)/sources; \
 for file in $$folder/*; do \
   name=$$(basename $$file); \
@@ -115,16 +129,31 @@ done; \
 if [ $$failed -ne 0 ]; then rm -f $$manifest.part; exit 1; fi; \
 mv $$manifest.part $$manifest; \
 echo "handoff: $(1) manifest $(call handoff_short,$(HANDOFF_OUT)/$(1))/MANIFEST.txt"; \
-tail -n +7 $$manifest | awk '{printf "handoff:   %-22s %11d\n", $$1, $$2}'
+tail -n +7 $$manifest | awk '{printf "handoff:   %-26s %11d\n", $$1, $$2}'
 endef
 
-handoff-slice:
+# The slice's views are timed with the slews that the top's routed database
+# gives at the slice's pins. Those are taken in a session of the top a
+# corner, which reads the slice's flow views as the top's flow did.
+HANDOFF_CONTEXT_DIR = $(HANDOFF_WORK)/context
+HANDOFF_VIEWS_tfe_slice = HANDOFF_SLEWS=$(HANDOFF_CONTEXT_DIR)/slews_$(corner).txt
+HANDOFF_INPUTS_tfe_slice = func SDC with each input at the slews of tfe_top's routed database at the slice's pins (the slowest of the four instances for the longest paths and the fastest for the shortest)
+HANDOFF_INPUTS_tfe_top = func SDC with its driving cells, their delays into the pins' own capacitance taken off the wires from the inputs
+
+handoff-context:
+	@rm -rf $(HANDOFF_CONTEXT_DIR) && mkdir -p $(HANDOFF_CONTEXT_DIR)
+	@$(foreach corner,$(filter $(HANDOFF_FLOW_SPEF_tfe_top),$(HANDOFF_CORNERS)),ln -s $(call handoff_results,tfe_top)/6_final_$(corner).spef $(HANDOFF_CONTEXT_DIR)/tfe_top_$(corner).spef &&) true
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_session,tfe_top,handoff_views.tcl,$(corner),handoff_context_$(corner),$(if $(filter $(corner),$(HANDOFF_FLOW_SPEF_tfe_top)),0,1),\
+	    WORK_HOME=$(HANDOFF_CONTEXT_DIR) HANDOFF_DIR=$(HANDOFF_CONTEXT_DIR) TFE_SLICE_VIEWS=$(call handoff_results,tfe_slice) HANDOFF_CONTEXT=$(HANDOFF_CONTEXT_DIR)/slews_$(corner).txt,$(HANDOFF_CONTEXT_DIR));)
+
+handoff-slice: handoff-context
 	$(call handoff_level,tfe_slice)
 
 # The top also needs the slice's hand-off views, whose Liberty times the
 # slice instances and whose LEF gives the antenna areas of their pins
 handoff-top: handoff-slice
-	$(call handoff_level,tfe_top,$(addprefix $(HANDOFF_OUT)/tfe_slice/,tfe_slice.lef tfe_slice_slow.lib tfe_slice_typ.lib tfe_slice_fast.lib))
+	$(call handoff_level,tfe_top,$(addprefix $(HANDOFF_OUT)/tfe_slice/,tfe_slice.lef $(foreach corner,$(HANDOFF_CORNERS),tfe_slice_$(corner)_early.lib tfe_slice_$(corner)_late.lib)))
 
 # Rule compliance from the routed checks of both levels
 handoff-rules:
@@ -143,9 +172,9 @@ HANDOFF_CHECK_OPENROAD = timeout $(HANDOFF_CHECK_TIMEOUT) openroad -no_init -no_
 HANDOFF_CHECK_OPENROAD_ONE = timeout $(HANDOFF_CHECK_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit $(HANDOFF_CHECK_SCRIPT)
 HANDOFF_CHECK_STA = timeout $(HANDOFF_CHECK_TIMEOUT) sta -no_init -no_splash -threads 2 -exit $(HANDOFF_CHECK_SCRIPT)
 HANDOFF_CHECK_FLAT = FLAT_TOP_VERILOG=$(call handoff_results,tfe_top)/6_final.v \
-  FLAT_TOP_SPEF=$(call handoff_results,tfe_top)/6_final_$$corner.spef \
+  FLAT_TOP_SPEF=$(call handoff_results,tfe_top)/6_final_$$item.spef \
   FLAT_SLICE_VERILOG=$(call handoff_results,tfe_slice)/6_final.v \
-  FLAT_SLICE_SPEF=$(call handoff_results,tfe_slice)/6_final_$$corner.spef FLAT_DEV=0
+  FLAT_SLICE_SPEF=$(call handoff_results,tfe_slice)/6_final_$$item.spef FLAT_DEV=0
 HANDOFF_CHECK_SDC_CASES = tfe_slice.func tfe_slice.shift tfe_top.func tfe_top.shift
 HANDOFF_CHECK_SDC_CORNERS = slow fast
 
@@ -203,6 +232,9 @@ handoff-check:
 	@{ echo "Black-box view of tfe_top against the flat block (slack in ns, difference = black box - flat)"; \
 	  printf "%-5s %-5s %-32s %9s %9s %10s %9s %9s\n" corner check arc "black box" flat difference reference rest; \
 	  cat $(HANDOFF_CHECK)/table_slow.txt $(HANDOFF_CHECK)/table_fast.txt 2>/dev/null; \
+	  echo; for corner in slow fast; do \
+	    grep -h '^PASS optimism' $(HANDOFF_CHECK)/flat_$$corner.log | sed "s/^PASS optimism: /  $$corner corner, /"; \
+	  done; \
 	  echo; grep -h '^Insertion' $(HANDOFF_CHECK)/{blackbox,flat}_{slow,fast}.log | sed 's/^/  /'; \
 	  echo; for corner in slow fast; do \
 	    grep -h '^PASS report' $(HANDOFF_CHECK)/blackbox_$$corner.log | sed "s/^PASS report: /  black box, $$corner corner, /"; \
@@ -220,7 +252,7 @@ handoff-check:
 	cat $(HANDOFF_CHECK)/summary.txt; \
 	flagged=$$(grep -c 'FLAG$$' $(HANDOFF_CHECK)/summary.txt); \
 	echo "handoff-check: $$flagged arcs differ by more than $(HANDOFF_CHECK_LIMIT) ns"; \
-	echo "PASS handoff-check: the views were read and timed at both corners, the abstracts match their routed databases, and the hand-off SDCs stand alone"
+	echo "PASS handoff-check: the views were read and timed at both corners, no compared arc of the black box is more optimistic than flat, the abstracts match their routed databases, and the hand-off SDCs stand alone"
 
 # Run one fault: the check that must fail, the part, the case, the setting
 # that breaks it
@@ -235,13 +267,15 @@ else \
 fi
 endef
 
-HANDOFF_FAULTS = liberty_corner lef input corridors sdc_standalone sdc_slack
+HANDOFF_FAULTS = liberty_corner lef input corridors sdc_standalone sdc_slack optimism
 HANDOFF_FAULT_RECORD = CHECK_RECORD=$(HANDOFF_CHECK)/faults/sdc_project/sdc_project_tfe_slice.func.slow.txt
+HANDOFF_FAULT_NOMINAL = CHECK_LIBERTY=$(HANDOFF_WORK)/tfe_top/results/ihp-sg13g2/tfe_top/base/tfe_top_$${item}_nominal.lib
 
-# Must fail: the slow Liberty read for the fast corner, the abstract
+# Must fail: the slow late view read for the fast corner, the abstract
 # without its pins, a Liberty that is not there, the top's abstract with
 # Metal5 obstructed over the corridors, the project's SDC handed off as it
-# is, and the slice's hand-off SDC without its reference pins
+# is, the slice's hand-off SDC without its reference pins, and the top's
+# views written without the derates, at both corners
 handoff-check-fault:
 	@rm -rf $(HANDOFF_CHECK)/faults && mkdir -p $(HANDOFF_CHECK)/faults/sdc_project
 	@awk '/^  PIN /{skip=1} !skip{print} /^  END /{skip=0}' $(HANDOFF_OUT)/tfe_top/tfe_top.lef > $(HANDOFF_CHECK)/faults/no_pins.lef
@@ -249,15 +283,42 @@ handoff-check-fault:
 	  obs && /^    LAYER /{metal5 = ($$2 == "Metal5"); print; if (metal5) printf "     RECT  0 0 %s %s ;\n", width, height; next} \
 	  obs && metal5 && /^     RECT /{next} {print}' $(HANDOFF_OUT)/tfe_top/tfe_top.lef > $(HANDOFF_CHECK)/faults/corridors_closed.lef
 	@sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_OUT)/tfe_slice/tfe_slice.func.sdc > $(HANDOFF_CHECK)/faults/no_reference.sdc
-	$(call handoff_check_fault,liberty_corner,blackbox,fast,CHECK_LIBERTY=$(HANDOFF_OUT)/tfe_top/tfe_top_slow.lib)
+	$(call handoff_check_fault,liberty_corner,blackbox,fast,CHECK_LIBERTY=$(HANDOFF_OUT)/tfe_top/tfe_top_slow_late.lib)
 	$(call handoff_check_fault,lef,blackbox,slow,CHECK_LEF=$(HANDOFF_CHECK)/faults/no_pins.lef)
 	$(call handoff_check_fault,input,blackbox,slow,CHECK_LIBERTY=$(HANDOFF_CHECK)/faults/tfe_top_missing.lib)
 	$(call handoff_check_fault,corridors,abstract,tfe_top,CHECK_LEF=$(HANDOFF_CHECK)/faults/corridors_closed.lef)
 	@$(call handoff_check_session,,$(HANDOFF_CHECK_OPENROAD),sdc_project,tfe_slice.func.slow,$(HANDOFF_CHECK)/faults/sdc_project)
 	$(call handoff_check_fault,sdc_standalone,sdc_handoff,tfe_slice.func.slow,$(HANDOFF_FAULT_RECORD) CHECK_SDC=$(HANDOFF_ROOT)/constraints/tfe_slice.func.sdc)
 	$(call handoff_check_fault,sdc_slack,sdc_handoff,tfe_slice.func.slow,$(HANDOFF_FAULT_RECORD) CHECK_SDC=$(HANDOFF_CHECK)/faults/no_reference.sdc)
+	@mkdir -p $(HANDOFF_CHECK)/faults/optimism
+	@echo 'handoff-check: fault for the optimism check, the views written without the derates'; \
+	for corner in slow fast; do \
+	  ( $(call handoff_check_session,$(HANDOFF_FAULT_NOMINAL),$(HANDOFF_CHECK_OPENROAD),blackbox,$$corner,$(HANDOFF_CHECK)/faults/optimism); \
+	    [ $$status -eq 0 ] || exit 1; \
+	    $(call handoff_check_session,$(HANDOFF_CHECK_FLAT),$(HANDOFF_CHECK_STA),flat,$$corner,$(HANDOFF_CHECK)/faults/optimism); \
+	    [ $$status -ne 0 ] && grep -q '^FAIL optimism:' $(HANDOFF_CHECK)/faults/optimism/flat_$$corner.log ) & \
+	  eval pid_$$corner=$$!; \
+	done; \
+	caught=0; wait $$pid_slow && caught=$$((caught + 1)); wait $$pid_fast && caught=$$((caught + 1)); \
+	if [ $$caught -eq 2 ]; then \
+	  echo "handoff-check: fault for the optimism check caught at both corners"; touch $(HANDOFF_CHECK)/faults/optimism/caught; \
+	else \
+	  echo "handoff-check: fault for the optimism check NOT caught at both corners"; \
+	fi
 	@caught=0; for fault in $(HANDOFF_FAULTS); do [ -f $(HANDOFF_CHECK)/faults/$$fault/caught ] && caught=$$((caught + 1)); done; \
 	if [ $$caught -eq $(words $(HANDOFF_FAULTS)) ]; then \
 	  echo "handoff-check: every fault caught, so this target fails as it must"; exit 1; \
 	fi; \
 	echo "handoff-check: a fault went through"
+
+# Must fail: the spare list read from the slice's floorplan, which holds no
+# spare cells
+handoff-spares-fault:
+	@mkdir -p $(HANDOFF_CHECK)/faults/spares
+	@log=$(HANDOFF_CHECK)/faults/spares/spare_list.log; \
+	SPARE_ODB=$(call handoff_results,tfe_slice)/2_floorplan.odb SPARE_LIST=$(HANDOFF_CHECK)/faults/spares/tfe_slice_spares.txt \
+	  openroad -no_init -no_splash -threads 1 -exit $(HANDOFF_ROOT)/flow/common/spare_list.tcl > $$log 2>&1; \
+	if grep -q 'FLW-0980' $$log; then \
+	  echo "handoff-spares-fault: no spare cells found, so this target fails as it must"; exit 1; \
+	fi; \
+	echo "handoff-spares-fault: a spare list was written from a database without spares"

@@ -255,6 +255,155 @@ off as it is fails ``sdc_header`` and ``sdc_standalone``, and the slice's
 hand-off SDC without its reference pins fails ``sdc_slack`` (hold -1.3474
 against 0.2149 ns).
 
+On-chip variation in the timing views
+-------------------------------------
+
+The hand-off views of release 1.2 (route-7 and top-route-8, written by
+``make handoff`` of the clean-checkout sign-off run) carry no on-chip
+variation. ``write_timing_model`` moves the SDC's derates aside while it
+characterizes the block, so each setup and hold arc of the view is the
+difference of a data path and a clock path at the plain delays. The check
+of that run reads the top's black box 0.236 ns of setup better than flat
+timing on ``frame_ready`` after the budget reference, 0.430 ns on
+``adc3_valid`` and 0.07 to 0.08 ns on every output, and 0.086 ns of hold
+better on ``frame_ready``. A flag did not fail the check.
+
+Each corner now has a late view for the longest paths and an early view for
+the shortest, at both levels. The session writes the corner's cell and net
+delays with ``write_sdf``, takes 0.95 of the shortest and 1.05 of the
+longest delay of every arc, as the functional SDC's ``set_timing_derate``
+lines give them, and reads them back before ``write_timing_model``. A setup
+arc then holds the late data path against the early capture clock, and a
+hold arc the reverse. The timing model writes each output from its latest
+arrival only, so the early view takes its output arcs from a second model
+with every delay at 0.95. The black box reads the late view with
+``read_liberty -max`` and the early view with ``-min`` and sets the derates
+of the block's own arcs to 1.0, as the integration notes tell the
+integrator.
+
+With the derates alone, four smaller errors remained, each of a few ps to
+0.07 ns. They are closed as follows.
+
+- The old views were written without driving cells, so each clock tree
+  started from an ideal edge at its port, 0.07 ns earlier than flat timing
+  at ``core_clk``. The inputs now keep the SDC's ``sg13g2_buf_4``, and the
+  delay of that cell into the pin's own capacitance, which the integrator's
+  tool adds in front of the view, is taken off the wires from the inputs. It is
+  found by timing each input net as a lumped load (``sta::set_pi_model``)
+  and reading the parasitics again.
+- The timing model adds an output's load through its driver's table alone
+  and leaves out the route's resistance, 3 ps at ``afe_drive_sel[2]``. Each
+  output's table is now matched to its routed net at the SDC's 20 fF.
+- ``read_sdf`` gives a hold check its longest value, 3 ps on the register
+  port's hold arcs. The timing checks are no longer read back, so each
+  takes its value from the slews as in flat timing.
+- The slice's views were timed at the slews of the slice SDC's
+  ``sg13g2_buf_4``, while the top gives up to 0.52 ns at the ADC pins and
+  1.63 ns at ``rb_addr``. ``adc3_valid`` read 0.046 ns optimistic through
+  slice 3. The slice's views are now timed at the slews that top-route-8
+  gives at the slice's pins, the slowest of the four instances for the late
+  view and the fastest for the early one, taken in a session of the top a
+  corner that reads the slice's flow views.
+
+Each pin also carries the limits of its port cells, from
+``flow/common/boundary_limits.tcl`` called on the late model before the
+views are derived from it.
+
+.. code-block:: text
+
+   handoff:   Views: slews at 120 inputs of tfe_slice (u_slice0, u_slice1, u_slice2, u_slice3) written to slews_slow.txt, the slowest 1.890 ns rising at u_slice0/scan_in[5]
+   handoff:   Views: 134 outputs timed at the constraints' load and without it, the largest growth 0.058 ns at frame_data[2] rise
+   handoff:   Views: 327 wires from 298 inputs less the driving cells' delays into the pins, the largest 0.444 ns rising at scan_in[31]
+   handoff:   Views: 64292 arcs annotated from tfe_top_slow_ocv.sdf, cells early 0.95 and late 1.05, nets early 0.95 and late 1.05, tfe_slice from its early and late views
+   handoff:   Views: boundary limits on 182 outputs (max_capacitance 0.3000 to 2.4000 pF) and 298 inputs (max_transition 2.5074 to 2.5074 ns)
+   handoff:   Views: wrote tfe_top_slow_late.lib and tfe_top_slow_early.lib from 6_final.odb and tfe_top_slow.spef, 177 output arcs early in the early view, supply pins VSS, VDD
+   handoff-check: Constraints: derates of 1.0 on the cell arcs of u_top, late view tfe_top_slow_late.lib for the longest paths, early view tfe_top_slow_early.lib for the shortest
+   handoff-check: PASS optimism: 12 arcs, none more optimistic than flat after the budget reference, the closest setup register -> afe_slot_strobe at +0.000 ns
+   handoff-check: PASS optimism: 12 arcs, none more optimistic than flat after the budget reference, the closest hold frame_ready -> register at +0.000 ns
+
+``make handoff-check`` now fails when the rest of any compared arc, the
+black box's slack less the flat slack less the budget reference, is 1 ps or
+more at the check's 1 ps rounding. It prints ``FAIL optimism`` with the
+arc, both slacks and the rest. The table gives the rest in ns on the
+release 1.2 databases (route-7 and top-route-8): in the release 1.2
+hand-off, in the new views written without the derates (the fault below),
+and in the new views. A positive rest is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.2 hand-off
+     - Without derates
+     - After
+     - After, black box and flat slack (ns)
+   * - slow setup ``frame_ready`` -> register
+     - +0.236
+     - +0.290
+     - -0.000
+     - 0.639, 0.412
+   * - slow setup ``reg_req`` -> register
+     - +0.100
+     - +0.129
+     - +0.000
+     - 19.985, 19.893
+   * - slow setup ``reg_addr``, ``reg_wdata``, ``reg_we`` -> register
+     - +0.035 to +0.038
+     - +0.069 to +0.070
+     - +0.000
+     - 21.243 to 21.268, 21.151 to 21.176
+   * - slow setup ``adc3_valid`` -> register
+     - +0.430
+     - +0.148
+     - -0.064
+     - 92.850, 92.078
+   * - slow setup register -> the six worst outputs
+     - +0.071 to +0.082
+     - +0.202 to +0.282
+     - +0.000
+     - 1.870 to 2.209, 2.097 to 2.436
+   * - fast hold ``frame_ready`` -> register
+     - +0.086
+     - +0.081
+     - +0.000
+     - 0.181, 0.150
+   * - fast hold ``reg_*`` -> register
+     - +0.030 to +0.033
+     - +0.026 to +0.029
+     - -0.000
+     - 0.342 to 0.395, 0.358 to 0.410
+   * - fast hold ``adc1_data`` -> register
+     - +0.085
+     - +0.011
+     - -0.036
+     - 0.587, 0.921
+   * - fast hold register -> the six worst outputs
+     - -0.012 to -0.009
+     - +0.022 to +0.085
+     - -0.000 to +0.000
+     - 0.146 to 0.425, 0.177 to 0.410
+
+Every arc of the top's own logic now agrees with flat timing within half a
+ps after the budget reference. The two ADC arcs, which pass through a
+slice, read pessimistic because the slice's views take the slowest and the
+fastest slew of the four slices. The difference column of the check's
+table still exceeds 50 ps on 13 arcs, all of it from the budget reference
+(``at_mean_arrival`` picks a register of slice 3 for ``core_clk`` in flat
+timing). The release 1.3 figures will be added from its run.
+
+``make handoff-check-fault`` keeps its faults and adds one. The top's views
+written without the derates, which each session leaves in its results as
+``tfe_top_<corner>_nominal.lib``, are read as both views. The flat sessions
+fail ``optimism`` at both corners on all 24 arcs, by up to 0.290 ns of setup
+(``frame_ready``) and 0.085 ns of hold (``frame_valid``), so the fault is
+caught. Every other fault is caught as before, and the slow late view read
+for the fast corner fails ``liberty_corner``.
+
+``make handoff`` took 9 min 9 s, against about 5 min before, with three
+sessions of the top for the slews at the slice's pins (20 to 26 s each) and
+views sessions of 40 to 59 s. ``make handoff-check`` took 2 min 25 s and
+``make handoff-check-fault`` 2 min 15 s.
+
 Not checked
 -----------
 
@@ -267,9 +416,18 @@ Not checked
   ports (false paths in the functional mode) are not compared.
 - A flag does not fail the check. The check fails on a missing file, a
   view that can't be read or doesn't match its abstract, a session without
-  its verdict, or an empty report.
+  its verdict, an empty report, or an arc whose rest is optimistic by 1 ps
+  or more.
+- Only the worst bit of the six worst port groups in each direction is
+  compared at each corner, 24 arcs in all. The other ports are timed in
+  the black box but not compared with flat timing.
 - The slice's views are read only by the top's hand-off sessions, not as a
-  black box of their own.
+  black box of their own. They are timed at the slews that top-route-8
+  gives at the slice's pins, so they hold for the slice in this top only,
+  and a hierarchical analysis with them was not compared with flat timing.
+- The boundary limits on the pins are written but not checked by
+  ``make handoff-check``.
+- The views were written and checked on the release 1.2 databases only.
 - The corridors keep the Metal5 minimum spacing of 0.21 um. The
   obstruction between two corridors is 1.06 um high, so a router that
   applies the 0.24 um wide-metal spacing to the obstruction itself would

@@ -70,9 +70,20 @@ if {$check(part) eq "blackbox"} {
   set tech $platform/lef/sg13g2_tech.lef
   set cells $platform/lib/sg13g2_stdcell_$cells_view.lib
   set lef [expr {[info exists ::env(CHECK_LEF)] ? $::env(CHECK_LEF) : "$check(views)/tfe_top.lef"}]
-  set liberty [expr {[info exists ::env(CHECK_LIBERTY)] ? $::env(CHECK_LIBERTY) : "$check(views)/tfe_top_$check(corner).lib"}]
+  # A Liberty given alone stands for both views
+  if {[info exists ::env(CHECK_LIBERTY)]} {
+    set liberty $::env(CHECK_LIBERTY)
+    set early [expr {[info exists ::env(CHECK_LIBERTY_EARLY)] ? $::env(CHECK_LIBERTY_EARLY) : $liberty}]
+  } else {
+    set liberty $check(views)/tfe_top_$check(corner)_late.lib
+    set early $check(views)/tfe_top_$check(corner)_early.lib
+  }
   set sdc $check(views)/tfe_top.func.sdc
-  foreach file [list $tech $cells $lef $liberty $sdc] {
+  set inputs [list $tech $cells $lef $liberty]
+  if {$early ne $liberty} {
+    lappend inputs $early
+  }
+  foreach file [lappend inputs $sdc] {
     result input [expr {[file isfile $file] && [file size $file] > 0}] $file
   }
   if {$failures} {
@@ -95,11 +106,15 @@ if {$check(part) eq "blackbox"} {
     regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $head -> name
     return [list [expr {[info exists name] ? $name : "?"}] {*}$found]
   }
-  lassign [nominal $liberty] library voltage temperature
   lassign [nominal $cells] cells_library cells_voltage cells_temperature
-  set same [expr {[string is double -strict $voltage] && [string is double -strict $temperature]
-    && $voltage == $cells_voltage && $temperature == $cells_temperature}]
-  result liberty_corner $same "library $library at $voltage V and $temperature C, the $check(corner) cells are at $cells_voltage V and $cells_temperature C"
+  foreach file [lsort -unique [list $liberty $early]] {
+    lassign [nominal $file] name voltage temperature
+    set same [expr {[string is double -strict $voltage] && [string is double -strict $temperature]
+      && $voltage == $cells_voltage && $temperature == $cells_temperature}]
+    result liberty_corner $same "library $name at $voltage V and $temperature C, the $check(corner) cells are at $cells_voltage V and $cells_temperature C"
+  }
+  set library [lindex [nominal $liberty] 0]
+  set early_library [lindex [nominal $early] 0]
 
   # Read the abstract and check its pins
   read_lef $tech
@@ -133,14 +148,23 @@ if {$check(part) eq "blackbox"} {
     "supply pins [join $supplies {, }]"
   result lef_antenna [expr {$gate_areas > 0 && $diff_areas > 0}] "$gate_areas pins with a gate area, $diff_areas with a diffusion area"
 
-  # Read the timing view and match its pins to the abstract
+  # Read the late view for the longest paths and the early view for the
+  # shortest, and match their pins to the abstract
   read_liberty $cells
-  read_liberty $liberty
+  if {$early eq $liberty} {
+    read_liberty $liberty
+  } else {
+    read_liberty -max $liberty
+    read_liberty -min $early
+  }
   set cell [get_lib_cells -quiet $library/tfe_top]
-  if {[llength $cell] != 1} {
-    result liberty 0 "$liberty has no cell tfe_top in library $library"
+  set early_cell [get_lib_cells -quiet $early_library/tfe_top]
+  if {[llength $cell] != 1 || [llength $early_cell] != 1} {
+    result liberty 0 "$liberty and $early have no cell tfe_top in libraries $library and $early_library"
     finish
   }
+  set early_pins [lsort [lmap port [get_lib_pins -of_objects $early_cell] {get_name $port}]]
+  set late_pins [lsort [lmap port [get_lib_pins -of_objects $cell] {get_name $port}]]
   set declarations {}
   set connections {}
   set liberty_pins [dict create]
@@ -174,8 +198,8 @@ if {$check(part) eq "blackbox"} {
       lappend mismatched "$pin (LEF $in_lef, Liberty $in_liberty)"
     }
   }
-  result view_pins [expr {![llength $mismatched] && [dict size $liberty_pins] > 0}] \
-    "[dict size $liberty_pins] Liberty pins against [dict size $lef_pins] LEF pins, supplies included, [llength $mismatched] differ[expr {[llength $mismatched] ? ", first [lrange $mismatched 0 2]" : ""}]"
+  result view_pins [expr {![llength $mismatched] && [dict size $liberty_pins] > 0 && $early_pins eq $late_pins}] \
+    "[dict size $liberty_pins] Liberty pins against [dict size $lef_pins] LEF pins, supplies included, [llength $mismatched] differ[expr {[llength $mismatched] ? ", first [lrange $mismatched 0 2]" : ""}], early view [expr {$early_pins eq $late_pins ? "alike" : "with other pins"}]"
   if {$failures} {
     finish
   }
@@ -285,6 +309,12 @@ if {$check(part) eq "blackbox"} {
   if {$failures} {
     finish
   }
+
+  # Keep the derates of the constraints off the view's arcs, which carry
+  # them, as the integration notes (Timing views) tell the integrator
+  set_timing_derate -early -cell_delay 1.0 [get_cells u_top]
+  set_timing_derate -late -cell_delay 1.0 [get_cells u_top]
+  puts "Constraints: derates of 1.0 on the cell arcs of u_top, late view [file tail $liberty] for the longest paths, early view [file tail $early] for the shortest"
 
   # Report the worst port arcs
   set report $check(out)/blackbox_$check(corner).rpt
@@ -430,9 +460,12 @@ if {$check(part) eq "flat"} {
 
   # Time the same arcs flat and compare. The reference column is the part
   # of the difference that comes from the two budget references, the rest
-  # is the view's own.
+  # is the view's own, which must not be positive: the black box must be
+  # nowhere more optimistic than flat.
   set rows {}
   set flagged 0
+  set optimistic 0
+  set closest {}
   set report $check(out)/flat_arcs_$check(corner).rpt
   set handle [open $report w]
   foreach arc $arcs {
@@ -458,13 +491,27 @@ if {$check(part) eq "flat"} {
       set offset [format %+.3f [expr {$sign * ($arrival - [dict get $insertion $source])}]]
     }
     set difference [expr {$blackbox - $slack}]
-    if {$offset ne "-"} {
-      set rest [format %+.3f [expr {$difference - $offset}]]
+    set check_name [dict get {max setup min hold} $side]
+    set verdict ""
+    if {$offset eq "-"} {
+      result optimism 0 "$check(corner) $check_name $label: no budget reference, so the view's own part can't be judged"
+    } else {
+      set own [expr {$difference - $offset}]
+      set rest [format %+.3f $own]
+      if {![llength $closest] || $own > [lindex $closest 0]} {
+        set closest [list $own "$check_name $label"]
+      }
+      if {$rest > 0} {
+        set verdict OPTIMISTIC
+        incr optimistic
+        result optimism 0 [format "%s %s %s: black box %.3f ns against flat %.3f ns, %.3f ns more optimistic than flat after the budget reference (%s ns)" \
+          $check(corner) $check_name $label $blackbox $slack $own $offset]
+      }
     }
-    puts $handle "# $label, [dict get {max setup min hold} $side]"
+    puts $handle "# $label, $check_name"
     puts $handle [report_text { report_checks $option $object -path_delay $side -format full_clock_expanded -digits 3 }]
-    set flag [expr {abs($difference) > $check(limit) ? "FLAG" : ""}]
-    if {$flag ne ""} {
+    set flag [string trim "$verdict [expr {abs($difference) > $check(limit) ? "FLAG" : ""}]"]
+    if {[string match *FLAG $flag]} {
       incr flagged
     }
     lappend rows [format "%-5s %-5s %-32s %9.3f %9.3f %+10.3f %9s %9s  %s" $check(corner) [dict get {max setup min hold} $side] \
@@ -479,6 +526,10 @@ if {$check(part) eq "flat"} {
   close $handle
   result compare [expr {[llength $rows] == [llength $arcs] && [dict size $reference] > 0}] \
     [format "%d arcs compared, %d differ by more than %.0f ps, paths in %s" [llength $rows] $flagged [expr {$check(limit) * 1000}] $report]
+  if {[llength $closest] && !$optimistic} {
+    result optimism 1 [format "%d arcs, none more optimistic than flat after the budget reference, the closest %s at %+.3f ns" \
+      [llength $rows] [lindex $closest 1] [lindex $closest 0]]
+  }
   finish
 }
 
@@ -925,18 +976,20 @@ if {$check(part) in {sdc_project sdc_handoff}} {
   }
   read_db $results/6_final.odb
   set liberty [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells_view.lib]
+  set block_views {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
+      set name [$master getName]
       if {![$master isBlock]} {
         continue
-      } elseif {[string match RM_IHPSG13_* [$master getName]]} {
-        lappend liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/[$master getName]_$sram_view.lib
+      } elseif {[string match RM_IHPSG13_* $name]} {
+        lappend liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${name}_$sram_view.lib
       } else {
-        lappend liberty $check(handoff)/[$master getName]/[$master getName]_$corner.lib
+        lappend block_views $check(handoff)/$name/${name}_${corner}_early.lib $check(handoff)/$name/${name}_${corner}_late.lib
       }
     }
   }
-  foreach file $liberty {
+  foreach file [concat $liberty $block_views] {
     result input [expr {[file isfile $file] && [file size $file] > 0}] $file
   }
   if {$failures} {
@@ -944,6 +997,10 @@ if {$check(part) in {sdc_project sdc_handoff}} {
   }
   foreach file $liberty {
     read_liberty $file
+  }
+  foreach {early late} $block_views {
+    read_liberty -min $early
+    read_liberty -max $late
   }
   read_spef $spef
 

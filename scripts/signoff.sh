@@ -51,7 +51,7 @@ lane signoff-top &
 lane flow-check-routed flat-timing topmetal2-check antenna-strict scan-shift-sim-final reset-sim-final \
   scan-shift-sim reset-sim own-check-faults handoff handoff-check \
   flat-timing-fault topmetal2-check-fault antenna-strict-fault scan-shift-sim-final-fault \
-  reset-sim-final-fault handoff-check-fault &
+  reset-sim-final-fault handoff-check-fault handoff-spares-fault &
 wait
 
 # The IR drop of both levels, from both sign-off runs

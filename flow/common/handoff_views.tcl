@@ -1,14 +1,37 @@
-# Hand-off timing view of one corner, or constraints of one mode
+# Hand-off timing views of one corner, or constraints of one mode
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(HANDOFF_SOURCE)/6_final.odb
 set design $::env(DESIGN_NAME)
 set out $::env(HANDOFF_DIR)
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   utl::error FLW 963 "Hand-off views: load one corner a session, not '$corner'"
 }
+
+# Read the corner's libraries. The slice's hand-off views are read as its
+# early view for the shortest paths and its late view for the longest. A
+# session that takes the slews at the slice's pins reads the slice's views
+# as the top's flow did.
+define_corners $corner
+set blocks {}
+set libraries {}
+set block_views [expr {[info exists ::env(TFE_SLICE_VIEWS)] ? [file normalize $::env(TFE_SLICE_VIEWS)] : ""}]
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  set stem [file rootname $lib]
+  if {[file normalize [file dirname $lib]] ne $block_views} {
+    log_cmd read_liberty -corner $corner $lib
+    lappend libraries $lib
+  } elseif {[info exists ::env(HANDOFF_CONTEXT)]} {
+    log_cmd read_liberty -corner $corner $lib
+    lappend blocks [string range [file tail $stem] 0 end-[string length _$corner]]
+  } else {
+    log_cmd read_liberty -corner $corner -min ${stem}_early.lib
+    log_cmd read_liberty -corner $corner -max ${stem}_late.lib
+    lappend libraries ${stem}_late.lib
+    lappend blocks [string range [file tail $stem] 0 end-[string length _$corner]]
+  }
+}
+read_db $::env(HANDOFF_SOURCE)/6_final.odb
 
 # Take the flow's parasitics of the corner, or extract them where the flow
 # wrote none. The extraction writes into this session's own results folder.
@@ -22,6 +45,48 @@ if {$::env(HANDOFF_EXTRACT) eq "1"} {
   utl::error FLW 964 "Hand-off views: no $spef"
 } else {
   read_spef $spef
+}
+
+# Write the slews that the top gives at each input of the slice, the
+# slowest over the instances for the longest paths and the fastest for the
+# shortest, rising and falling
+if {[info exists ::env(HANDOFF_CONTEXT)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_ROOT)/constraints/$design.func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  set slews [dict create]
+  set instances {}
+  set slowest {0 ""}
+  foreach block $blocks {
+    foreach instance [get_cells -quiet -filter "ref_name == $block"] {
+      lappend instances [get_full_name $instance]
+      foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+        set port [get_property $pin lib_pin_name]
+        set found [lmap key {max_rise max_fall min_rise min_fall} {get_property $pin slew_$key}]
+        if {[dict exists $slews $port]} {
+          set found [lmap value $found kept [dict get $slews $port] side {max max min min} {
+            expr {$side eq "max" ? max($value, $kept) : min($value, $kept)}
+          }]
+        }
+        dict set slews $port $found
+        if {[lindex $found 0] > [lindex $slowest 0]} {
+          set slowest [list [lindex $found 0] [get_full_name $pin]]
+        }
+      }
+    }
+  }
+  if {![llength $instances]} {
+    utl::error FLW 973 "Hand-off views: $design holds no instance of [join $blocks {, }]"
+  }
+  set file [open $::env(HANDOFF_CONTEXT) w]
+  dict for {port values} $slews {
+    puts $file "$port $values"
+  }
+  close $file
+  puts [format "Views: slews at %d inputs of %s (%s) written to %s, the slowest %.3f ns rising at %s" [dict size $slews] \
+    [join $blocks {, }] [join $instances {, }] [file tail $::env(HANDOFF_CONTEXT)] {*}$slowest]
+  exit
 }
 
 # Write one mode's constraints as plain SDC. The project's SDC takes its port
@@ -56,33 +121,179 @@ if {$mode ne ""} {
   set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $body]]
   puts [format "Constraints: wrote %s from %s, setup WNS %.3f ns, hold WNS %.3f ns at the %s corner, %d reference pins" \
     [file tail $sdc] $source $setup $hold $corner [llength $references]]
-} else {
-  # Read the functional constraints without their driving cells, so that the
-  # view's arcs start at the pins
-  set ::clock_tree_built 1
-  rename set_driving_cell handoff_set_driving_cell
-  proc set_driving_cell {args} {}
-  read_sdc $::env(PROJECT_ROOT)/constraints/$design.func.sdc
-  rename set_driving_cell {}
-  rename handoff_set_driving_cell set_driving_cell
-  set_propagated_clock [all_clocks]
+  exit
+}
 
-  # Read the parasitics again, since set_load came after them
-  read_spef $spef
+# Copy an SDF with its cell and net delays derated. The shortest delay of
+# each arc takes the early derate, the longest the late one, or also the
+# early one when late_side is early. The arcs of the given cells keep their
+# values, and the given drive delays are taken off the wires they name
+# first. The timing checks are left out: read back, a hold check would take
+# its longest value, and without them each check takes its value from the
+# slews as in flat timing. The flat database's instance names hold the
+# divider, so they are written unescaped.
+proc derate_sdf {from to derates late_side keep drives} {
+  set input [open $from]
+  set output [open $to w]
+  set celltype ""
+  set checks 0
+  while {[gets $input line] >= 0} {
+    if {$checks} {
+      set checks [expr {$line ne "  )"}]
+      continue
+    } elseif {[regexp {^\s*\(TIMINGCHECK} $line]} {
+      set checks 1
+      continue
+    }
+    regexp {^\s*\(CELLTYPE "([^"]*)"\)} $line -> celltype
+    if {[regexp {^\s*\((IOPATH|INTERCONNECT) (\S+) (\S+) } $line -> kind source sink]} {
+      set type [expr {$kind eq "IOPATH" ? "cell" : "net"}]
+      set offsets [expr {$kind eq "INTERCONNECT" && [dict exists $drives "$source $sink"] ? [dict get $drives "$source $sink"] : {}}]
+      set index 0
+      set early [expr {$celltype in $keep ? 1.0 : [dict get $derates early $type]}]
+      set late [expr {$celltype in $keep ? 1.0 : [dict get $derates $late_side $type]}]
+      set written ""
+      set rest $line
+      while {[regexp -indices {\(([^():]*)::([^():]*)\)} $rest triple low high]} {
+        set shortest [string range $rest {*}$low]
+        set longest [string range $rest {*}$high]
+        if {![string is double -strict $shortest] || ![string is double -strict $longest]} {
+          error "$from: a delay that can't be derated in '$line'"
+        }
+        if {[llength $offsets]} {
+          lassign [lindex $offsets $index] drive_shortest drive_longest
+          set shortest [expr {$shortest - $drive_shortest}]
+          set longest [expr {$longest - $drive_longest}]
+        }
+        if {$late_side eq "early"} {
+          set longest $shortest
+        }
+        append written [string range $rest 0 [expr {[lindex $triple 0] - 1}]]
+        append written [format "(%.6f::%.6f)" [expr {$shortest * $early}] [expr {$longest * $late}]]
+        set rest [string range $rest [expr {[lindex $triple 1] + 1}] end]
+        incr index
+      }
+      if {$written eq ""} {
+        error "$from: no delay in '$line'"
+      }
+      set line $written$rest
+    }
+    puts $output [string map {\\/ /} $line]
+  }
+  close $input
+  close $output
+}
 
-  # Write the timing view of the one corner that this session has loaded
-  set lib $out/${design}_$corner.lib
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -scene $corner -library_name ${design}_$corner $lib
+# Give the delays of the wires from the given inputs in an SDF
+proc input_wires {sdf inputs} {
+  set wires [dict create]
+  foreach line [split [read_text $sdf] "\n"] {
+    if {[regexp {^\s*\(INTERCONNECT (\S+) (\S+) (.*)$} $line -> source sink triples] && [dict exists $inputs $source]} {
+      dict set wires "$source $sink" [lmap {triple low high} [regexp -all -inline {\(([^():]*)::([^():]*)\)} $triples] {list $low $high}]
+    }
+  }
+  return $wires
+}
 
-  # Declare the supply ports as supply pins. The timing model writes them as
-  # signal inputs, which the abstract's supply pins would contradict.
-  set file [open $lib]
-  set text [read $file]
-  close $file
+# Stop unless every cell and net arc has its delay from the SDF
+proc check_annotation {sdf} {
+  sta::redirect_string_begin
+  report_annotated_delay -cell -net -from_in_ports -to_out_ports
+  set report [sta::redirect_string_end]
+  if {![regexp {\n-+\n\s*(\d+)\s+(\d+)\s+(\d+)\s*$} $report -> total annotated missing] || $missing != 0 || $annotated == 0} {
+    utl::error FLW 968 "Hand-off views: [file tail $sdf] leaves arcs without an annotated delay\n$report"
+  }
+  return $annotated
+}
+
+# Give the name, start and end of each pin group of a timing model
+proc pin_groups {text} {
+  set groups {}
+  foreach {match name} [regexp -all -indices -inline {\n    pin\("([^"]+)"\) \{\n} $text] {
+    set end [expr {[string first "\n    \}\n" $text [lindex $match 0]] + 5}]
+    lappend groups [string range $text {*}$name] [list [lindex $match 0] $end]
+  }
+  return $groups
+}
+
+# Give the start and end of each timing group of a pin group
+proc timing_groups {block} {
+  set groups {}
+  foreach match [regexp -all -indices -inline {\n      timing\(\) \{\n} $block] {
+    lappend groups [list [lindex $match 0] [expr {[string first "\n      \}\n" $block [lindex $match 0]] + 7}]]
+  }
+  return $groups
+}
+
+# Give the related pins and types of the timing groups of a text
+proc arc_signature {text} {
+  return [regexp -all -inline {(?:related_pin|timing_type) : [^;]*;} $text]
+}
+
+# Replace the parts of a text at the given spans, which are in order
+proc replace_spans {text spans parts} {
+  set result ""
+  set at 0
+  foreach span $spans part $parts {
+    append result [string range $text $at [expr {[lindex $span 0] - 1}]] $part
+    set at [expr {[lindex $span 1] + 1}]
+  }
+  return $result[string range $text $at end]
+}
+
+# Give a table's value at a load, linear between the two points around it
+proc table_value {points delays load} {
+  set low 0
+  while {$low < [llength $points] - 2 && $load > [lindex $points [expr {$low + 1}]]} {
+    incr low
+  }
+  lassign [lrange $points $low [expr {$low + 1}]] x0 x1
+  lassign [lrange $delays $low [expr {$low + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# Derate the load-dependent part of each output's delay tables and match it
+# to the routed net. The timing model adds the load from the pin's own
+# capacitance upward through the driver's table alone, which carries no
+# derate and leaves out the route's resistance. Each table is therefore
+# bent to grow by the measured growth at the measured load, all of it
+# times the derate.
+proc derate_loads {text factor side growth loads} {
+  set spans {}
+  set parts {}
+  foreach {name span} [pin_groups $text] {
+    set block [string range $text {*}$span]
+    if {![regexp {\n      direction : output;} $block] || ![regexp {\n      capacitance : ([-0-9.eE+]+);} $block -> own_load]} {
+      continue
+    }
+    set load [expr {[dict exists $loads $name] ? [dict get $loads $name] : 0}]
+    set tables {}
+    set values {}
+    foreach {match edge axis table} [regexp -all -indices -inline {\n +cell_(rise|fall)\([^)]*\) \{\n +index_1\("([^"]*)"\);\n +values\("([^"]*)"\);} $block] {
+      set edge [string range $block {*}$edge]
+      set points [split [string map {" " ""} [string range $block {*}$axis]] ,]
+      set delays [split [string range $block {*}$table] ,]
+      set own [table_value $points $delays $own_load]
+      set bend 0.0
+      if {$load > 0 && [dict exists $growth $name $edge $side]} {
+        set bend [expr {([dict get $growth $name $edge $side] - [table_value $points $delays [expr {$own_load + $load}]] + $own) / $load}]
+      }
+      lappend tables $table
+      lappend values [join [lmap point $points delay $delays {
+        format %.5f [expr {$own + $factor * ($delay - $own + $bend * ($point - $own_load))}]
+      }] ,]
+    }
+    lappend spans $span
+    lappend parts [replace_spans $block $tables $values]
+  }
+  return [replace_spans $text $spans $parts]
+}
+
+# Declare the supply ports as supply pins. The timing model writes them as
+# signal inputs, which the abstract's supply pins would contradict.
+proc declare_supplies {text file} {
   regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage
   set maps {}
-  set supplies {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set type [$bterm getSigType]
     if {$type ni {POWER GROUND}} {
@@ -91,21 +302,253 @@ if {$mode ne ""} {
     set supply [$bterm getName]
     set signal "    pin(\"$supply\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}\n"
     if {[string first $signal $text] < 0} {
-      utl::error FLW 965 "Hand-off views: $lib has no plain pin $supply to declare as a supply pin"
+      utl::error FLW 965 "Hand-off views: $file has no plain pin $supply to declare as a supply pin"
     }
     set role [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
     set text [string map [list $signal "    pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $role;\n    \}\n"] $text]
     lappend maps [format "  voltage_map (%s, %s);" $supply [expr {$type eq "POWER" ? $voltage : "0.00"}]]
-    lappend supplies $supply
   }
   if {![llength $maps]} {
-    utl::error FLW 966 "Hand-off views: $design has no supply ports"
+    utl::error FLW 966 "Hand-off views: $::design has no supply ports"
   }
   set at [string first "  nom_voltage" $text]
   set at [expr {[string first "\n" $text $at] + 1}]
-  set text "[string range $text 0 [expr {$at - 1}]][join $maps "\n"]\n[string range $text $at end]"
-  set file [open $lib w]
-  puts -nonewline $file $text
-  close $file
-  puts "Views: wrote $lib from 6_final.odb and [file tail $spef], supply pins [join $supplies {, }]"
+  return "[string range $text 0 [expr {$at - 1}]][join $maps "\n"]\n[string range $text $at end]"
 }
+
+proc read_text {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_text {file text} {
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Read the functional constraints on the built tree
+set source constraints/$design.func.sdc
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/$source
+set_propagated_clock [all_clocks]
+
+# Read the parasitics again, since set_load came after them
+read_spef $spef
+
+# Give the worst slack of the paths into each output, rising and falling,
+# longest and shortest
+proc output_slacks {} {
+  set slacks [dict create]
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set ends [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends]} {
+          dict set slacks [get_full_name $port] $edge $side [get_property [lindex $ends 0] slack]
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+# Measure how much each output's arrival grows from no load to the
+# constraints' load on the routed net, without the derates, which are taken
+# from the constraints' file below
+unset_timing_derate
+set loads [dict create]
+foreach port [all_outputs] {
+  dict set loads [get_full_name $port] [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+}
+set loaded [output_slacks]
+
+# Take the output loads out, as the timing model does while it
+# characterizes, so that the annotated delays below are those of its loads.
+# The parasitics are read again, since their reduction holds the loads.
+set_load 0 [all_outputs]
+set_clock_latency -source 0 [all_clocks]
+read_spef $spef
+set growth [dict create]
+dict for {port edges} [output_slacks] {
+  dict for {edge sides} $edges {
+    dict for {side slack} $sides {
+      if {[dict exists $loaded $port $edge $side]} {
+        set change [expr {[dict get $loaded $port $edge $side] - $slack}]
+        dict set growth $port $edge $side [expr {$side eq "max" ? -$change : $change}]
+      }
+    }
+  }
+}
+set largest {"" 0}
+dict for {port edges} $growth {
+  dict for {edge sides} $edges {
+    if {[dict exists $sides max] && [dict get $sides max] > [lindex $largest 1]} {
+      set largest [list "$port $edge" [dict get $sides max]]
+    }
+  }
+}
+puts [format "Views: %d outputs timed at the constraints' load and without it, the largest growth %.3f ns at %s" \
+  [dict size $growth] [lindex $largest 1] [lindex $largest 0]]
+
+# Drive the slice's inputs with the slews that the top gives at its pins.
+# The slice's own constraints drive them with a sg13g2_buf_4, whose slews
+# lie far below those of the top's long routes into the slice, and views
+# timed with those would read the paths into the slice early. A driving
+# cell can't be unset, so it is set again without a cell.
+if {[info exists ::env(HANDOFF_SLEWS)]} {
+  set slews [dict create]
+  foreach line [split [string trim [read_text $::env(HANDOFF_SLEWS)]] "\n"] {
+    dict set slews [lindex $line 0] [lrange $line 1 end]
+  }
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[[[ord::get_db_block] findBTerm $name] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $slews $name]} {
+      utl::error FLW 974 "Hand-off views: [file tail $::env(HANDOFF_SLEWS)] gives no slew at $name"
+    }
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+    foreach {side edge} {max rise max fall min rise min fall} slew [dict get $slews $name] {
+      set_input_transition -$side -$edge $slew $port
+    }
+  }
+  puts "Views: inputs at the slews of [file tail $::env(HANDOFF_SLEWS)], from [dict size $slews] pins"
+}
+
+# Write each cell and net delay of the corner
+set sdf $::env(RESULTS_DIR)/${design}_$corner.sdf
+write_sdf -digits 6 -no_timestamp $sdf
+
+# Find the driving cells' delays as a user of the views sees them, into the
+# pin's capacitance alone. The timing model keeps the driving cells inside
+# its arcs, and your tool adds them again, so the wires from the inputs take
+# the delays into the real net less those into the pin.
+set drives [dict create]
+if {![info exists ::env(HANDOFF_SLEWS)]} {
+  set pins $::env(RESULTS_DIR)/${design}_${corner}_pins.lib
+  write_timing_model -scene $corner -library_name ${design}_${corner}_pins $pins
+  set inputs [dict create]
+  foreach {match name load} [regexp -all -inline {\n    pin\("([^"]+)"\) \{\n      direction : input;\n(?:      clock : true;\n)?      capacitance : ([0-9.]+);} [read_text $pins]] {
+    dict set inputs $name $load
+  }
+  foreach port [all_inputs] {
+    if {![dict exists $inputs [get_full_name $port]]} {
+      utl::error FLW 972 "Hand-off views: [file tail $pins] gives no capacitance of [get_full_name $port]"
+    }
+    sta::set_pi_model [get_full_name $port] [dict get $inputs [get_full_name $port]] 0 0
+  }
+  set lumped $::env(RESULTS_DIR)/${design}_${corner}_lumped.sdf
+  write_sdf -digits 6 -no_timestamp $lumped
+  set drives [input_wires $lumped $inputs]
+  read_spef $spef
+  set largest [lindex [lsort -real -index 1 [lmap {wire values} $drives {list [lindex $wire 0] [lindex $values 0 1]}]] end]
+  puts [format "Views: %d wires from %d inputs less the driving cells' delays into the pins, the largest %.3f ns rising at %s" \
+    [dict size $drives] [llength [lsort -unique [lmap wire [dict keys $drives] {lindex $wire 0}]]] [lindex $largest 1] [lindex $largest 0]]
+}
+
+# Write a view without the derates for the check's fault
+set base $::env(RESULTS_DIR)/${design}_${corner}_nominal.sdf
+derate_sdf $sdf $base {early {cell 1.0 net 1.0} late {cell 1.0 net 1.0}} late $blocks $drives
+read_sdf -unescaped_dividers $base
+check_annotation $base
+set nominal $::env(RESULTS_DIR)/${design}_${corner}_nominal.lib
+write_timing_model -scene $corner -library_name ${design}_${corner}_nominal $nominal
+
+# Take the derates from the constraints
+set derates [dict create]
+foreach line [split [read_text $::env(PROJECT_ROOT)/$source] "\n"] {
+  if {![regexp {^\s*set_timing_derate\M} $line]} {
+    continue
+  }
+  if {![regexp {^\s*set_timing_derate -(early|late) ([0-9.]+) -(cell|net)_delay\s*$} $line -> side value type]} {
+    utl::error FLW 967 "Hand-off views: $source sets a derate the views can't carry: $line"
+  }
+  dict set derates $side $type $value
+}
+foreach side {early late} {
+  foreach type {cell net} {
+    if {![dict exists $derates $side $type]} {
+      utl::error FLW 969 "Hand-off views: $source sets no $side derate on $type delays"
+    }
+  }
+}
+
+# Annotate every cell and net delay with the derates. write_timing_model sets
+# the constraints' derates aside, so the views carry them in the delays
+# themselves. The slice's arcs are already derated in its views.
+set ocv $::env(RESULTS_DIR)/${design}_${corner}_ocv.sdf
+derate_sdf $sdf $ocv $derates late $blocks $drives
+read_sdf -unescaped_dividers $ocv
+set annotated [check_annotation $ocv]
+puts [format "Views: %d arcs annotated from %s, cells early %s and late %s, nets early %s and late %s%s" $annotated \
+  [file tail $ocv] [dict get $derates early cell] [dict get $derates late cell] [dict get $derates early net] \
+  [dict get $derates late net] [expr {[llength $blocks] ? ", [join $blocks {, }] from its early and late views" : ""}]]
+
+# Write the late view. Its setup and hold arcs hold the early clock against
+# the late data and the reverse, and its outputs the latest arrival.
+set late_model $::env(RESULTS_DIR)/${design}_${corner}_late.lib
+write_timing_model -scene $corner -library_name ${design}_${corner}_late $late_model
+
+# Give the view's pins the limits of the cells on their ports
+source $::env(TFE_FLOW)/common/boundary_limits.tcl
+boundary_limits $late_model $corner $libraries
+
+# Write the model again with every delay early. write_timing_model takes each
+# output from the latest arrival only, so the early view takes its outputs
+# from this model and the rest from the late one.
+set early_sdf $::env(RESULTS_DIR)/${design}_${corner}_early.sdf
+derate_sdf $sdf $early_sdf $derates early $blocks $drives
+read_sdf -unescaped_dividers $early_sdf
+check_annotation $early_sdf
+set early_model $::env(RESULTS_DIR)/${design}_${corner}_early_outputs.lib
+write_timing_model -scene $corner -library_name ${design}_${corner}_early $early_model
+
+# Put the early outputs into a copy of the late view
+set late_text [read_text $late_model]
+set outputs_text [read_text $early_model]
+set early_outputs [dict create {*}[pin_groups $outputs_text]]
+set spans {}
+set parts {}
+set replaced 0
+foreach {name span} [pin_groups $late_text] {
+  set block [string range $late_text {*}$span]
+  if {![regexp {\n      direction : output;} $block]} {
+    continue
+  }
+  if {![dict exists $early_outputs $name]} {
+    utl::error FLW 970 "Hand-off views: [file tail $early_model] has no output $name"
+  }
+  set other [string range $outputs_text {*}[dict get $early_outputs $name]]
+  set groups [timing_groups $block]
+  set found [lmap group [timing_groups $other] {string range $other {*}$group}]
+  if {[lmap group $groups {arc_signature [string range $block {*}$group]}] ne [lmap text $found {arc_signature $text}]} {
+    utl::error FLW 971 "Hand-off views: the arcs of $name differ between the late and the early model"
+  }
+  lappend spans $span
+  lappend parts [replace_spans $block $groups $found]
+  incr replaced [llength $found]
+}
+set early_text [replace_spans $late_text $spans $parts]
+regsub {^library \([^)]*\)} $early_text "library (${design}_${corner}_early)" early_text
+
+# Derate the outputs' load-dependent delays, declare the supplies, and write
+# both views
+set views {}
+foreach {side text} [list late $late_text early $early_text] {
+  set lib $out/${design}_${corner}_$side.lib
+  write_text $lib [declare_supplies [derate_loads $text [dict get $derates $side cell] [dict get {late max early min} $side] $growth $loads] $lib]
+  lappend views [file tail $lib]
+}
+write_text $nominal [declare_supplies [read_text $nominal] $nominal]
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend supplies [$bterm getName]
+  }
+}
+puts "Views: wrote [join $views { and }] from 6_final.odb and [file tail $spef], $replaced output arcs early in the early view, supply pins [join $supplies {, }]"
+puts "Views: wrote [file tail $nominal] without derates into the session's results"
