@@ -237,6 +237,18 @@ if {$failures} {
 set annotation [capture { report_parasitic_annotation -report_unannotated }]
 append_report "Parasitic annotation" $annotation
 set counted [expr {$top_parasitics ? "*" : "u_slice*"}]
+
+# Tell whether a driver's net has a load. The open outputs of the spare
+# cells drive nothing and need no parasitics.
+proc has_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]}]
+}
+set unloaded 0
 set section ""
 set totals {}
 set missing {unannotated {} partial {}}
@@ -250,7 +262,11 @@ foreach line [split $annotation "\n"] {
   } elseif {[regexp {^ (\S.*)$} $line -> driver]} {
     set current $driver
     if {$section eq "unannotated" && [string match $counted $driver]} {
-      dict lappend missing $section $driver
+      if {[has_loads $driver]} {
+        dict lappend missing $section $driver
+      } else {
+        incr unloaded
+      }
     }
   } elseif {[regexp {^  (\S.*)$} $line -> load]} {
     if {$section eq "partial" && [string match $counted $current] && [string match $counted $load]} {
@@ -267,7 +283,7 @@ if {[dict size $totals] != 2} {
   set partial [llength [lsort -unique [dict get $missing partial]]]
   set scope ""
   if {$top_parasitics} {
-    set unannotated [dict get $totals unannotated]
+    set unannotated [expr {[dict get $totals unannotated] - $unloaded}]
     set partial [dict get $totals partial]
   } else {
     set scope [format " in the slices, leaving out %d and %d that belong to the top" \
@@ -276,7 +292,7 @@ if {[dict size $totals] != 2} {
   set first [lindex [concat [dict get $missing unannotated] [dict get $missing partial]] 0]
   set example [expr {$first eq "" ? "" : ", first $first"}]
   result annotation [expr {$unannotated == 0 && $partial == 0}] \
-    "$unannotated unannotated and $partial partially annotated drivers$scope$example"
+    "$unannotated unannotated and $partial partially annotated drivers$scope$example, $unloaded drivers without a load left out"
 }
 
 # Judge setup and hold over the whole block
@@ -609,8 +625,26 @@ foreach entry $fanout {
 puts "Fanout: $recounted drivers recounted without their $diodes antenna diode loads"
 dict set worst_pins fanout [judge_limits fanout $fanout ""]
 
-# Judge the slew at every clock tree pin against the clock-path limit
-set sinks [sta::all_registers -clock_pins]
+# Judge the slew at every clock tree pin against the clock-path limit. A
+# spare flop's clock pin is held by a tie cell and belongs to no tree.
+proc tied_pin {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+    if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set sinks {}
+set tied 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[tied_pin $pin]} {
+    incr tied
+  } else {
+    lappend sinks $pin
+  }
+}
+puts "Clock slew: $tied register clock pins held by tie cells left out"
 set missing [lmap pin $sinks {expr {[dict exists $clock_pins [get_full_name $pin]] ? [continue] : [get_full_name $pin]}}]
 set clock_read 0
 set clock_over {}
