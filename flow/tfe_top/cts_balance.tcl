@@ -119,3 +119,80 @@ puts [format "Slice balance: %d buffers added, spread across the slice clock pin
 foreach name $added {
   puts "Slice balance: added $name"
 }
+
+# Delta SRAM clock balance
+#
+# The tree builder balances the delta SRAMs on a macro tree of their own.
+# Once routed, in top-route-10, two of them came out 0.11 and 0.20 ns after
+# the top's latest register, where this estimate had put every SRAM up to
+# 0.2 ns before it, which put the spread of core_clk over all sinks at
+# 0.835 ns. Buffers of an SRAM's own branch come out here, the nearest to the
+# SRAM first, while its estimated arrival is later than the latest register
+# less that error.
+set sram_error 0.25
+
+proc sink_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  set late ""
+  if {$edge ne ""} {
+    dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+      lassign $key clock corner
+      if {$clock eq "core_clk" && $corner eq "slow" && ($late eq "" || $time > $late)} {
+        set late $time
+      }
+    }
+  }
+  return [expr {$late eq "" ? "" : [sta::time_sta_ui $late]}]
+}
+
+proc register_latest {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latest ""
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[string match RM_IHPSG13_* [[[$pin instance] cell] name]]} {
+      continue
+    }
+    set late [sink_arrival $pin]
+    if {$late ne "" && ($latest eq "" || $late > $latest)} {
+      set latest $late
+    }
+  }
+  return $latest
+}
+
+set latest [register_latest]
+if {$latest eq ""} {
+  utl::error FLW 946 "SRAM balance: no core_clk arrival at the top's registers"
+}
+set removed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
+    continue
+  }
+  set iterm [$inst findITerm A_CLK]
+  set name "[$inst getName]/A_CLK"
+  set start [sink_arrival [get_pins $name]]
+  while {1} {
+    set arrival [sink_arrival [get_pins $name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$arrival eq "" || $arrival <= $latest - $sram_error || $driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [llength [[$iterm getNet] getITerms]] != 2} {
+      break
+    }
+    set buffer_name [$buffer getName]
+    remove_buffers [list $buffer_name]
+    if {[$block findInst $buffer_name] ne "NULL"} {
+      utl::error FLW 945 "SRAM balance: the buffer $buffer_name could not be taken out"
+    }
+    lappend removed $buffer_name
+    set latest [register_latest]
+  }
+  puts [format "SRAM balance: %s %.3f ns, now %.3f ns, latest register %.3f ns (slow, estimated)" \
+    $name $start [sink_arrival [get_pins $name]] $latest]
+}
+puts "SRAM balance: [llength $removed] buffers taken out[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]"
