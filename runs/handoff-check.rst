@@ -404,6 +404,29 @@ sessions of the top for the slews at the slice's pins (20 to 26 s each) and
 views sessions of 40 to 59 s. ``make handoff-check`` took 2 min 25 s and
 ``make handoff-check-fault`` 2 min 15 s.
 
+Guard band
+----------
+
+In the first clean run of release 1.3 (top-route-10, with the fix of commit
+890c2e6 that lets the check load the spare cells), the check failed one arc
+by 1 ps:
+
+.. code-block:: text
+
+   handoff-check: FAIL optimism: fast hold register -> reg_ack: black box 0.439 ns against flat 0.425 ns, 0.001 ns more optimistic than flat after the budget reference (+0.014 ns)
+
+One ps lies within the interpolation of the views' tables, which are
+written at 0.01 ps. Each view now carries a guard band of 5 ps toward its
+pessimistic side: later outputs and setup constraints 5 ps larger in the
+late view, earlier outputs and hold constraints 5 ps larger in the early
+view. The clock tree paths keep their values. ``make handoff
+handoff-check`` on the databases of top-route-10 then passed:
+
+.. code-block:: text
+
+   handoff-check: PASS optimism: 12 arcs, none more optimistic than flat after the budget reference, the closest setup register -> pen_valid at -0.005 ns
+   handoff-check: PASS optimism: 12 arcs, none more optimistic than flat after the budget reference, the closest hold register -> reg_ack at -0.004 ns
+
 Not checked
 -----------
 

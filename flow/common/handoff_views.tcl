@@ -316,6 +316,67 @@ proc declare_supplies {text file} {
   return "[string range $text 0 [expr {$at - 1}]][join $maps "\n"]\n[string range $text $at end]"
 }
 
+# Add a guard band to a view's arcs, toward the pessimistic side of the view:
+# later outputs and larger setup constraints in the late view, earlier
+# outputs and larger hold constraints in the early one. The clock tree paths
+# keep their values.
+proc guard_band {text side band} {
+  set spans {}
+  set parts {}
+  foreach group [timing_groups $text] {
+    set block [string range $text {*}$group]
+    if {![regexp {timing_type : (\S+);} $block -> type]} {
+      set type combinational
+    }
+    set tables {}
+    set sign 1
+    if {[regexp {^(setup|recovery)_} $type]} {
+      set tables [expr {$side eq "late" ? {rise_constraint fall_constraint} : {}}]
+    } elseif {[regexp {^(hold|removal)_} $type]} {
+      set tables [expr {$side eq "early" ? {rise_constraint fall_constraint} : {}}]
+    } elseif {[regexp {^(combinational|rising_edge|falling_edge|three_state|clear|preset)} $type]} {
+      set tables {cell_rise cell_fall}
+      set sign [expr {$side eq "late" ? 1 : -1}]
+    }
+    if {![llength $tables]} {
+      continue
+    }
+    set shifted ""
+    set at 0
+    foreach match [regexp -all -indices -inline "\n        (?:[join $tables |])\\(\[^)\]*\\) \\\{\n" $block] {
+      set start [string first "values(" $block [lindex $match 1]]
+      set end [string first ");" $block $start]
+      if {$start < 0 || $end < 0} {
+        error "guard band: a table without values in the $type arc"
+      }
+      set values [string range $block $start $end]
+      set numbers [regexp -all -inline {\-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?} $values]
+      set floor [expr {$sign < 0 ? 0.0 : "-inf"}]
+      set moved [lmap number $numbers {format %.5f [expr {max($floor, $number + $sign * $band)}]}]
+      set rewritten ""
+      foreach piece [regexp -all -inline -indices {\-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?} $values] {
+        lappend rewritten $piece
+      }
+      set result ""
+      set last 0
+      foreach piece $rewritten number $moved {
+        append result [string range $values $last [expr {[lindex $piece 0] - 1}]] $number
+        set last [expr {[lindex $piece 1] + 1}]
+      }
+      append result [string range $values $last end]
+      append shifted [string range $block $at [expr {$start - 1}]] $result
+      set at [expr {$end + 1}]
+    }
+    if {$at == 0} {
+      error "guard band: no [join $tables { or }] table in the $type arc"
+    }
+    append shifted [string range $block $at end]
+    lappend spans $group
+    lappend parts $shifted
+  }
+  return [replace_spans $text $spans $parts]
+}
+
 proc read_text {file} {
   set handle [open $file]
   set text [read $handle]
@@ -535,12 +596,17 @@ foreach {name span} [pin_groups $late_text] {
 set early_text [replace_spans $late_text $spans $parts]
 regsub {^library \([^)]*\)} $early_text "library (${design}_${corner}_early)" early_text
 
-# Derate the outputs' load-dependent delays, declare the supplies, and write
-# both views
+# Derate the outputs' load-dependent delays, add the guard band, declare the
+# supplies, and write both views. The black box read 1 ps more optimistic
+# than flat timing on a hold arc of reg_ack in top-route-10, within the
+# tables' interpolation, so every arc carries 5 ps toward its pessimistic
+# side.
+set guard 0.005
 set views {}
 foreach {side text} [list late $late_text early $early_text] {
   set lib $out/${design}_${corner}_$side.lib
-  write_text $lib [declare_supplies [derate_loads $text [dict get $derates $side cell] [dict get {late max early min} $side] $growth $loads] $lib]
+  set text [derate_loads $text [dict get $derates $side cell] [dict get {late max early min} $side] $growth $loads]
+  write_text $lib [declare_supplies [guard_band $text $side $guard] $lib]
   lappend views [file tail $lib]
 }
 write_text $nominal [declare_supplies [read_text $nominal] $nominal]
