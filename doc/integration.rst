@@ -178,8 +178,11 @@ don't act on them a second time, for example with the block placed as
    set_timing_derate -early -cell_delay 1.0 [get_cells u_tfe]
    set_timing_derate -late -cell_delay 1.0 [get_cells u_tfe]
 
-Your derates still apply to your nets up to the block's pins and to your
-drivers. The views were written with the driving cells and loads of Port
+Each view also carries a guard band of 5 ps toward its pessimistic side,
+later outputs and larger setup constraints in the late view, earlier
+outputs and larger hold constraints in the early view, which covers the
+interpolation of the tables. Your derates still apply to your nets up to
+the block's pins and to your drivers. The views were written with the driving cells and loads of Port
 budgets. The delay of each driving cell into the pin's own capacitance is
 left to your tool, which adds it when it times your driver into the block,
 and each output's delay table matches the routed net at the 20 fF load.
@@ -863,7 +866,11 @@ must be timed again with yours. The Liberty views are written without the
 driving cells, so their arcs start at the pins.
 
 The slice's own constraints give its boundary with the top. You need them
-only for a hierarchical analysis.
+only for a hierarchical analysis. Each slice output is loaded with 0.45 pF
+(``set_load 0.450``), the budget of the top's longest route from a slice pin,
+so that the slice's port buffers are sized for the route. The slice's views
+carry the limits of those buffers on their pins, and a route that outgrows
+the budget is held to them at the top.
 
 .. list-table:: Budgets of ``tfe_slice``
    :header-rows: 1
@@ -949,15 +956,34 @@ fill cells, antenna diodes and the cells of the routed ECO. All 9 chains of
 the slice and all 43 of the top shifted correctly. The flow's scan report of
 |top_run| gives the same lengths for the top's own chains.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a later logic fix in the metal
+layers alone. A group holds four ``sg13g2_nand2_1``, three
+``sg13g2_nor2_1``, four ``sg13g2_inv_1``, one ``sg13g2_mux2_1`` and two
+``sg13g2_dfrbp_1``, with four ``sg13g2_tielo`` that hold every input low.
+Every register lies within about 200 um of a group. The outputs are open,
+the spare flops sit in reset with their clock pins tied low, and no spare is
+on a clock tree or a scan chain. The cells and their tie nets are marked
+``dont_touch``.
+
+``tfe_slice_spares.txt`` and ``tfe_top_spares.txt`` list every spare with
+its cell, origin, orientation and group, written from each level's routed
+database. The top holds |top_spare_groups| groups (|top_spare_cells| cells)
+and each slice |slice_spare_groups| (|slice_spare_cells| cells). To use a
+spare, cut its inputs from the tie net in the metal layers, connect them to
+the nets of the fix, and route its output to the load. The tie cells and
+the other spares of the group stay as they are.
+
 Open items and estimates
 ------------------------
 
-The load on the port buffer of ``scan_out[1]``, which held back the top's
-sign-off on top-route-6, stays closed. The routed ECO sizes every output
-port's smallest buffer (``sg13g2_buf_1``) up to ``sg13g2_buf_2``, and the top
-passes electrical. Its most loaded pin at the slow corner is the input
-buffer ``input283``, with |top_worst_cap| against 300 fF (|top_run|). The
-slice's LEF gives the antenna areas of its pins, so the antenna check of the
+Both levels repair slew and capacitance to 15% under every limit, last in
+a routed ECO that reads parasitics extracted as the sign-off extracts them.
+The top's most loaded pin at the slow corner in its sign-off run is
+|top_worst_cap| (|top_run|), and the slice's |slice_worst_cap|
+(|slice_run|). The slice's LEF gives the antenna areas of its pins, so the antenna check of the
 sign-off command on the top judges the nets that end at the slice pins. It
 passes with no net or pin violation. The items below remain open after the
 sign-off run at commit |top_commit|.
@@ -983,13 +1009,6 @@ sign-off run at commit |top_commit|.
      - The flow, the sign-off and flat timing read the platform's cell
        views. Which revision holds is not settled (run record Flat timing
        against the slice timed alone).
-   * - Hand-off Liberty
-     - The black box reads |blackbox_frame_ready| ns of setup on
-       ``frame_ready`` better than flat timing, apart from the difference in
-       the budget reference (hand-off check of |top_run|).
-     - ``write_timing_model`` sets the derates aside, so the view's setup and
-       hold arcs hold no on-chip variation inside the top. Long input paths
-       read optimistic in the view.
    * - Reserved track corridors
      - not tried
      - A router that applies the 0.24 um wide-metal spacing to the LEF's
@@ -1202,13 +1221,20 @@ sign-off run at commit |top_commit|.
 .. |cells_total| replace:: 121,879
 .. |cells_split| replace:: 4 x 26,638 + 15,327
 
-.. Open items, build/signoff/tfe_top/report.json (check electrical),
-   build/signoff/tfe_slice/report.json (setup_slack_ns), the top's
-   4_1_cts.log (Slice balance), build/handoff/check/summary.txt (rest of
-   the frame_ready setup arc) and build/logs/signoff-antenna-strict.log
+.. Open items, build/signoff/tfe_top/report.json and
+   build/signoff/tfe_slice/report.json (check electrical, the pin of the
+   highest ratio of the slow corner, and setup_slack_ns), the top's
+   4_1_cts.log (Slice balance) and build/logs/signoff-antenna-strict.log
 .. |top_worst_cap| replace:: 296.8 fF
+.. |slice_worst_cap| replace:: 29.86 fF
 .. |slice_pins_estimated| replace:: 0.042
 .. |slice_setup| replace:: +0.415 ns
-.. |blackbox_frame_ready| replace:: 0.236
 .. |antenna_strict_markers| replace:: 8
 .. |antenna_strict_ratio| replace:: 200.2
+
+.. Spare cells, build/handoff/tfe_slice/tfe_slice_spares.txt and
+   build/handoff/tfe_top/tfe_top_spares.txt
+.. |slice_spare_groups| replace:: 14
+.. |slice_spare_cells| replace:: 252
+.. |top_spare_groups| replace:: 19
+.. |top_spare_cells| replace:: 342

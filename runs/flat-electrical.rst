@@ -73,8 +73,10 @@ fanout and clock lines are the same as above):
    PASS clock_slew: 27593 clock tree pins read, 16118 of 16118 register and SRAM clock pins among them, worst u_slice3/clkbuf_0_adc_clk/A 0.2558 ns, limit 0.500 ns (tfe_top.func.sdc)
 
 Shift mode gives the same figures as func mode at each corner. Ratios are
-value over limit, and the release 1.3 column is left for the flat run on the
-release 1.3 databases.
+value over limit. The release 1.3 column is the flat run of the clean-checkout
+``make signoff`` at 7a79c74 (route-9 and top-route-12). Its worst pins lie at
+the slice's SRAM pins, whose own limits are the tightest, and the slice 3
+port buffer of ``pen_valid`` is now a ``sg13g2_buf_4`` of 1.2 pF.
 
 .. list-table::
    :header-rows: 1
@@ -86,47 +88,47 @@ release 1.3 databases.
    * - Worst capacitance, slow
      - ``u_slice3/output220/X`` 0.388 of 0.300 pF (1.293)
      - ``u_slice3/output220/X`` 0.388 of 0.300 pF (1.293)
-     -
+     - ``u_slice0/u_node_odd/u_macro/A_DOUT[9]`` 0.045 of 0.064 pF (0.706)
    * - Worst capacitance, fast
      - ``u_slice3/output220/X`` 0.306 of 0.300 pF (1.019)
      - ``u_slice3/output220/X`` 0.306 of 0.300 pF (1.019)
-     -
+     - ``u_slice0/u_node_odd/u_macro/A_DOUT[9]`` 0.036 of 0.064 pF (0.569)
    * - Pins over their capacitance limit, slow and fast
      - 2 and 1
      - 2 and 1
-     -
+     - 0 and 0
    * - Worst data slew, slow
      - GATE of ``u_centroid/g_hold[3]`` 2.496 of 2.507 ns (0.995)
      - GATE of ``u_centroid/g_hold[3]`` 2.496 of 1.260 ns (1.981)
-     -
+     - ``u_slice0/u_node_even/u_macro/A_DIN[17]`` 0.520 of 0.595 ns (0.874)
    * - Worst data slew, fast
      - ``u_slice0/u_node_even/u_macro/A_DIN[10]`` 0.191 of 0.380 ns (0.503)
      - ``u_slice2/scan_port_buffer_2/A`` 1.060 of 1.260 ns (0.842)
-     -
+     - ``u_slice0/u_node_even/u_macro/A_DIN[17]`` 0.182 of 0.380 ns (0.478)
    * - Pins over their data slew limit, slow and fast
      - 0 and 0
      - 510 and 0
-     -
+     - 0 and 0
    * - Data pins with a slew limit
      - 376,164
      - 408,658
-     -
+     - 414,238
    * - Worst clock tree slew, slow and fast
      - ``u_slice3/clkbuf_0_adc_clk/A`` 0.256 and 0.170 ns of 0.5 ns
      - ``u_slice3/clkbuf_0_adc_clk/A`` 0.256 and 0.170 ns of 0.5 ns
-     -
+     - ``u_slice3/clkbuf_0_adc_clk/A`` 0.238 and 0.160 ns of 0.5 ns
    * - Clock tree pins read
      - 27,593, with 16,118 of 16,118 register and SRAM clock pins
      - 27,593, with 16,118 of 16,118 register and SRAM clock pins
-     -
+     - 27,441, with 16,118 of 16,118 register and SRAM clock pins (the 146 spare flops' tied clock pins aside)
    * - Worst fanout without the diodes
      - ``u_slice0/_06883_/Y`` 8 of 8
      - ``u_slice0/_06883_/Y`` 8 of 8
-     -
+     - ``clkbuf_1_0_0_u_centroid/g_hold[1].hold_clk/X`` 8 of 8
    * - Verdict
      - FAIL, capacitance
      - FAIL, capacitance and data slew
-     -
+     - PASS
 
 Release 1.2's own constraints give fewer data pins a slew limit because the
 cells' output pins have none in Liberty and only ``set_max_transition`` on

@@ -291,3 +291,75 @@ core.
      - 15,327
      - 58.6%
      - signoff-clean.rst, slice-pin-antennas.rst
+   * - route-8
+     - 831616e
+     - slice, C = 10
+     - GDS with routed ECO, trial of the release 1.3 constraints without spare cells; sign-off timing checks pass
+     - +0.269
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 26,762
+     - not recorded
+     - routed-eco.rst
+   * - top-route-9
+     - 831616e
+     - top, C = 10
+     - GDS with routed ECO, trial on route-8; the ECO split a net that only its antenna diodes put over the fanout limit (9 pins over 1.26 ns), then passed the sign-off timing checks with diodes kept out of the fanout count
+     - +0.347
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 15,820
+     - not recorded
+     - routed-eco.rst
+   * - route-9
+     - 682bb66, 7a79c74
+     - slice, C = 10
+     - GDS with spare cells, clean checkout, SIGNOFF PASS
+     - +0.263
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 26,990
+     - 60.5%
+     - signoff-clean.rst
+   * - top-route-10
+     - 682bb66
+     - top, C = 10
+     - GDS with routed ECO and spare cells, clean checkout, SIGNOFF PASS; flat skew 0.835 ns over its 0.7 ns target
+     - +0.369
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 16,117
+     - 58.6%
+     - signoff-clean.rst, sram-clock-balance.rst
+   * - top-route-11
+     - 7a79c74
+     - top, C = 10
+     - GDS from top-route-10's placement with the SRAM clock balance, trial outside a clean checkout; flat timing passes, skew 0.657 ns
+     - +0.384
+     - 0
+     - +0.100 (func mode only)
+     - 0
+     - 0
+     - 16,082
+     - not recorded
+     - sram-clock-balance.rst
+   * - top-route-12
+     - 7a79c74
+     - top, C = 10
+     - GDS with routed ECO, spare cells and the SRAM clock balance, clean checkout, SIGNOFF PASS; the same DEF as top-route-11; flat timing passes, the stricter antenna deck fails at three SRAM clock pins
+     - +0.384
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 16,082
+     - 58.6%
+     - signoff-clean.rst, sram-clock-balance.rst

@@ -262,3 +262,117 @@ the integration notes and release 1.2 (``runs/release-1.2.rst``) refer to.
    * - Static IR drop, worst rail, slice added
      - 0.343%
      - 0.343%
+
+Release 1.3, first clean run: 682bb66
+-------------------------------------
+
+The first clean run of release 1.3, with the transition limits, the slice
+outputs' load budget, the boundary limits in the slice's views, the routed
+ECO of both levels, spare cells and the hand-off views with on-chip
+variation. Runs route-9 and top-route-10, 7,603 s in all, beside a
+rehearsal clone that was stopped once this run had caught up with it::
+
+   signoff: slice-views passed as it must, in 2129 s
+   signoff: signoff-slice passed as it must, in 1049 s
+   signoff: top-checks passed as it must, in 2182 s
+   signoff: flat-timing FAILED: it failed where it must pass
+   signoff: handoff-check FAILED: it failed where it must pass
+   signoff: signoff-top passed as it must, in 2442 s
+   signoff: handoff-check-fault FAILED: it passed where it must fail
+   signoff: took 7603 s
+   signoff: failed: flat-timing handoff-check handoff-check-fault
+
+   SIGNOFF PASS tfe_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tfe_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Both levels passed their sign-off runs, and every other own check passed or
+failed on its bad input as it must. Flat timing failed three checks. Its
+annotation check counted the 1,168 open outputs of the spare cells as
+drivers without parasitics, and its clock-slew check missed the spare
+flops' clock pins, which are tied low and lie on no tree. The hand-off check
+loads the block the same way, so it failed its annotation check, and its
+fault target went through because the comparison it must fail was never
+reached. Both scripts now leave out drivers with no load and clock pins held
+by a tie cell (commit 890c2e6). Run again on the same databases with that
+commit, flat timing failed only the skew target:
+
+.. code-block:: text
+
+   PASS annotation: 0 unannotated and 0 partially annotated drivers, 1168 drivers without a load left out
+   PASS electrical: capacitance within the limit at 116313 pins, worst u_slice0/u_node_odd/u_macro/A_DOUT[9] 0.0452 of 0.0640 pF (ratio 0.706)
+   PASS clock_slew: 27453 clock tree pins read, 16118 of 16118 register and SRAM clock pins among them, worst u_slice3/clkbuf_0_adc_clk/A 0.2380 ns, limit 0.500 ns (tfe_top.func.sdc)
+   FAIL skew: core_clk spread 0.835 ns over all partitions, limit 0.7 ns
+
+Two delta SRAMs came out up to 0.2 ns after the top's latest register once
+routed, and the top's tree now allows for that (commit 7a79c74,
+``runs/sram-clock-balance.rst``).
+
+Release 1.3, clean run: 7a79c74
+-------------------------------
+
+Runs route-9 and top-route-12, 7,138 s in all::
+
+   signoff: slice-views passed as it must, in 1888 s
+   signoff: signoff-slice passed as it must, in 1023 s
+   signoff: top-checks passed as it must, in 1758 s
+   signoff: flat-timing passed as it must, in 470 s
+   signoff: antenna-strict FAILED: it failed where it must pass (see build/logs/signoff-antenna-strict.log)
+   signoff: handoff passed as it must, in 531 s
+   signoff: handoff-check passed as it must, in 144 s
+   signoff: signoff-top passed as it must, in 2496 s
+   signoff: antenna-strict-fault failed as it must, in 716 s
+   signoff: took 7138 s
+   signoff: failed: antenna-strict
+
+Both levels passed their sign-off runs::
+
+   SIGNOFF PASS tfe_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tfe_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every own check passed and every fault target failed as it must, but for
+the stricter antenna deck on the top's GDS, which found 6 markers at three
+delta SRAM clock pins, up to a ratio of 257.5 (``runs/sram-clock-balance.rst``).
+Flat timing passed in every mode and corner, with the skew over all sinks
+at 0.657 ns and the electrical and clock-slew checks clean, and the
+hand-off check found no compared arc optimistic.
+
+The slice's DEF and netlist equal those of the run at 682bb66, so route-9
+was rebuilt bit for bit. The top's DEF equals that of the trial top-route-11
+(``runs/sram-clock-balance.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice route-9
+     - Top top-route-12
+   * - Setup WNS, slow (sign-off)
+     - +0.263 ns
+     - +0.384 ns
+   * - Hold WNS, fast (sign-off)
+     - +0.035 ns
+     - +0.024 ns
+   * - Flat timing, setup slow and hold fast
+     - +0.273 ns, +0.021 ns
+     - (whole block)
+   * - Insertion delay and skew over all sinks, slow (flat)
+     - 3.517 ns, 0.657 ns
+     - (whole block)
+   * - Worst capacitance ratio, slow
+     - 0.706 (``u_node_odd/u_macro/A_DOUT[9]``)
+     - 0.542 (``place5973/X``)
+   * - Worst data slew ratio, slow
+     - 0.874 (``u_node_even/u_macro/A_DIN[17]``)
+     - 0.845 (``u_frame_writer/_1159_/A``)
+   * - Standard cells, spare cells among them
+     - 26,990, 252
+     - 16,082, 306
+   * - Utilization
+     - 60.5%
+     - 58.6%
+   * - Power, typical, sustained workload
+     - 15.51 mW
+     - 76.47 mW with the four slices
+   * - Static IR drop, worst rail
+     - 0.076%
+     - 0.287%, 0.362% with the slice's added

@@ -22,120 +22,143 @@ RTL freeze is declared at commit 7a03c51: the files under `rtl/` have not
 changed since, and any later change to them needs a reason from a report, a
 review or a failing test.
 
-One `make signoff` from a clean checkout at 344bc2f (runs route-7 and
-top-route-8, record `runs/signoff-clean.rst`) rebuilt both levels to GDS and
+One `make signoff` from a clean checkout at 7a79c74 (runs route-9 and
+top-route-12, record `runs/signoff-clean.rst`) rebuilt both levels to GDS and
 ran the sign-off command on each and the project's own checks:
 
 - Slice: SIGNOFF PASS, 29 checks passed.
 - Top: SIGNOFF PASS, 30 checks passed.
-- Own checks: all pass, and each fails on its bad input as it must: flat
-  timing, floorplan and routed rule checks, TopMetal2 spacing, the IR drop of
-  both levels added, the stricter antenna deck, the scan shift and reset
-  simulations on the final and placed netlists, and the hand-off with its
-  check. The run took 5,894 s and every step passed.
+- Own checks: all pass but one, and each fails on its bad input as it must: flat
+  timing with its electrical and clock-slew checks, floorplan and routed rule
+  checks, TopMetal2 spacing, the IR drop of both levels added, the scan shift
+  and reset simulations on the final and placed netlists, the hand-off with
+  its check and spare lists. The stricter antenna deck on the top's GDS
+  fails at three delta SRAM clock pins (see Open items). The run took
+  7,138 s (1 h 59 min) and every other step passed.
 
-The block is signed off by that run. `signoff run --release` on its
-databases gives SIGNOFF PASS at both levels, 30 checks on the slice and 31
-on the top (`runs/release-1.2.rst`). `signoff/pending`
-is empty. The run before it, at 6636dac, also passed at both levels, with the
-slice's LEF still without antenna areas.
+Both levels are signed off by that run, and one own check, the stricter
+antenna deck, is not met (Open items). `signoff run --release` on its
+databases gives SIGNOFF PASS on the slice (30 checks); the top's release run is recorded in the release notes (`runs/release-1.3.rst`).
+`signoff/pending` is empty. Release 1.2 (commit 2f9a6c1, runs route-7 and
+top-route-8) stays the record of what was handed off before.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice, slow corner | 8.695 ns | setup +0.415 ns, hold +0.030 ns (fast corner), every mode and corner, extracted | route-7, 344bc2f (sign-off run) |
-| Core clock, top, slow corner | 8.695 ns | setup +0.227 ns, hold +0.092 ns (fast corner), every mode and corner, extracted | top-route-8, 344bc2f (sign-off run) |
-| Flat timing of the whole block | no negative slack | setup +0.227 ns (slow), hold +0.033 ns (fast), every mode; paths across slice edges +3.798 ns setup and +0.095 ns hold at least | `make flat-timing`, route-7 and top-route-8 |
-| Core clock insertion delay | at most 5.1 ns | 3.511 ns (slow), 1.573 ns (fast), at the delta SRAM clock pin | `make flat-timing`, route-7 and top-route-8 |
-| Core clock skew across partitions | at most 0.7 ns | 0.625 ns (slow), 0.283 ns (fast); slice clock pins within 0.169 ns | `make flat-timing`, route-7 and top-route-8 |
-| Static IR drop, slice plus top | at most 3% a rail | VDD 0.338% (slice 0.055% + top 0.284%), VSS 0.343% (slice 0.063% + top 0.280%) | `make ir-total`, both sign-off runs |
-| Outline, slice | at most 1,100,000 um2 | 1,044.48 x 1,047.06 um = 1,093,633 um2 | route-7 |
-| Outline, top | at most 8,720,000 um2 | 4,368.96 x 1,984.50 um = 8,670,201 um2 (2.202:1) | top-route-8 |
-| Standard cells, four slices and top | about 82,000 (first estimate) | 121,879 (4 x 26,638 + 15,327); plan corrected to the measured size, with a table per unit in `doc/plan.rst` | route-7, top-route-8 |
-| SRAMs | 16 | 16 | route-7, top-route-8 |
+| Core clock, slice, slow corner | 8.695 ns | setup +0.263 ns, hold +0.035 ns (fast corner), every mode and corner, extracted | route-9, 7a79c74 (sign-off run) |
+| Core clock, top, slow corner | 8.695 ns | setup +0.384 ns, hold +0.024 ns (fast corner), every mode and corner, extracted | top-route-12, 7a79c74 (sign-off run) |
+| Flat timing of the whole block | no negative slack | setup +0.273 ns (slow), hold +0.021 ns (fast), every mode; paths across slice edges +3.376 ns setup and +0.114 ns hold at least | `make flat-timing`, route-9 and top-route-12 |
+| Core clock insertion delay | at most 5.1 ns | 3.517 ns (slow), 1.568 ns (fast), at a slot table register | `make flat-timing`, route-9 and top-route-12 |
+| Core clock skew across partitions | at most 0.7 ns over all sinks | 0.657 ns (slow), 0.292 ns (fast); slice clock pins within 0.063 ns | `make flat-timing`, route-9 and top-route-12 |
+| Capacitance, every pin | at least 5% under its limit | slice 70.6% (`u_node_odd/u_macro/A_DOUT[9]`, 45.2 of 64 fF), top 54.2% (`place5973/X`, 162.7 of 300 fF), flat 70.6% (the slice's SRAM output above); at the slow corner, where every level's worst is | each level's routed timing and `make flat-timing`, route-9 and top-route-12 |
+| Data transition, every pin | 1.26 ns, the SRAM pins 0.595 ns | slice 87.4% of its limit (`u_node_even/u_macro/A_DIN[17]`, 0.520 ns), top 84.5% (`u_frame_writer/_1159_/A`, 1.065 ns), flat 87.4% (the slice's SRAM data pin above), 0 of 414,238 pins over; both sign-off runs pass electrical at every corner | as above |
+| Clock path transition, every clock tree pin | 0.5 ns | worst 0.238 ns (slow) and 0.160 ns (fast) at `u_slice3/clkbuf_0_adc_clk/A`, 27,441 clock tree pins read in each mode, among them all 16,118 register and SRAM clock pins | `make flat-timing`, route-9 and top-route-12 |
+| Static IR drop, slice plus top | at most 3% a rail | VDD 0.362% (slice 0.076% + top 0.287%), VSS 0.353% (slice 0.070% + top 0.283%) | `make ir-total`, both sign-off runs |
+| Outline, slice | at most 1,100,000 um2 | 1,044.48 x 1,047.06 um = 1,093,633 um2 | route-9 |
+| Outline, top | at most 8,720,000 um2 | 4,368.96 x 1,984.50 um = 8,670,201 um2 (2.202:1) | top-route-12 |
+| Standard cells, four slices and top | about 82,000 (first estimate) | 124,042 (4 x 26,990 + 16,082), spare cells included; plan corrected to the measured size, with a table per unit in `doc/plan.rst` | route-9, top-route-12 |
+| Spare cells | 1 to 2% of a level's cells, every register within about 200 um of a group | slice 252 in 14 groups (0.93%), top 306 in 17 groups (1.90%); farthest register 186 um (slice) and 185 um (top) from a group at placement | `make handoff` spare lists, route-9 and top-route-12 |
+| SRAMs | 16 | 16 | route-9, top-route-12 |
 | Pen report latency | at most 20 core cycles | 18 | bench workload, slice sign-off run |
 | Frame drain per channel | at most 35 cycles | 5.7 (57 cycles at 10 channels) | bench workload, slice sign-off run |
 | Coverage | 90% of lines and branches | 99.7% of lines, 97.7% of branches | slice sign-off run; CI |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 75% | slice sign-off run |
-| Slice utilization | 52% at floorplan | 60.1% routed | route-7 |
-| Channels between partitions | at most 40 um | 39.06 to 39.84 um | `make flow-check-routed`, top-route-8 |
-| Scan chains | at most 500 flops | slice 8 core and 1 ADC chain, top 6 core and 1 register chain, all within 500; all 9 and 43 chains shift on the final netlists | `make scan-shift-sim-final`, route-7 and top-route-8 |
-| Reserved Metal5 tracks | no Metal5 shape within spacing | 0 shapes at both levels | routed checks, route-7 and top-route-8 |
-| Clock trunks | Metal4 and Metal5 only | 0 shapes off Metal4 and Metal5 at both levels (137 um and 107 um on Metal2 and Metal3 within 0.6 um of the trunks' own pins) | routed checks, route-7 and top-route-8 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places | `make topmetal2-check`, top-route-8 |
-| Stricter antenna deck on the top | ratio at most 220 | 8 markers on one gate at 200.2, none over 220 | `make antenna-strict`, top-route-8 |
+| Slice utilization | 52% at floorplan | 60.5% routed | route-9 |
+| Channels between partitions | at most 40 um | 39.06 to 39.84 um | `make flow-check-routed`, top-route-12 |
+| Scan chains | at most 500 flops | slice 8 core and 1 ADC chain, top 6 core and 1 register chain, all within 500; all 9 and 43 chains shift on the final netlists | `make scan-shift-sim-final`, route-9 and top-route-12 |
+| Reserved Metal5 tracks | no Metal5 shape within spacing | 0 shapes at both levels | routed checks, route-9 and top-route-12 |
+| Clock trunks | Metal4 and Metal5 only | 0 shapes off Metal4 and Metal5 at both levels | routed checks, route-9 and top-route-12 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places | `make topmetal2-check`, top-route-12 |
+| Stricter antenna deck on the top | ratio at most 220 | **not met**: 6 markers at three delta SRAM clock pins, up to 257.5; the sign-off command's antenna check and the kit's deck pass | `make antenna-strict`, top-route-12 |
+| Hand-off black box against flat timing | never optimistic on a compared arc | no arc optimistic at either corner; the closest setup and hold arcs at +0.000 ns before the 5 ps guard band, -0.005 ns after it on top-route-10 | `make handoff-check`, route-9 and top-route-12 |
 
 Every figure of the table comes from the clean-checkout `make signoff` at
-344bc2f (runs route-7 and top-route-8, record `runs/signoff-clean.rst`),
-unless its row names another run.
+7a79c74 (runs route-9 and top-route-12, record `runs/signoff-clean.rst`),
+unless its row names another run. A ratio is the value over its limit; the
+sign-off command names the pin of least slack, the project's scripts the pin
+of highest ratio.
 
 Only SIGNOFF PASS from the installed `signoff` command counts as signed off.
 The project's own scripts cover what the command does not measure: the scan
 shift through every chain and the four-state reset simulation on the final
-netlists, flat timing across the levels with insertion delay and skew, the
+netlists, flat timing across the levels with insertion delay, skew, and the
+slew, capacitance and fanout of every pin of the flat netlist, the slew of
+every clock tree pin against the constraints' 0.5 ns clock-path limit, the
 floorplan and routed rule checks, TopMetal2 spacing, the IR drop of both
-levels added, and the stricter antenna deck on the top's layout
-(`make antenna-strict`, written at run time from the kit's deck), which also
-finds nets that only a higher metal joins to their driver. The slice's LEF
-gives the antenna areas of its pins, so the command's antenna check on the
-top judges the nets that cross a slice's edge. Each own check has a fault target that must
-fail, and `make signoff` counts it as passing only when it fails.
+levels added, the stricter antenna deck on the top's layout
+(`make antenna-strict`, written at run time from the kit's deck), the
+hand-off check of the black box against flat timing, and the spare cell
+lists. Each own check has a fault target that must fail, and `make signoff`
+counts it as passing only when it fails.
 
-### Closed in this round
+The sign-off command reads the constraints' `set_max_transition
+-clock_path 0.5`, but OpenSTA, which it times with, applies a clock-path
+limit to ideal clocks only, as the flat timing session shows. On the built
+trees the command therefore holds clock pins to the 1.26 ns data limit, and
+the flat timing's clock-slew check is what holds them to 0.5 ns. This was
+read from OpenSTA's behaviour in the project's own sessions, not inside the
+command.
 
-- Top DRC: the 5,120 off-grid metal1_pin markers lay inside the slices' kit
-  SRAMs, in all four slices, because the top's configuration named the slice
-  without its GDS. With the GDS given, the top's DRC leaves the slices' SRAMs
-  to the slice's own run and is clean, and LVS and levels judge the slice
-  (`runs/top-drc-lvs.rst`).
-- Clock trunks on Metal4 and Metal5 at both levels: the trunks are routed on
-  their own before the other nets and held as fixed wires. 0 shapes off the
-  trunk layers, where route-4 had 1,096 (`runs/trunk-layers.rst`).
-- Flat setup inside the slices read 0.36 ns below the slice alone because flat
-  timing read a later revision of the kit's cell views than the flow and the
-  sign-off. Flat and alone now agree (`runs/flat-vs-slice.rst`).
-- The top's tree balances the four slice clock pins by itself, and no ECO
-  buffers a clock net (`runs/top-clock.rst`).
-- The routed ECO of the top repairs setup, slew and capacitance on the
-  extracted routes, and the antenna repair after detailed routing keeps a
-  margin. The stricter antenna deck on the top's layout passes
-  (`runs/antenna-strict.rst`).
-- The slice's LEF carries the antenna areas of its ports, and the command's
-  antenna check on the top now judges the nets into the slices, which it had
-  noted as not checked (`runs/slice-pin-antennas.rst`).
-- The port buffer of `scan_out[1]` drove 304.8 fF against 300 fF in the run
-  at bd7bdb7, where the ECO's own extraction had read it just under the
-  limit. The routed ECO now sizes every output port's smallest buffer up, and
-  the top passes electrical (`runs/signoff-clean.rst`).
-- The plan gives the size as built: 121,879 standard cells, with a table of
-  cells and registers per unit (`doc/plan.rst`, section Size).
-- Hand-off views of both levels with their check (`make handoff`,
-  `runs/handoff-check.rst`), and the release (`runs/release-1.2.rst`).
+### Closed in this round (release 1.3)
+
+- Slice-to-top boundary: the slice's timing views carry the
+  `max_capacitance` of each output's port buffer and the `max_transition` of
+  each input's loads, in the flow and in the hand-off, and every slice output
+  is loaded with the 0.45 pF of the top's longest route (derived in
+  `doc/plan.rst`, section Slice ports). In release 1.2 flat timing found
+  `u_slice3/output220` (`sg13g2_buf_1`) driving 0.388 pF against 0.30 pF;
+  the slice's port buffers are now at least `sg13g2_buf_4`, and flat timing
+  judges every pin's slew, capacitance and fanout (`runs/flat-electrical.rst`,
+  design review R3-1).
+- Transition limits: every mode of both levels sets 1.26 ns on data and
+  0.5 ns on clock paths, derived in `doc/plan.rst` (section Transition
+  limits). Both sign-off runs pass electrical at every corner, and flat
+  timing measures every clock tree pin at each corner and mode.
+- Repair margin: both levels repair slew and capacitance 15% under every
+  limit, last in a routed ECO that reads parasitics extracted as the sign-off
+  extracts them (the same capacitance and resistance on every net compared).
+  Antenna diodes are kept out of the ECO's fanout count, which had split a
+  net needlessly in the first trial (`runs/routed-eco.rst`). The blanket
+  upsizing of output port buffers is gone.
+- Spare cells: both levels carry groups of NAND, NOR, inverter, multiplexer
+  and flip-flop spares, tied low and `dont_touch`, with their derivation in
+  `doc/plan.rst` (section Spare cells) and a list per level in the hand-off.
+  The cell table counts them on a row of their own.
+- Hand-off timing with OCV: late and early Liberty views at each corner
+  carry the 5% derate, and `make handoff-check` fails where the black box,
+  read as `doc/integration.rst` says, is more optimistic than flat timing.
+  Release 1.2's views read `frame_ready` 0.236 ns optimistic; in top-route-12 no compared arc is
+  (`runs/handoff-check.rst`).
+- Skew: the delta SRAMs' clock branches came out up to 0.2 ns after the top's
+  latest register in the first clean run (0.835 ns over all sinks). The top's
+  tree now takes buffers out of those branches, allowing for the estimate's
+  error (`runs/sram-clock-balance.rst`).
 
 ### Open items and known weaknesses
 
-- The top's electrical margins at the slow corner are thin in top-route-8:
-  the input buffer `input283` drives 296.8 fF against 300 fF, and the gate
-  pin of the clock gate `u_centroid/g_hold[3]` sees a slew of 2.487 ns
-  against 2.507 ns. The ECO repairs to its own extraction, which read
-  `scan_out[1]`'s buffer just under 300 fF in top-route-6 where the sign-off
-  read 304.8 fF, so a rebuild can cross these limits.
+- The stricter antenna deck on the top's GDS (`make antenna-strict`) fails
+  in top-route-12: 6 markers at three delta SRAM clock pins (around
+  (442, 1303), (1246, 1299) and (2841, 1290) um), ratio up to 257.5 against
+  the 220 that it allows. The SRAM clock balance takes out the buffer at
+  each SRAM's clock pin, so the pin now hangs on a long trunk net with no
+  diode near it. The sign-off command's antenna check and the kit's deck
+  pass. Keeping the buffer at the pin and taking out the ones above it
+  would cure this, and was not built into a clean run in this round
+  (`runs/sram-clock-balance.rst`).
+- Skew over all sinks is 0.657 ns against 0.7 ns. The SRAM clock
+  balance allows for an estimate error of 0.25 ns read from one run, not
+  derived, and the top's own register spread was not tightened.
+- The slice's hand-off views are written with the slews that this top gives
+  at the slice pins, so they hold for the slice inside this top only.
 - The placed slice abstract that CI's top placement reads has no antenna
-  areas; only the routed slice's LEF has them.
-- Skew across partitions is 0.625 ns against 0.7 ns. The slice clock pins are
-  balanced within 0.169 ns; the rest is the spread of the top's own sinks,
-  which was not tightened. The balance step works on estimated parasitics and
-  was 0.13 ns off the extracted routes (`runs/top-clock.rst`).
+  areas and no boundary limits; only the routed slice's views have them.
 - Flow and sign-off time the cells with the flow platform's cell views. The
   kit's later revision gives pin capacitance ranges whose upper ends cost the
   slices' worst path 0.36 ns; which revision holds was not settled
   (`runs/flat-vs-slice.rst`).
 - The trunk rule's check reads wire segments and vias, not the router's
   min-area patches, which can reach 0.57 um from a via at a trunk pin.
-- The hand-off Liberty carries no on-chip variation derate, so the top as a
-  black box reads up to 0.24 ns of setup better than flat timing on a long
-  input path (`runs/handoff-check.rst`). A chip router that applies the
-  wide-metal spacing to the LEF's obstruction would not use the reserved
-  tracks; that was not tried.
+- A chip router that applies the wide-metal spacing to the hand-off LEF's
+  obstruction would not use the reserved tracks; that was not tried.
 - The top's sign-off power counts each slice with its own run's power under
   the same workload, from activity without cell delays, so glitch power is
   left out.
@@ -144,11 +167,10 @@ fail, and `make signoff` counts it as passing only when it fails.
 
 The sign-off power figure comes from the bench's sustained workload
 (`+test=workload`), simulated on the RTL in the functional mode and annotated
-at the typical corner. At the top, 100% of the 46,191 pins that the command
-reads were annotated by that simulation. The top's figure (75.8 mW)
-counts each of the four slices with the power of the slice's own run under the
-same workload (15.36 mW), since the slices' timing views carry no power.
-The activity comes from a simulation without cell delays, so glitch power is
+at the typical corner. The top's figure (76.47 mW) counts each of the
+four slices with the power of the slice's own run under the same workload
+(15.51 mW, route-9), since the slices' timing views carry no power. The
+activity comes from a simulation without cell delays, so glitch power is
 left out.
 
 ## Hand-off
@@ -156,13 +178,14 @@ left out.
 `make handoff` writes `build/handoff/tfe_top/` and `build/handoff/tfe_slice/`
 from the routed databases: GDS, a LEF abstract with pins, supply pins,
 antenna areas and obstructions that leave the reserved Metal5 tracks and the
-keep-out open, Liberty at the slow, typical and fast corners (each written in
-a session of its own), the netlist with and without supplies and fill, SPEF
-at each corner, a stand-alone SDC of each mode, a manifest with the source and
-hash of every file, and `build/handoff/rule-compliance.txt`. `make
-handoff-check` reads the views back and times the top as a black box against
-flat timing. Nothing from `build/` is committed. `doc/integration.rst`
-describes the hand-off for the chip.
+keep-out open, late and early Liberty views at the slow, typical and fast
+corners with the 5% on-chip variation and the pins' boundary limits, the
+netlist with and without supplies and fill, SPEF at each corner, a
+stand-alone SDC of each mode, the list of spare cells, a manifest with the
+source and hash of every file, and `build/handoff/rule-compliance.txt`.
+`make handoff-check` reads the views back and times the top as a black box
+against flat timing. Nothing from `build/` is committed.
+`doc/integration.rst` describes the hand-off for the chip.
 
 ## Building
 
@@ -176,10 +199,10 @@ want results outside the checkout.
 | Command | What it does |
 |---|---|
 | `make test` | The CI run: lock, model self-test, bench, coverage and mutants through `signoff`, the slice through placement with its constraint gate, the top placed on the slice's placed views, the floorplan check, the early sign-off checks of both levels, the scan shift and reset simulations, and each own check on a bad input |
-| `make signoff` | Both levels from a clean checkout to GDS with their routed checks, the whole sign-off run of each level (recorded in `runs/signoff.csv`), flat timing, the floorplan, TopMetal2, IR and stricter antenna checks, the scan shift and reset simulations on the final netlists, the hand-off with its check, and every own check on a bad input. It took 5,894 s (1 h 38 min) at 344bc2f on this machine. |
-| `make slice-views`, `make top-final` | The flow of each level to GDS (the slice with its timing views) |
+| `make signoff` | Both levels from a clean checkout to GDS with their routed checks, the whole sign-off run of each level (recorded in `runs/signoff.csv`), flat timing with its electrical and clock-slew checks, the floorplan, TopMetal2, IR and stricter antenna checks, the scan shift and reset simulations on the final netlists, the hand-off with its check and spare lists, and every own check on a bad input. It took 7,138 s (1 h 59 min) at 7a79c74 on this machine. |
+| `make slice-views`, `make top-final` | The flow of each level to GDS, with its routed ECO (the slice with its timing views) |
 | `make slice-checks top-checks` | Routed timing with extracted parasitics, one session for each corner and mode, and the routed rule checks (trunk layers, reserved tracks, padding, route and antenna violations) |
-| `make flat-timing` | Flat timing of the whole block with insertion delay and skew across partitions |
+| `make flat-timing` | Flat timing of the whole block with insertion delay, skew across partitions, and the slew, capacitance and fanout of every pin and the slew of every clock tree pin |
 | `make topmetal2-check ir-total antenna-strict` | TopMetal2 spacing, the IR drop of slice and top added per rail, and the stricter antenna deck on the top's GDS |
 | `make scan-shift-sim-final reset-sim-final` | Scan shift through every chain and the four-state reset simulation on the final netlists |
 | `make handoff handoff-check` | The hand-off views and their check |
