@@ -427,6 +427,31 @@ handoff-check`` on the databases of top-route-10 then passed:
    handoff-check: PASS optimism: 12 arcs, none more optimistic than flat after the budget reference, the closest setup register -> pen_valid at -0.005 ns
    handoff-check: PASS optimism: 12 arcs, none more optimistic than flat after the budget reference, the closest hold register -> reg_ack at -0.004 ns
 
+Release 1.3
+-----------
+
+In the clean-checkout ``make signoff`` at 7a79c74 (route-9, top-route-12)
+the check passed before the guard band, with the closest arcs at +0.000 ns.
+Run again on the same databases at 026d016, with the guard band:
+
+.. code-block:: text
+
+   handoff-check: PASS optimism: 12 arcs, none more optimistic than flat after the budget reference, the closest hold register -> pen_data[58] at -0.005 ns
+   handoff-check: PASS optimism: 12 arcs, none more optimistic than flat after the budget reference, the closest setup frame_ready -> register at -0.005 ns
+   PASS handoff-check: the views were read and timed at both corners, no compared arc of the black box is more optimistic than flat, the abstracts match their routed databases, and the hand-off SDCs stand alone
+
+The budget reference now moves one arc far. At the fast corner the black box
+gives ``frame_ready`` a hold slack of -0.249 ns against flat timing's
++0.181 ns, and the budget reference accounts for -0.425 ns of the
+difference. The hand-off SDC keeps the reference registers that the
+project's SDC picks at the slow corner, which at the fast corner put this
+input's hold budget 0.425 ns away from the project's. Why it moved so far
+from release 1.2 (black box +0.181 ns, flat +0.150 ns there) was not traced.
+An integrator who reads the hand-off SDC at the fast corner sees
+that hold miss at the block's ``frame_ready`` pin, which the project's own
+constraints do not have. This was found in the release run and is not
+mended.
+
 Not checked
 -----------
 

@@ -38,7 +38,7 @@ ran the sign-off command on each and the project's own checks:
 
 Both levels are signed off by that run, and one own check, the stricter
 antenna deck, is not met (Open items). `signoff run --release` on its
-databases gives SIGNOFF PASS on the slice (30 checks); the top's release run is recorded in the release notes (`runs/release-1.3.rst`).
+databases gives SIGNOFF PASS at both levels, 30 checks on the slice and 31 on the top (`runs/release-1.3.rst`).
 `signoff/pending` is empty. Release 1.2 (commit 2f9a6c1, runs route-7 and
 top-route-8) stays the record of what was handed off before.
 
@@ -147,6 +147,13 @@ command.
 - Skew over all sinks is 0.657 ns against 0.7 ns. The SRAM clock
   balance allows for an estimate error of 0.25 ns read from one run, not
   derived, and the top's own register spread was not tightened.
+- The hand-off SDC keeps the reference registers of the slow corner. Read
+  with it at the fast corner, the black box gives `frame_ready` a hold slack
+  of -0.249 ns, where flat timing under the project's constraints gives
+  +0.181 ns; the budget reference accounts for -0.425 ns of that
+  (`runs/handoff-check.rst`). The check compares after that difference and
+  passes, but an integrator reading the hand-off SDC at the fast corner sees
+  the miss.
 - The slice's hand-off views are written with the slews that this top gives
   at the slice pins, so they hold for the slice inside this top only.
 - The placed slice abstract that CI's top placement reads has no antenna
