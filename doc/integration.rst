@@ -16,9 +16,10 @@ Both levels were built from a clean checkout at commit |top_commit| by one
 project's own checks and the hand-off. The block is signed off by that run.
 The sign-off command ends in SIGNOFF PASS on both levels, with
 |slice_signoff_passed| checks passed on the slice (|slice_run|) and
-|top_signoff_passed| on the top (|top_run|). The project's own checks all
-pass, and each fails on its bad input as it must. After routing the block
-holds |cells_total| standard cells, |cells_split| in the four slices and the
+|top_signoff_passed| on the top (|top_run|). The project's own checks pass,
+except the stricter antenna deck on the top's GDS (see Open items and
+estimates), and each fails on its bad input as it must. After routing the
+block holds |cells_total| standard cells, |cells_split| in the four slices and the
 top.
 
 Every measured figure in these notes names the run it comes from, with the
@@ -117,8 +118,9 @@ The views described here come from |slice_run| (database of
 |slice_odb_date|) and |top_run| (database of |top_odb_date|). They were
 written again after the sign-off run, from the same databases, by
 ``make handoff`` at commit |handoff_commit|, and ``make handoff-check``
-passes on them. That commit differs from the sign-off commit only in
-documents, the generator of the cell table and the run records, among them
+passes on them. Against the sign-off commit, that commit adds the views'
+guard band of 5 ps (see Timing views), and otherwise changes only documents,
+the generator of the cell table and the run records, among them
 ``runs/signoff.csv``, where the sign-off runs record their figures. Neither
 the flow nor the hand-off reads these files. Each ``MANIFEST.txt`` records
 the tree as |handoff_dirty|. Check the hashes in the manifest before you take
@@ -154,9 +156,10 @@ shortest paths (hold) of the same corner, for example in OpenSTA:
    read_liberty -max tfe_top_slow_late.lib
    read_liberty -min tfe_top_slow_early.lib
 
-The two views have the same pins, setup and hold arcs and clock tree paths.
-They differ in the clock-to-output arcs, which give the latest arrival at
-each output in the late view and the earliest in the early view. These
+The two views have the same pins, arcs and clock tree paths. They differ in
+the clock-to-output arcs, which give the latest arrival at each output in
+the late view and the earliest in the early view, and by the guard band in
+the setup and hold constraints. These
 views replace ``tfe_top_slow.lib``, ``tfe_top_typ.lib`` and
 ``tfe_top_fast.lib`` of earlier hand-offs, which carried no on-chip
 variation and read the block's long input paths optimistic against flat
@@ -561,7 +564,7 @@ sink.
      - fast
      - Run
    * - ``core_clk``
-     - latest sink of the whole block (the clock pin of ``u_delta3``)
+     - latest sink of the whole block (a register of ``u_regs`` in the top)
      - |ins_core_flat_slow|
      - not reported
      - |ins_core_flat_fast|
@@ -656,7 +659,10 @@ The plan limits the core clock insertion to 5.1 ns at the slow corner. No run
 reports the ``adc_clk`` insertion from the top's port to the FIFO flops in
 one figure. The Liberty's clock tree paths come from OpenSTA's timing model
 and cover a different set of sinks from the flow's clock reports, so the
-two do not agree exactly.
+two do not agree exactly. Note that the fast views give ``core_clk`` a
+maximum rise path below the minimum one (the fall values are
+|lib_core_fast_fall| ns). Take the fast corner's core clock insertion
+from the flow's figures above. The cause has not been examined.
 
 Skew
 ~~~~
@@ -675,9 +681,11 @@ port as a sink that lies the mean arrival deeper than the pin. The top has no
 
 Inside the block, the top's clock tree takes each slice's clock pin as a
 sink with the slice's own insertion delay, so that it reaches the pin early
-by that delay, and it balances the four slice clock pins itself. No cell of
-the routed ECO stands on a clock net. The plan allows 0.7 ns of core clock
-skew across partitions at the slow corner. The clock trunks of both levels,
+by that delay, and it balances the four slice clock pins itself. It then
+takes buffers out of the delta SRAMs' own clock branches, so the latest
+sink of the block is a register of the top and not an SRAM clock pin. No
+cell of the routed ECO stands on a clock net. The plan allows 0.7 ns of
+core clock skew across partitions at the slow corner. The clock trunks of both levels,
 from the root of each tree to its last buffer level before the flops, run on
 Metal4 and Metal5, with Metal2 and Metal3 only within 0.6 um of their own
 pins: |trunk_slice| in the slice (|slice_run|) and |trunk_top| in the top
@@ -981,8 +989,8 @@ Open items and estimates
 
 Both levels repair slew and capacitance to 15% under every limit, last in
 a routed ECO that reads parasitics extracted as the sign-off extracts them.
-The top's most loaded pin at the slow corner in its sign-off run is
-|top_worst_cap| (|top_run|), and the slice's |slice_worst_cap|
+At the slow corner the sign-off runs name as the pin nearest its capacitance limit
+|top_worst_cap| in the top (|top_run|) and |slice_worst_cap| in the slice
 (|slice_run|). The slice's LEF gives the antenna areas of its pins, so the antenna check of the
 sign-off command on the top judges the nets that end at the slice pins. It
 passes with no net or pin violation. The items below remain open after the
@@ -999,13 +1007,14 @@ sign-off run at commit |top_commit|.
      - |spread_core_flat_slow| ns at the slow corner against 0.7 ns
        (|flat_run|)
      - The slice clock pins lie within |spread_slice_pins_flat_slow| ns, and
-       the rest is the spread of the top's own sinks, which was not
-       tightened. The top's balance of the slice pins works on estimated
-       parasitics, which gave a spread of |slice_pins_estimated| ns.
+       the rest is the spread of the top's own sinks. The top's registers
+       were not balanced further. The top's balance of the slice pins works
+       on estimated parasitics, which gave a spread of |slice_pins_estimated| ns.
    * - Revision of the cell views
      - The slice's worst setup path has a slack of |slice_setup| in
-       |slice_run|. The kit's later revision of the standard-cell views
-       costs that path about 0.36 ns (route-4).
+       |slice_run|. In route-4 the kit's later revision of the
+       standard-cell views cost the slice's worst path about 0.36 ns, more
+       than this slack. It was not measured again on |slice_run|.
      - The flow, the sign-off and flat timing read the platform's cell
        views. Which revision holds is not settled (run record Flat timing
        against the slice timed alone).
@@ -1019,12 +1028,17 @@ sign-off run at commit |top_commit|.
      - The trunk rule's check reads wire segments and vias, not the router's
        min-area patches, which can reach 0.57 um from a via at a trunk pin.
    * - Antenna ratio, stricter deck on the top's GDS
-     - |antenna_strict_markers| markers on one gate of the top's own logic
-       at a ratio of |antenna_strict_ratio|, none over 220 (|top_run|)
+     - Not met. |antenna_strict_markers| markers over 220, up to a ratio of
+       |antenna_strict_ratio|, on two gates each inside ``u_delta0``,
+       ``u_delta2`` and ``u_delta3`` beside the SRAM's clock pin
+       (|top_run|)
      - The check allows 220 against the kit's 200. It is kept as the
        project's own check on the top's GDS, because the kit's deck passes a
-       net that only a higher metal joins to its driver. It finds no marker
-       at the slice pins.
+       net that only a higher metal joins to its driver. The marked nets
+       carry no diode. They are clock branches of the delta SRAMs, which
+       the top's tree thinned, and the sign-off command's antenna check
+       passes them. The check finds no marker at the slice
+       pins.
    * - Power
      - |power_top| for the whole block, each slice at |power_slice|
        (|top_run| and |slice_run|)
@@ -1040,11 +1054,11 @@ sign-off run at commit |top_commit|.
    from.
 
 .. Runs, from the runs table and the progress log of make signoff
-.. |top_run| replace:: top-route-8
-.. |slice_run| replace:: route-7
-.. |top_commit| replace:: 344bc2f
-.. |slice_signoff_commit| replace:: 344bc2f
-.. |flat_run| replace:: flat timing of route-7 and top-route-8
+.. |top_run| replace:: top-route-12
+.. |slice_run| replace:: route-9
+.. |top_commit| replace:: 7a79c74
+.. |slice_signoff_commit| replace:: 7a79c74
+.. |flat_run| replace:: flat timing of route-9 and top-route-12
 
 .. Verdicts, the checks of build/signoff/tfe_slice/report.json and
    build/signoff/tfe_top/report.json
@@ -1053,15 +1067,15 @@ sign-off run at commit |top_commit|.
 
 .. Hand-off, build/handoff/tfe_slice/MANIFEST.txt, build/handoff/tfe_top/MANIFEST.txt
    and build/handoff/work/tfe_top/handoff_abstract.log
-.. |slice_odb_date| replace:: 2026-12-26 05:25 UTC
-.. |top_odb_date| replace:: 2026-12-26 05:52 UTC
-.. |handoff_commit| replace:: 6583403
+.. |slice_odb_date| replace:: 2026-12-26 13:42 UTC
+.. |top_odb_date| replace:: 2026-12-26 14:11 UTC
+.. |handoff_commit| replace:: 026d016
 .. |handoff_dirty| replace:: clean
-.. |top_v_instances| replace:: 15,335
-.. |top_pg_instances| replace:: 218,818
+.. |top_v_instances| replace:: 16,090
+.. |top_pg_instances| replace:: 219,689
 .. |top_signal_pins| replace:: 480
 .. |top_gate_pins| replace:: 298
-.. |top_diff_pins| replace:: 210
+.. |top_diff_pins| replace:: 211
 
 .. Outline, build/signoff/tfe_top/report.json (die_*, core_*),
    build/signoff/tfe_slice/report.json (die_*), and the top's
@@ -1119,10 +1133,10 @@ sign-off run at commit |top_commit|.
    build/handoff/rule-compliance.txt
 .. |top_reserved_tracks| replace:: 1,182
 .. |top_reserved_span| replace:: 0.21 and 1,984.29
-.. |top_metal5_shapes| replace:: 41,672
+.. |top_metal5_shapes| replace:: 43,421
 .. |slice_reserved_tracks| replace:: 624
 .. |slice_reserved_span| replace:: 0.21 and 1,046.85
-.. |slice_metal5_shapes| replace:: 15,991
+.. |slice_metal5_shapes| replace:: 16,250
 
 .. Supply pins, the top's 6_final.odb, and the feed points of
    signoff/tfe_top.toml and signoff/tfe_slice.toml
@@ -1137,73 +1151,75 @@ sign-off run at commit |top_commit|.
 .. IR drop and power, build/signoff/tfe_slice/report.json and
    build/signoff/tfe_top/report.json (checks ir and power), and
    build/logs/signoff-ir-total.log
-.. |ir_slice_vdd| replace:: 0.05458% (0.655 mV)
-.. |ir_slice_vss| replace:: 0.06325% (0.759 mV)
-.. |ir_top_vdd| replace:: 0.284% (3.41 mV)
-.. |ir_top_vss| replace:: 0.280% (3.36 mV)
+.. |ir_slice_vdd| replace:: 0.0755% (0.906 mV)
+.. |ir_slice_vss| replace:: 0.06967% (0.836 mV)
+.. |ir_top_vdd| replace:: 0.287% (3.44 mV)
+.. |ir_top_vss| replace:: 0.283% (3.40 mV)
 .. |ir_top_vdd_at| replace:: ``u_slice1`` at (1,651.80, 599.34)
 .. |ir_top_vss_at| replace:: ``u_slice2`` at (2,710.92, 599.10)
-.. |ir_total_vdd| replace:: 0.338% (4.07 mV)
-.. |ir_total_vss| replace:: 0.343% (4.12 mV)
-.. |power_top| replace:: 75.79 mW
-.. |power_slice| replace:: 15.36 mW
+.. |ir_total_vdd| replace:: 0.362% (4.35 mV)
+.. |ir_total_vss| replace:: 0.353% (4.24 mV)
+.. |power_top| replace:: 76.47 mW
+.. |power_slice| replace:: 15.51 mW
 
 .. Clocks, build/flat/summary.txt, the 6_timing_*.log of each level's flow,
    the report.json of each level (clock_arrival_*, check clocks) and the
-   clock pins of the hand-off Liberty views (rise values)
-.. |ins_core_flat_slow| replace:: 3.511
-.. |ins_core_flat_fast| replace:: 1.573
-.. |ins_core_top_slow| replace:: 3.511
-.. |ins_core_top_fast| replace:: 1.573
-.. |mean_core_slow| replace:: 3.050
-.. |mean_core_typ| replace:: 1.957
-.. |mean_core_fast| replace:: 1.367
-.. |lib_core_slow| replace:: 2.550 to 3.145
-.. |lib_core_typ| replace:: 1.657 to 2.031
-.. |lib_core_fast| replace:: 1.169 to 1.438
+   clock pins of the hand-off's late Liberty views (rise values, and the
+   fall values of core_clk in the fast view)
+.. |ins_core_flat_slow| replace:: 3.517
+.. |ins_core_flat_fast| replace:: 1.568
+.. |ins_core_top_slow| replace:: 3.517
+.. |ins_core_top_fast| replace:: 1.568
+.. |mean_core_slow| replace:: 3.147
+.. |mean_core_typ| replace:: 2.020
+.. |mean_core_fast| replace:: 1.413
+.. |lib_core_slow| replace:: 2.467 to 3.383
+.. |lib_core_typ| replace:: 1.586 to 2.168
+.. |lib_core_fast| replace:: 1.108 and 0.719
+.. |lib_core_fast_fall| replace:: 1.140 and 1.589
 .. |reg_clk_sinks| replace:: 93
-.. |ins_reg_slow| replace:: 0.501 to 0.508
-.. |ins_reg_fast| replace:: 0.217 to 0.222
-.. |mean_reg_slow| replace:: 0.481
-.. |mean_reg_typ| replace:: 0.307
-.. |mean_reg_fast| replace:: 0.209
-.. |lib_reg_slow| replace:: 0.359 to 0.365
-.. |lib_reg_typ| replace:: 0.238 to 0.243
-.. |lib_reg_fast| replace:: 0.171 to 0.176
-.. |ins_adc_top_slow| replace:: 0.989 to 1.100
-.. |ins_adc_top_fast| replace:: 0.434 to 0.506
-.. |lib_adc_slow| replace:: 0.796 to 0.902
-.. |lib_adc_typ| replace:: 0.519 to 0.602
-.. |lib_adc_fast| replace:: 0.371 to 0.439
-.. |ins_core_slice_slow| replace:: 1.674 to 1.919
-.. |ins_core_slice_fast| replace:: 0.741 to 0.844
-.. |mean_slice_core_slow| replace:: 1.693
-.. |mean_slice_core_typ| replace:: 1.090
-.. |mean_slice_core_fast| replace:: 0.753
+.. |ins_reg_slow| replace:: 0.508 to 0.520
+.. |ins_reg_fast| replace:: 0.219 to 0.229
+.. |mean_reg_slow| replace:: 0.488
+.. |mean_reg_typ| replace:: 0.312
+.. |mean_reg_fast| replace:: 0.212
+.. |lib_reg_slow| replace:: 0.392 to 0.446
+.. |lib_reg_typ| replace:: 0.252 to 0.289
+.. |lib_reg_fast| replace:: 0.173 to 0.201
+.. |ins_adc_top_slow| replace:: 0.988 to 1.086
+.. |ins_adc_top_fast| replace:: 0.434 to 0.499
+.. |lib_adc_slow| replace:: 0.809 to 0.993
+.. |lib_adc_typ| replace:: 0.519 to 0.652
+.. |lib_adc_fast| replace:: 0.362 to 0.464
+.. |ins_core_slice_slow| replace:: 1.673 to 1.883
+.. |ins_core_slice_fast| replace:: 0.745 to 0.839
+.. |mean_slice_core_slow| replace:: 1.688
+.. |mean_slice_core_typ| replace:: 1.087
+.. |mean_slice_core_fast| replace:: 0.751
 .. |adc_clk_sinks| replace:: 422
-.. |ins_adc_slice_slow| replace:: 0.741 to 0.774
-.. |ins_adc_slice_fast| replace:: 0.326 to 0.342
-.. |mean_slice_adc_slow| replace:: 0.724
-.. |mean_slice_adc_typ| replace:: 0.464
-.. |mean_slice_adc_fast| replace:: 0.319
-.. |spread_core_flat_slow| replace:: 0.625
-.. |spread_core_flat_fast| replace:: 0.283
-.. |spread_slice_pins_flat_slow| replace:: 0.169
-.. |spread_slice_pins_flat_fast| replace:: 0.073
-.. |port_skew_core_slow| replace:: 0.108
+.. |ins_adc_slice_slow| replace:: 0.668 to 0.698
+.. |ins_adc_slice_fast| replace:: 0.285 to 0.309
+.. |mean_slice_adc_slow| replace:: 0.653
+.. |mean_slice_adc_typ| replace:: 0.417
+.. |mean_slice_adc_fast| replace:: 0.285
+.. |spread_core_flat_slow| replace:: 0.657
+.. |spread_core_flat_fast| replace:: 0.292
+.. |spread_slice_pins_flat_slow| replace:: 0.063
+.. |spread_slice_pins_flat_fast| replace:: 0.046
+.. |port_skew_core_slow| replace:: 0.081
 .. |port_skew_core_fast| replace:: 0.046
-.. |port_skew_core_shift_slow| replace:: 0.129
-.. |port_skew_core_shift_fast| replace:: 0.067
-.. |port_skew_reg_slow| replace:: 0.004
-.. |port_skew_reg_fast| replace:: 0.003
-.. |skew_core_slice_slow| replace:: 0.245
-.. |skew_core_slice_fast| replace:: 0.103
-.. |skew_reg_slow| replace:: 0.007
-.. |skew_reg_fast| replace:: 0.005
-.. |skew_adc_pins_slow| replace:: 0.111
-.. |skew_adc_pins_fast| replace:: 0.072
-.. |skew_adc_slice_slow| replace:: 0.033
-.. |skew_adc_slice_fast| replace:: 0.016
+.. |port_skew_core_shift_slow| replace:: 0.272
+.. |port_skew_core_shift_fast| replace:: 0.126
+.. |port_skew_reg_slow| replace:: 0.007
+.. |port_skew_reg_fast| replace:: 0.006
+.. |skew_core_slice_slow| replace:: 0.210
+.. |skew_core_slice_fast| replace:: 0.093
+.. |skew_reg_slow| replace:: 0.013
+.. |skew_reg_fast| replace:: 0.009
+.. |skew_adc_pins_slow| replace:: 0.098
+.. |skew_adc_pins_fast| replace:: 0.065
+.. |skew_adc_slice_slow| replace:: 0.031
+.. |skew_adc_slice_fast| replace:: 0.024
 
 .. Scan chains, the 3_3_place_gp.log of each level (Scan lines) and
    build/logs/signoff-scan-shift-sim-final.log
@@ -1216,25 +1232,25 @@ sign-off run at commit |top_commit|.
 
 .. Trunks and cells, the 6_checks.log of each level (Clock wire, trunk nets)
    and placed_cells of both report.json
-.. |trunk_slice| replace:: 6 um on Metal2 and 131 um on Metal3 of 62.7 mm
-.. |trunk_top| replace:: 12 um on Metal2 and 96 um on Metal3 of 60.0 mm
-.. |cells_total| replace:: 121,879
-.. |cells_split| replace:: 4 x 26,638 + 15,327
+.. |trunk_slice| replace:: 7 um on Metal2 and 189 um on Metal3 of 63.1 mm
+.. |trunk_top| replace:: 15 um on Metal2 and 104 um on Metal3 of 57.8 mm
+.. |cells_total| replace:: 124,042
+.. |cells_split| replace:: 4 x 26,990 + 16,082
 
 .. Open items, build/signoff/tfe_top/report.json and
-   build/signoff/tfe_slice/report.json (check electrical, the pin of the
-   highest ratio of the slow corner, and setup_slack_ns), the top's
+   build/signoff/tfe_slice/report.json (check electrical, the capacitance
+   item of the slow corner in func, and setup_slack_ns), the top's
    4_1_cts.log (Slice balance) and build/logs/signoff-antenna-strict.log
-.. |top_worst_cap| replace:: 296.8 fF
-.. |slice_worst_cap| replace:: 29.86 fF
-.. |slice_pins_estimated| replace:: 0.042
-.. |slice_setup| replace:: +0.415 ns
-.. |antenna_strict_markers| replace:: 8
-.. |antenna_strict_ratio| replace:: 200.2
+.. |top_worst_cap| replace:: 32.48 fF against 64 fF at ``u_delta1/u_macro/A_DOUT[31]``
+.. |slice_worst_cap| replace:: 45.16 fF against 64 fF at ``u_node_odd/u_macro/A_DOUT[9]``
+.. |slice_pins_estimated| replace:: 0.043
+.. |slice_setup| replace:: +0.263 ns
+.. |antenna_strict_markers| replace:: 30
+.. |antenna_strict_ratio| replace:: 257.5
 
 .. Spare cells, build/handoff/tfe_slice/tfe_slice_spares.txt and
    build/handoff/tfe_top/tfe_top_spares.txt
 .. |slice_spare_groups| replace:: 14
 .. |slice_spare_cells| replace:: 252
-.. |top_spare_groups| replace:: 19
-.. |top_spare_cells| replace:: 342
+.. |top_spare_groups| replace:: 17
+.. |top_spare_cells| replace:: 306

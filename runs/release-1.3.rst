@@ -85,3 +85,6 @@ Not run or not met
   budget 0.425 ns tighter than the project's own constraints at the fast
   corner, under which flat timing gives +0.181 ns. The check compares the
   two after that difference, so it passes.
+- In the top's fast views the largest rising clock tree path of
+  ``core_clk`` reads 0.719 ns, below the smallest, 1.108 ns. The slow and
+  typical views and the slice's are ordered. The cause was not traced.

@@ -154,6 +154,12 @@ command.
   (`runs/handoff-check.rst`). The check compares after that difference and
   passes, but an integrator reading the hand-off SDC at the fast corner sees
   the miss.
+- In the top's fast hand-off views (`tfe_top_fast_late.lib` and
+  `tfe_top_fast_early.lib`) the largest rising clock tree path of
+  `core_clk` reads 0.719 ns, below its smallest (1.108 ns), where the slow
+  and typical views and the slice's views are ordered; flat timing gives
+  1.568 ns at the fast corner. The cause was not traced, and an integrator
+  should not balance to that value.
 - The slice's hand-off views are written with the slews that this top gives
   at the slice pins, so they hold for the slice inside this top only.
 - The placed slice abstract that CI's top placement reads has no antenna
