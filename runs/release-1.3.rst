@@ -78,7 +78,7 @@ Not run or not met
   ``make pictures`` after the hand-off.
 - The stricter antenna deck on the top's GDS fails at three delta SRAM clock
   pins, 6 markers up to a ratio of 257.5 (``runs/sram-clock-balance.rst``).
-  The sign-off command's antenna check and the kit's deck pass.
+  The sign-off command's antenna check passes.
 - Read with the hand-off SDC at the fast corner, the black box gives
   ``frame_ready`` a hold slack of -0.249 ns. The hand-off SDC keeps the
   reference registers of the slow corner, which makes that input's hold

@@ -114,9 +114,23 @@ The six markers are two gates each at three places, around (442, 1303),
 ``u_delta2`` and ``u_delta3``. The balance took out the buffer right at
 each of these pins, so the pin now hangs on the long net of a trunk buffer
 with no diode near it, and that net's fixed trunk wires leave the routed
-ECO no way to add one. The sign-off command's antenna check and the kit's
-own deck pass, since the kit's deck counts a diode that only a higher metal
-joins. The step should keep the buffer at the SRAM's pin and take out the
-ones above it, whose nets join one buffer to the next. A trial of that
-change from top-route-10's placement was started after the clean run; its
-result is not part of release 1.3.
+ECO no way to add one. The sign-off command's antenna check passes, and
+whether the kit's own deck flags these gates was not checked.
+
+A trial after the clean run (top-route-13, from top-route-10's placement)
+kept the buffer at each SRAM's pin and took out the ones above it, whose
+nets join one buffer to the next. The branch of ``u_delta0`` has no such
+chain above its last buffer, and the others gave up one or two buffers:
+
+.. code-block:: text
+
+   SRAM balance: u_delta2/u_macro/A_CLK 3.431 ns, now 3.332 ns, latest register 3.448 ns (slow, estimated)
+   SRAM balance: 4 buffers taken out: u_delta1/delaybuf_5_core_clk, u_delta2/delaybuf_66_core_clk, u_delta3/delaybuf_22_core_clk, u_delta3/delaybuf_21_core_clk
+   FAIL skew: core_clk spread 0.769 ns over all partitions, limit 0.7 ns
+
+``u_delta2`` then came out at 3.615 ns, so the skew target is missed again.
+Its stricter antenna deck still failed, with 2 of 28 markers over 220 (up
+to 234.5, against 257.5 in top-route-12), again at the clock pins of three
+SRAMs. In top-route-10, without the balance, the deck had passed. The two targets are not met together in this round. A fix
+would need room in the SRAM branches above their last buffer, or a diode
+beside each SRAM clock pin placed before the trunks are routed.

@@ -56,7 +56,7 @@ top-route-8) stays the record of what was handed off before.
 | Outline, slice | at most 1,100,000 um2 | 1,044.48 x 1,047.06 um = 1,093,633 um2 | route-9 |
 | Outline, top | at most 8,720,000 um2 | 4,368.96 x 1,984.50 um = 8,670,201 um2 (2.202:1) | top-route-12 |
 | Standard cells, four slices and top | about 82,000 (first estimate) | 124,042 (4 x 26,990 + 16,082), spare cells included; plan corrected to the measured size, with a table per unit in `doc/plan.rst` | route-9, top-route-12 |
-| Spare cells | 1 to 2% of a level's cells, every register within about 200 um of a group | slice 252 in 14 groups (0.93%), top 306 in 17 groups (1.90%); farthest register 186 um (slice) and 185 um (top) from a group at placement | `make handoff` spare lists, route-9 and top-route-12 |
+| Spare cells | 1 to 2% of a level's cells, every register within about 200 um of a group | slice 252 in 14 groups (0.93%), top 306 in 17 groups (1.90%); farthest register 186.2 um (slice) and 193.7 um (top) from a group's centre | `make handoff` spare lists, route-9 and top-route-12 |
 | SRAMs | 16 | 16 | route-9, top-route-12 |
 | Pen report latency | at most 20 core cycles | 18 | bench workload, slice sign-off run |
 | Frame drain per channel | at most 35 cycles | 5.7 (57 cycles at 10 channels) | bench workload, slice sign-off run |
@@ -68,8 +68,8 @@ top-route-8) stays the record of what was handed off before.
 | Reserved Metal5 tracks | no Metal5 shape within spacing | 0 shapes at both levels | routed checks, route-9 and top-route-12 |
 | Clock trunks | Metal4 and Metal5 only | 0 shapes off Metal4 and Metal5 at both levels | routed checks, route-9 and top-route-12 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places | `make topmetal2-check`, top-route-12 |
-| Stricter antenna deck on the top | ratio at most 220 | **not met**: 6 markers at three delta SRAM clock pins, up to 257.5; the sign-off command's antenna check and the kit's deck pass | `make antenna-strict`, top-route-12 |
-| Hand-off black box against flat timing | never optimistic on a compared arc | no arc optimistic at either corner; the closest setup and hold arcs at +0.000 ns before the 5 ps guard band, -0.005 ns after it on top-route-10 | `make handoff-check`, route-9 and top-route-12 |
+| Stricter antenna deck on the top | ratio at most 220 | **not met**: 6 markers at three delta SRAM clock pins, up to 257.5; the sign-off command's antenna check passes | `make antenna-strict`, top-route-12 |
+| Hand-off black box against flat timing | never optimistic on a compared arc | no arc optimistic at either corner; the closest setup and hold arcs at +0.000 ns in the sign-off run, before the 5 ps guard band, and -0.005 ns with it (hand-off written again at 026d016) | `make handoff-check`, route-9 and top-route-12 |
 
 Every figure of the table comes from the clean-checkout `make signoff` at
 7a79c74 (runs route-9 and top-route-12, record `runs/signoff-clean.rst`),
@@ -140,9 +140,11 @@ command.
   (442, 1303), (1246, 1299) and (2841, 1290) um), ratio up to 257.5 against
   the 220 that it allows. The SRAM clock balance takes out the buffer at
   each SRAM's clock pin, so the pin now hangs on a long trunk net with no
-  diode near it. The sign-off command's antenna check and the kit's deck
-  pass. Keeping the buffer at the pin and taking out the ones above it
-  would cure this, and was not built into a clean run in this round
+  diode near it. The sign-off command's antenna check passes; whether the
+  kit's own deck flags these gates was not checked. A trial that keeps the
+  buffer at each SRAM's pin and takes out the ones above it brought the skew
+  over all sinks back to 0.769 ns, over its target, and still left 2 markers
+  over 220 (up to 234.5), so the two targets are not yet met together
   (`runs/sram-clock-balance.rst`).
 - Skew over all sinks is 0.657 ns against 0.7 ns. The SRAM clock
   balance allows for an estimate error of 0.25 ns read from one run, not
