@@ -367,9 +367,9 @@ core.
      - 7a79c74 with a change to the SRAM clock balance
      - top, C = 10
      - GDS from top-route-10's placement keeping the buffer at each SRAM clock pin, trial outside a clean checkout; skew 0.769 ns, stricter antenna deck 2 markers over 220
-     - +0.273 (flat)
+     - +0.373
      - 0
-     - not recorded
+     - +0.093 (func mode only)
      - 0
      - 0
      - not recorded
