@@ -35,14 +35,19 @@ slice is handed off first, and the top's views are then written against the
 slice's hand-off views, so both folders describe the same slice. The target
 fails when a view is missing or empty, when a level's SPEF is older than its
 database, or when a file in a folder has no recorded source.
+``make handoff-eco`` writes the same views of release 1.4 into
+``build/handoff_eco/``, from the top's metal-only change (the flow's ``eco``
+variant) with the released slice, and ``make handoff-check-eco`` checks
+them.
 
 You need ``build/handoff/tfe_top/`` to place the block. ``build/handoff/tfe_slice/``
 holds the same set of views for the slice, which you need only if you time or
 verify the top hierarchically. ``make handoff-check`` reads the views back.
 It compares each level's LEF with the shapes of its routed database, loads
-each SDC alone and compares its slacks with those of the project's
-constraints, and times the top's views as a black box against flat timing of
-the whole block.
+each SDC alone and compares its slacks at every port with those of the
+project's constraints at the same corner, and times the top's views as a
+black box against flat timing of the whole block, both under the hand-off
+SDC of the corner.
 
 .. list-table::
    :header-rows: 1
@@ -84,11 +89,13 @@ the whole block.
      - Slow and fast are copies of the flow's routed extraction. The typical
        SPEF is extracted by the hand-off, since the top's flow runs no
        typical session. The slice's three come from its flow.
-   * - ``tfe_top.func.sdc``, ``tfe_top.shift.sdc``
-     - Constraints of the functional and the scan shift mode, which need no
-       other file
+   * - ``tfe_top_slow.func.sdc``, ``tfe_top_slow.shift.sdc``, and the
+       same for ``typ`` and ``fast``
+     - Constraints of the functional and the scan shift mode at one corner
+       each, which need no other file (see Skew)
      - ``write_sdc`` after the project's constraints are read on
-       ``6_final.odb`` with the slow SPEF and propagated clocks
+       ``6_final.odb`` with the corner's SPEF and propagated clocks, each
+       port budget then counted from the block's clock pin
    * - ``MANIFEST.txt``
      - Size, SHA-256 and source of every file, the date of the source
        database, and the commit and state of the tree
@@ -128,15 +135,18 @@ the files.
 
 Note the following before you read the views into your own tools.
 
-- The SDC files need no other file. They were written by ``write_sdc`` from
-  a session that read the project's constraints on the routed database at
-  the slow corner, with propagated clocks. Every constraint is given with its
-  value, and each port budget names the reference register of its clock
-  (see Skew) with ``-reference_pin``. The reference registers are those
-  chosen at the slow corner.
+- Each corner has its own SDC of each mode, and you read it with the views
+  of the same corner. The SDC files need no other file. Each was written by
+  ``write_sdc`` from a session that read the project's constraints on the
+  routed database at that corner alone, with propagated clocks. Every
+  constraint is given with its value, and every port budget counts from the
+  clock edge at the block's clock pin, so no constraint names a pin inside
+  the block (see Skew).
 - The Liberty models carry the block's clock trees as minimum and maximum
-  clock tree paths on ``core_clk``, ``reg_clk`` and ``adc_clk``, the
-  minimum at the early derate and the maximum at the late one.
+  clock tree paths on ``core_clk``, ``reg_clk`` and ``adc_clk``, from the
+  pin to the earliest and the latest sink of the whole block, a register
+  inside a slice included. The minimum is taken at the early derate and the
+  maximum at the late one.
 - The LEF obstructs each layer that the block uses over the whole outline,
   except for a corridor along each reserved Metal5 track (see Reserved Metal5
   tracks) and the keep-out, where only the block's own shapes are obstructed
@@ -189,9 +199,32 @@ the block's pins and to your drivers. The views were written with the driving ce
 budgets. The delay of each driving cell into the pin's own capacitance is
 left to your tool, which adds it when it times your driver into the block,
 and each output's delay table matches the routed net at the 20 fF load.
-``make handoff-check`` reads the views in exactly this way and fails when
-the black box reads any compared arc more optimistic than flat timing of
-the whole block.
+
+To time the block's boundary alone, place the black box in a netlist that
+has the block's ports and read the constraints of the same corner on it as
+they are, for example at the fast corner with the wrapper ``tfe_wrap`` and
+the instance ``u_tfe``:
+
+.. code-block:: tcl
+
+   read_liberty -max tfe_top_fast_late.lib
+   read_liberty -min tfe_top_fast_early.lib
+   read_verilog tfe_wrap.v
+   link_design tfe_wrap
+   read_sdc tfe_top_fast.func.sdc
+   set_propagated_clock [all_clocks]
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_tfe]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_tfe]
+
+``make handoff-check`` reads the views in exactly this way at the slow and
+the fast corner, and times the whole block flat under the same SDC. It fails
+when the black box reads any compared arc more optimistic than
+flat timing, or when the clock's arrival at its earliest or latest sink,
+read through the views' clock tree paths, lies more than 0.05 ns from flat
+timing. That is the hold uncertainty of the constraints, which the budgets
+leave for the clock at the far side of a port. Read this way, ``frame_ready``
+has a hold slack of |frame_ready_hold_fast| at the fast corner, and flat
+timing gives |frame_ready_hold_fast_flat|.
 
 Each signal pin carries the limit of the cell behind it: ``max_capacitance``
 on an output from the cell pin that drives its port, and ``max_transition``
@@ -657,27 +690,41 @@ Inside a slice, from the slice's own clock pins:
 
 The plan limits the core clock insertion to 5.1 ns at the slow corner. No run
 reports the ``adc_clk`` insertion from the top's port to the FIFO flops in
-one figure. The Liberty's clock tree paths come from OpenSTA's timing model
-and cover a different set of sinks from the flow's clock reports, so the
-two do not agree exactly. Note that the fast views give ``core_clk`` a
-maximum rise path below the minimum one (the fall values are
-|lib_core_fast_fall| ns). Take the fast corner's core clock insertion
-from the flow's figures above. The cause has not been examined.
+one figure. The Liberty's clock tree paths start at the pin, after your
+driver, and run to the earliest and latest sink of the whole block, through
+a slice's own tree where that sink lies in a slice. They therefore lie below
+the flat figures by the driver's delay into the pin, which your tool adds.
+OpenSTA's timing model picks the latest sink with the slice's own tree but
+writes only the path up to the slice's pin, so the hand-off writes each path
+again with the tree inside the slice. Without that, the fast views of
+release 1.3 gave ``core_clk`` a maximum rise path of 0.719 ns, below its
+minimum of 1.108 ns, and their ``adc_clk`` paths stopped at the slices'
+pins.
 
 Skew
 ~~~~
 
 Each port budget is counted from the clock's arrival at a reference
 register of the top, the one nearest the mean arrival over the top's own
-registers (``at_mean_arrival`` in the project's constraints, a
-``-reference_pin`` in the hand-off SDCs), and not from the edge at the clock
-port. The
+registers (``at_mean_arrival`` in the project's constraints), and not from
+the edge at the clock port. The
 block therefore assumes that the register on the far side of each port is
 clocked at that mean arrival, within the clock uncertainty of 0.26 ns for
 setup and 0.05 ns for hold. Balance your clock tree with the block's clock
 port as a sink that lies the mean arrival deeper than the pin. The top has no
 ``adc_clk`` registers of its own, so the ADC budgets count from the
 ``adc_clk`` edge at the port.
+
+The reference register's arrival differs from corner to corner, and so does
+the choice of register. The hand-off SDC of each corner therefore gives
+every budget from the clock edge at the block's pin, with the arrival at
+that corner's reference register taken in: added to an input's delay and
+taken off an output's, the late arrival in a ``-max`` delay and the early
+one in a ``-min`` delay. The fast SDC, for example, gives ``frame_ready``
+an input delay of |frame_ready_min_fast| (``-min``) and
+|frame_ready_max_fast| (``-max``). Read at its own corner on the block's
+netlist, each file gives every port the slack of the project's constraints
+to within 1 ps.
 
 Inside the block, the top's clock tree takes each slice's clock pin as a
 sink with the slice's own insertion delay, so that it reaches the pin early
@@ -1077,6 +1124,13 @@ sign-off run at commit |top_commit|.
 .. |top_gate_pins| replace:: 298
 .. |top_diff_pins| replace:: 211
 
+.. Hand-off constraints, build/handoff/tfe_top/tfe_top_fast.func.sdc and
+   build/handoff/check/summary.txt
+.. |frame_ready_min_fast| replace:: 1.342 ns
+.. |frame_ready_max_fast| replace:: 5.783 ns
+.. |frame_ready_hold_fast| replace:: +0.179 ns
+.. |frame_ready_hold_fast_flat| replace:: +0.184 ns
+
 .. Outline, build/signoff/tfe_top/report.json (die_*, core_*),
    build/signoff/tfe_slice/report.json (die_*), and the top's
    2_1_floorplan.log and 2_2_floorplan_macro.log
@@ -1164,8 +1218,7 @@ sign-off run at commit |top_commit|.
 
 .. Clocks, build/flat/summary.txt, the 6_timing_*.log of each level's flow,
    the report.json of each level (clock_arrival_*, check clocks) and the
-   clock pins of the hand-off's late Liberty views (rise values, and the
-   fall values of core_clk in the fast view)
+   clock pins of the hand-off's late Liberty views (rise values)
 .. |ins_core_flat_slow| replace:: 3.517
 .. |ins_core_flat_fast| replace:: 1.568
 .. |ins_core_top_slow| replace:: 3.517
@@ -1175,8 +1228,7 @@ sign-off run at commit |top_commit|.
 .. |mean_core_fast| replace:: 1.413
 .. |lib_core_slow| replace:: 2.467 to 3.383
 .. |lib_core_typ| replace:: 1.586 to 2.168
-.. |lib_core_fast| replace:: 1.108 and 0.719
-.. |lib_core_fast_fall| replace:: 1.140 and 1.589
+.. |lib_core_fast| replace:: 1.108 to 1.526
 .. |reg_clk_sinks| replace:: 93
 .. |ins_reg_slow| replace:: 0.508 to 0.520
 .. |ins_reg_fast| replace:: 0.219 to 0.229
@@ -1188,9 +1240,9 @@ sign-off run at commit |top_commit|.
 .. |lib_reg_fast| replace:: 0.173 to 0.201
 .. |ins_adc_top_slow| replace:: 0.988 to 1.086
 .. |ins_adc_top_fast| replace:: 0.434 to 0.499
-.. |lib_adc_slow| replace:: 0.809 to 0.993
-.. |lib_adc_typ| replace:: 0.519 to 0.652
-.. |lib_adc_fast| replace:: 0.362 to 0.464
+.. |lib_adc_slow| replace:: 1.350 to 1.668
+.. |lib_adc_typ| replace:: 0.868 to 1.100
+.. |lib_adc_fast| replace:: 0.601 to 0.784
 .. |ins_core_slice_slow| replace:: 1.673 to 1.883
 .. |ins_core_slice_fast| replace:: 0.745 to 0.839
 .. |mean_slice_core_slow| replace:: 1.688

@@ -8,13 +8,14 @@ HANDOFF_WORK = $(HANDOFF_OUT)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CHECK_TIMEOUT ?= 1800
 HANDOFF_CORNERS = slow typ fast
-# The project's SDC chooses its reference registers at the corner it is
-# read at, and the hand-off SDC keeps the choice of the sign-off corner
-HANDOFF_SDC_CORNER = slow
 HANDOFF_RULE_GATES = trunk_layers padding reserved_tracks
 
-handoff_results = $(HANDOFF_FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
-handoff_logs = $(HANDOFF_FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
+# The flow variant of the top's database: base for the released top, eco
+# for its metal-only change. The slice is always the released one.
+HANDOFF_TOP_VARIANT ?= base
+handoff_variant = $(if $(filter tfe_top,$(1)),$(HANDOFF_TOP_VARIANT),base)
+handoff_results = $(HANDOFF_FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(call handoff_variant,$(1))
+handoff_logs = $(HANDOFF_FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/$(call handoff_variant,$(1))
 handoff_short = $(patsubst $(HANDOFF_ROOT)/%,%,$(1))
 
 # The corners whose SPEF the flow writes. The slice's typical SPEF comes from
@@ -29,7 +30,8 @@ handoff_orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(HAND
   WORK_HOME=$(HANDOFF_WORK)/$(1) TFE_SLICE_VIEWS=$(HANDOFF_OUT)/tfe_slice \
   HANDOFF_SOURCE=$(call handoff_results,$(1)) HANDOFF_DIR=$(HANDOFF_OUT)/$(1) run
 
-.PHONY: handoff handoff-context handoff-slice handoff-top handoff-rules handoff-check handoff-check-fault handoff-spares-fault
+.PHONY: handoff handoff-context handoff-slice handoff-top handoff-rules handoff-check handoff-check-fault handoff-spares-fault \
+  handoff-eco handoff-check-eco
 
 handoff: handoff-slice handoff-top handoff-rules
 	@echo "handoff: views of tfe_slice and tfe_top in $(HANDOFF_OUT), rule compliance in $(HANDOFF_OUT)/rule-compliance.txt"
@@ -94,12 +96,18 @@ echo "$(1).v|write_verilog of 6_final.odb without fill, tap and decap cells, ant
 echo "$(1).pg.v|write_verilog -include_pwr_gnd of 6_final.odb with every cell (flow/common/handoff_abstract.tcl)" >> $(HANDOFF_WORK)/$(1)/sources
 @$(foreach corner,$(HANDOFF_CORNERS),\
   $(call handoff_session,$(1),handoff_views.tcl,$(corner),handoff_views_$(corner),$(if $(filter $(corner),$(HANDOFF_FLOW_SPEF_$(1))),0,1),$(HANDOFF_VIEWS_$(1))); \
-  echo "$(1)_$(corner)_late.lib|write_timing_model of 6_final.odb at the $(corner) corner alone, $(HANDOFF_INPUTS_$(1)), $(1)_$(corner).spef$(if $(filter tfe_top,$(1)), with the slice's early and late views), every cell and net delay annotated at the func SDC's early derate for the shortest paths and its late derate for the longest, each output's delay tables matched to its routed net at the SDC's load, boundary limits of the port cells, supplies as pg_pin (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
+  echo "$(1)_$(corner)_late.lib|write_timing_model of 6_final.odb at the $(corner) corner alone, $(HANDOFF_INPUTS_$(1)), $(1)_$(corner).spef$(if $(filter tfe_top,$(1)), with the slice's early and late views), every cell and net delay annotated at the func SDC's early derate for the shortest paths and its late derate for the longest, each output's delay tables matched to its routed net at the SDC's load, clock tree paths to the earliest and latest sink with the slice's own tree, boundary limits of the port cells, supplies as pg_pin (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
   echo "$(1)_$(corner)_early.lib|$(1)_$(corner)_late.lib with the output arcs of a second write_timing_model with every delay at the early derate (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources; \
   $(if $(filter $(corner),$(HANDOFF_FLOW_SPEF_$(1))),,echo "$(1)_$(corner).spef|extracted from 6_final.odb by the hand-off with flow/common/final_parasitics.tcl, since the flow writes no $(corner) SPEF for $(1)" >> $(HANDOFF_WORK)/$(1)/sources;))
 @$(foreach mode,func shift,\
-  $(call handoff_session,$(1),handoff_views.tcl,$(HANDOFF_SDC_CORNER),handoff_sdc_$(mode),0,HANDOFF_MODE=$(mode)); \
-  echo "$(1).$(mode).sdc|write_sdc after constraints/$(1).$(mode).sdc on 6_final.odb and $(1)_$(HANDOFF_SDC_CORNER).spef with the clock tree propagated, reference registers as pin names (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources;)
+  pids=""; for corner in $(HANDOFF_CORNERS); do \
+    ( $(call handoff_session,$(1),handoff_views.tcl,$$corner,handoff_sdc_$(mode)_$$corner,0,HANDOFF_MODE=$(mode) NUM_CORES=1) ) & \
+    pids="$$pids $$!"; \
+  done; \
+  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+  [ $$failed -eq 0 ] || exit 1; \
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    echo "$(1)_$(corner).$(mode).sdc|write_sdc after constraints/$(1).$(mode).sdc on 6_final.odb and $(1)_$(corner).spef at the $(corner) corner alone with the clock tree propagated, each port budget counted from the clock edge at the block's clock pin with its reference register's arrival at this corner (flow/common/handoff_views.tcl)" >> $(HANDOFF_WORK)/$(1)/sources;))
 @$(call handoff_spares,$(1))
 @$(call handoff_manifest,$(1))
 endef
@@ -167,6 +175,11 @@ handoff-rules:
 # against the project's SDC
 HANDOFF_CHECK = $(HANDOFF_OUT)/check
 HANDOFF_CHECK_LIMIT ?= 0.050
+# A black box's earliest and latest clock arrival may lie this far from
+# flat timing's, the hold uncertainty of the constraints. The port budgets
+# leave that much for the clock at the far side of a port, and anyone who
+# balances a tree to the views' clock tree paths spends their error there.
+HANDOFF_CHECK_TREE_LIMIT ?= 0.050
 HANDOFF_CHECK_SCRIPT = $(HANDOFF_ROOT)/scripts/check_handoff.tcl
 HANDOFF_CHECK_OPENROAD = timeout $(HANDOFF_CHECK_TIMEOUT) openroad -no_init -no_splash -threads 2 -exit $(HANDOFF_CHECK_SCRIPT)
 HANDOFF_CHECK_OPENROAD_ONE = timeout $(HANDOFF_CHECK_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit $(HANDOFF_CHECK_SCRIPT)
@@ -176,7 +189,7 @@ HANDOFF_CHECK_FLAT = FLAT_TOP_VERILOG=$(call handoff_results,tfe_top)/6_final.v 
   FLAT_SLICE_VERILOG=$(call handoff_results,tfe_slice)/6_final.v \
   FLAT_SLICE_SPEF=$(call handoff_results,tfe_slice)/6_final_$$item.spef FLAT_DEV=0
 HANDOFF_CHECK_SDC_CASES = tfe_slice.func tfe_slice.shift tfe_top.func tfe_top.shift
-HANDOFF_CHECK_SDC_CORNERS = slow fast
+HANDOFF_CHECK_SDC_CORNERS = slow typ fast
 
 # Run one check session: settings, tool, part, case (a corner, a level, or
 # level, mode and corner), output folder. It passes only with a verdict
@@ -185,8 +198,9 @@ define handoff_check_session
 item=$(4); log=$(5)/$(3)_$$item.log; start=$$(date +%s); \
 echo "handoff-check: $(3) $$item"; \
 $(1) CHECK_PART=$(3) CHECK_CASE=$$item CHECK_OUT=$(5) CHECK_HANDOFF=$(HANDOFF_OUT) \
-  CHECK_FLOW_BUILD=$(HANDOFF_FLOW_BUILD) CHECK_LIMIT=$(HANDOFF_CHECK_LIMIT) $(2) > $$log 2>&1; status=$$?; \
-grep -E '^(PASS|FAIL|Insertion|Constraints|Note|corner |slow |fast )' $$log | sed "s/^/handoff-check: /"; \
+  CHECK_FLOW_BUILD=$(HANDOFF_FLOW_BUILD) CHECK_RESULTS="$(foreach level,tfe_slice tfe_top,$(level)=$(call handoff_results,$(level)))" \
+  CHECK_LIMIT=$(HANDOFF_CHECK_LIMIT) CHECK_TREE_LIMIT=$(HANDOFF_CHECK_TREE_LIMIT) $(2) > $$log 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL|Clock tree|Constraints|corner |slow |fast )' $$log | sed "s/^/handoff-check: /"; \
 if [ $$status -eq 124 ]; then \
   echo "FAIL handoff check $(3) $$item: timed out after $(HANDOFF_CHECK_TIMEOUT) s"; \
 elif grep -q "^FAIL handoff check $(3) $$item:" $$log; then \
@@ -229,13 +243,15 @@ handoff-check:
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	[ $$failed -eq 0 ] || echo "FAIL handoff-check: hand-off SDCs, see $(HANDOFF_CHECK)"; \
 	exit $$failed
-	@{ echo "Black-box view of tfe_top against the flat block (slack in ns, difference = black box - flat)"; \
-	  printf "%-5s %-5s %-32s %9s %9s %10s %9s %9s\n" corner check arc "black box" flat difference reference rest; \
+	@{ echo "Black-box view of tfe_top against the flat block, both with the hand-off SDC of the corner (slack in ns, difference = black box - flat)"; \
+	  printf "%-5s %-5s %-32s %9s %9s %10s\n" corner check arc "black box" flat difference; \
 	  cat $(HANDOFF_CHECK)/table_slow.txt $(HANDOFF_CHECK)/table_fast.txt 2>/dev/null; \
 	  echo; for corner in slow fast; do \
 	    grep -h '^PASS optimism' $(HANDOFF_CHECK)/flat_$$corner.log | sed "s/^PASS optimism: /  $$corner corner, /"; \
 	  done; \
-	  echo; grep -h '^Insertion' $(HANDOFF_CHECK)/{blackbox,flat}_{slow,fast}.log | sed 's/^/  /'; \
+	  echo; echo "Clock latency from the ports to the earliest and latest sink, black box against flat (limit $(HANDOFF_CHECK_TREE_LIMIT) ns)"; \
+	  grep -h '^PASS clock_tree: ' $(HANDOFF_CHECK)/flat_{slow,fast}.log | sed 's/^PASS clock_tree: /  /'; \
+	  grep -h '^PASS clock_tree_order: ' $(HANDOFF_CHECK)/blackbox_{slow,fast}.log | sed 's/^PASS clock_tree_order: /  /'; \
 	  echo; for corner in slow fast; do \
 	    grep -h '^PASS report' $(HANDOFF_CHECK)/blackbox_$$corner.log | sed "s/^PASS report: /  black box, $$corner corner, /"; \
 	  done; \
@@ -244,15 +260,15 @@ handoff-check:
 	    grep -hE '^PASS (lef_pins|corridors|corridor_shapes|coverage|obstruction|keepout|keepout_open):' $(HANDOFF_CHECK)/abstract_$$level.log \
 	      | sed "s/^PASS \([a-z_]*\): /  $$level, \1, /"; \
 	  done; \
-	  echo; echo "Hand-off SDCs read alone against the project's SDCs (judged at the slow corner)"; \
+	  echo; echo "Hand-off SDCs of each corner read alone against the project's SDCs at that corner"; \
 	  for sdc in $(HANDOFF_CHECK_SDC_CASES); do for corner in $(HANDOFF_CHECK_SDC_CORNERS); do \
-	    grep -hE '^(PASS sdc_slack|Note): ' $(HANDOFF_CHECK)/sdc_handoff_$$sdc.$$corner.log | sed "s/^[A-Za-z_ ]*: /  $$sdc.$$corner, /"; \
+	    grep -hE '^PASS sdc_(slack|ports): ' $(HANDOFF_CHECK)/sdc_handoff_$$sdc.$$corner.log | sed "s/^PASS [a-z_]*: /  $$sdc.$$corner, /"; \
 	  done; done; \
 	} > $(HANDOFF_CHECK)/summary.txt; \
 	cat $(HANDOFF_CHECK)/summary.txt; \
 	flagged=$$(grep -c 'FLAG$$' $(HANDOFF_CHECK)/summary.txt); \
 	echo "handoff-check: $$flagged arcs differ by more than $(HANDOFF_CHECK_LIMIT) ns"; \
-	echo "PASS handoff-check: the views were read and timed at both corners, no compared arc of the black box is more optimistic than flat, the abstracts match their routed databases, and the hand-off SDCs stand alone"
+	echo "PASS handoff-check: the views were read and timed at both corners with the hand-off SDC of each, no compared arc of the black box is more optimistic than flat, its clock latencies lie within $(HANDOFF_CHECK_TREE_LIMIT) ns of flat, the abstracts match their routed databases, and the hand-off SDCs stand alone with the project's slacks at every port"
 
 # Run one fault: the check that must fail, the part, the case, the setting
 # that breaks it
@@ -267,29 +283,51 @@ else \
 fi
 endef
 
-HANDOFF_FAULTS = liberty_corner lef input corridors sdc_standalone sdc_slack optimism
+HANDOFF_FAULTS = liberty_corner lef input corridors sdc_standalone sdc_ports optimism clock_tree_order clock_tree
 HANDOFF_FAULT_RECORD = CHECK_RECORD=$(HANDOFF_CHECK)/faults/sdc_project/sdc_project_tfe_slice.func.slow.txt
 HANDOFF_FAULT_NOMINAL = CHECK_LIBERTY=$(HANDOFF_WORK)/tfe_top/results/ihp-sg13g2/tfe_top/base/tfe_top_$${item}_nominal.lib
+HANDOFF_FAULT_TREE = CHECK_LIBERTY=$(HANDOFF_CHECK)/faults/clock_tree/tfe_top_fast_late.lib \
+  CHECK_LIBERTY_EARLY=$(HANDOFF_CHECK)/faults/clock_tree/tfe_top_fast_early.lib
+
+# Move core_clk's latest rising clock tree path in a view to 0.1 ns, twice
+# the check's limit, before its earliest path (earliest) or its own value
+# (latest)
+handoff_fault_tree = awk -v base=$(1) '/^    pin\(/{clock = /"core_clk"/} \
+  clock && /timing_type : (min|max)_clock_tree_path;/{bound = /min_clock/ ? "min" : "max"} \
+  clock && bound != "" && /cell_rise\(/{rise = 1} \
+  rise && /values\(/{split($$0, parts, "\""); \
+    if (bound == "min") earliest = parts[2]; \
+    else sub(/values\("[^"]*"\)/, sprintf("values(\"%.5f\")", (base == "earliest" ? earliest : parts[2]) - 0.1)); \
+    rise = 0; bound = ""} {print}'
 
 # Must fail: the slow late view read for the fast corner, the abstract
 # without its pins, a Liberty that is not there, the top's abstract with
 # Metal5 obstructed over the corridors, the project's SDC handed off as it
-# is, the slice's hand-off SDC without its reference pins, and the top's
-# views written without the derates, at both corners
+# is, the slice's hand-off SDC with its budgets not counted from the clock
+# pins, the top's views written without the derates at both corners, the
+# fast late view with core_clk's latest rising clock tree path below its
+# earliest, and the fast views with that path 0.1 ns off flat timing
 handoff-check-fault:
-	@rm -rf $(HANDOFF_CHECK)/faults && mkdir -p $(HANDOFF_CHECK)/faults/sdc_project
+	@rm -rf $(HANDOFF_CHECK)/faults && mkdir -p $(HANDOFF_CHECK)/faults/sdc_project $(HANDOFF_CHECK)/faults/clock_tree_order $(HANDOFF_CHECK)/faults/clock_tree
 	@awk '/^  PIN /{skip=1} !skip{print} /^  END /{skip=0}' $(HANDOFF_OUT)/tfe_top/tfe_top.lef > $(HANDOFF_CHECK)/faults/no_pins.lef
 	@awk '/^  SIZE /{width = $$2; height = $$4} /^  OBS/{obs = 1} \
 	  obs && /^    LAYER /{metal5 = ($$2 == "Metal5"); print; if (metal5) printf "     RECT  0 0 %s %s ;\n", width, height; next} \
 	  obs && metal5 && /^     RECT /{next} {print}' $(HANDOFF_OUT)/tfe_top/tfe_top.lef > $(HANDOFF_CHECK)/faults/corridors_closed.lef
-	@sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_OUT)/tfe_slice/tfe_slice.func.sdc > $(HANDOFF_CHECK)/faults/no_reference.sdc
+	@$(call handoff_fault_tree,earliest) $(HANDOFF_OUT)/tfe_top/tfe_top_fast_late.lib > $(HANDOFF_CHECK)/faults/clock_tree_order/tfe_top_fast_late.lib
+	@for side in late early; do \
+	  $(call handoff_fault_tree,latest) $(HANDOFF_OUT)/tfe_top/tfe_top_fast_$$side.lib > $(HANDOFF_CHECK)/faults/clock_tree/tfe_top_fast_$$side.lib; \
+	done
 	$(call handoff_check_fault,liberty_corner,blackbox,fast,CHECK_LIBERTY=$(HANDOFF_OUT)/tfe_top/tfe_top_slow_late.lib)
 	$(call handoff_check_fault,lef,blackbox,slow,CHECK_LEF=$(HANDOFF_CHECK)/faults/no_pins.lef)
 	$(call handoff_check_fault,input,blackbox,slow,CHECK_LIBERTY=$(HANDOFF_CHECK)/faults/tfe_top_missing.lib)
 	$(call handoff_check_fault,corridors,abstract,tfe_top,CHECK_LEF=$(HANDOFF_CHECK)/faults/corridors_closed.lef)
+	$(call handoff_check_fault,clock_tree_order,blackbox,fast,CHECK_LIBERTY=$(HANDOFF_CHECK)/faults/clock_tree_order/tfe_top_fast_late.lib CHECK_LIBERTY_EARLY=$(HANDOFF_OUT)/tfe_top/tfe_top_fast_early.lib)
 	@$(call handoff_check_session,,$(HANDOFF_CHECK_OPENROAD),sdc_project,tfe_slice.func.slow,$(HANDOFF_CHECK)/faults/sdc_project)
+	@{ head -1 $(HANDOFF_OUT)/tfe_slice/tfe_slice_slow.func.sdc; \
+	  sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_CHECK)/faults/sdc_project/project_tfe_slice.func.slow.sdc; \
+	} > $(HANDOFF_CHECK)/faults/no_reference.sdc
 	$(call handoff_check_fault,sdc_standalone,sdc_handoff,tfe_slice.func.slow,$(HANDOFF_FAULT_RECORD) CHECK_SDC=$(HANDOFF_ROOT)/constraints/tfe_slice.func.sdc)
-	$(call handoff_check_fault,sdc_slack,sdc_handoff,tfe_slice.func.slow,$(HANDOFF_FAULT_RECORD) CHECK_SDC=$(HANDOFF_CHECK)/faults/no_reference.sdc)
+	$(call handoff_check_fault,sdc_ports,sdc_handoff,tfe_slice.func.slow,$(HANDOFF_FAULT_RECORD) CHECK_SDC=$(HANDOFF_CHECK)/faults/no_reference.sdc)
 	@mkdir -p $(HANDOFF_CHECK)/faults/optimism
 	@echo 'handoff-check: fault for the optimism check, the views written without the derates'; \
 	for corner in slow fast; do \
@@ -304,6 +342,16 @@ handoff-check-fault:
 	  echo "handoff-check: fault for the optimism check caught at both corners"; touch $(HANDOFF_CHECK)/faults/optimism/caught; \
 	else \
 	  echo "handoff-check: fault for the optimism check NOT caught at both corners"; \
+	fi
+	@echo 'handoff-check: fault for the clock_tree check, the fast views with the latest rising clock tree path of core_clk 0.1 ns early'; \
+	( $(call handoff_check_session,$(HANDOFF_FAULT_TREE),$(HANDOFF_CHECK_OPENROAD),blackbox,fast,$(HANDOFF_CHECK)/faults/clock_tree); \
+	  [ $$status -eq 0 ] || exit 1; \
+	  $(call handoff_check_session,$(HANDOFF_CHECK_FLAT),$(HANDOFF_CHECK_STA),flat,fast,$(HANDOFF_CHECK)/faults/clock_tree); \
+	  [ $$status -ne 0 ] && grep -q '^FAIL clock_tree:' $(HANDOFF_CHECK)/faults/clock_tree/flat_fast.log ); \
+	if [ $$? -eq 0 ]; then \
+	  echo "handoff-check: fault for the clock_tree check caught"; touch $(HANDOFF_CHECK)/faults/clock_tree/caught; \
+	else \
+	  echo "handoff-check: fault for the clock_tree check NOT caught"; \
 	fi
 	@caught=0; for fault in $(HANDOFF_FAULTS); do [ -f $(HANDOFF_CHECK)/faults/$$fault/caught ] && caught=$$((caught + 1)); done; \
 	if [ $$caught -eq $(words $(HANDOFF_FAULTS)) ]; then \
@@ -322,3 +370,10 @@ handoff-spares-fault:
 	  echo "handoff-spares-fault: no spare cells found, so this target fails as it must"; exit 1; \
 	fi; \
 	echo "handoff-spares-fault: a spare list was written from a database without spares"
+
+# The hand-off of release 1.4's top, a metal-only change of the released top
+# in the flow's eco variant, with the released slice
+HANDOFF_ECO_OUT ?= $(HANDOFF_ROOT)/build/handoff_eco
+
+handoff-eco handoff-check-eco:
+	@$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) $(@:-eco=) HANDOFF_TOP_VARIANT=eco HANDOFF_OUT=$(HANDOFF_ECO_OUT)

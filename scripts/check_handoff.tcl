@@ -10,6 +10,12 @@ set check(out) $::env(CHECK_OUT)
 set check(handoff) $::env(CHECK_HANDOFF)
 set check(limit) [expr {[info exists ::env(CHECK_LIMIT)] ? $::env(CHECK_LIMIT) : 0.050}]
 set check(count) [expr {[info exists ::env(CHECK_ARCS)] ? $::env(CHECK_ARCS) : 6}]
+set check(tree_limit) [expr {[info exists ::env(CHECK_TREE_LIMIT)] ? $::env(CHECK_TREE_LIMIT) : 0.050}]
+set check(results) [dict create]
+foreach entry [expr {[info exists ::env(CHECK_RESULTS)] ? $::env(CHECK_RESULTS) : ""}] {
+  lassign [split $entry =] level folder
+  dict set check(results) $level $folder
+}
 set failures 0
 fconfigure stdout -buffering line
 file mkdir $check(out)
@@ -20,6 +26,14 @@ if {$check(part) in {blackbox flat}} {
   set check(name) [dict get {max setup min hold} $check(side)]
   set check(arcs) $check(out)/arcs_$check(corner).txt
   puts "Hand-off check: tfe_top, $check(part) at the $check(corner) corner, views $check(views)"
+}
+
+# Give a level's flow results, the released ones unless CHECK_RESULTS names others
+proc level_results {level} {
+  if {[dict exists $::check(results) $level]} {
+    return [dict get $::check(results) $level]
+  }
+  return $::env(CHECK_FLOW_BUILD)/$level/results/ihp-sg13g2/$level/base
 }
 
 # Print a check's result
@@ -63,6 +77,29 @@ proc worst {args} {
   return [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : ""}]
 }
 
+# Give each clock's latency from its port to its earliest and latest sink,
+# by clock edge and sink edge, with the clock tree paths of timing views
+proc clock_latencies {} {
+  set latencies [dict create]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set report [report_text { report_clock_latency -clock $name -include_internal_latency -digits 4 }]
+    set edges {}
+    foreach line [split $report "\n"] {
+      if {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
+        set edges [list $from $to]
+      } elseif {[llength $edges] && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+        dict set latencies $name {*}$edges [list $early $late]
+        set edges {}
+      }
+    }
+    if {![dict exists $latencies $name rise rise]} {
+      result clock_tree 0 "no latency of $name from its port to its sinks in: [string trim $report]"
+    }
+  }
+  return $latencies
+}
+
 if {$check(part) eq "blackbox"} {
   # Check the inputs
   set cells_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $check(corner)]
@@ -78,7 +115,7 @@ if {$check(part) eq "blackbox"} {
     set liberty $check(views)/tfe_top_$check(corner)_late.lib
     set early $check(views)/tfe_top_$check(corner)_early.lib
   }
-  set sdc $check(views)/tfe_top.func.sdc
+  set sdc $check(views)/tfe_top_$check(corner).func.sdc
   set inputs [list $tech $cells $lef $liberty]
   if {$early ne $liberty} {
     lappend inputs $early
@@ -218,94 +255,64 @@ if {$check(part) eq "blackbox"} {
   set reference [expr {[llength $linked] == 1 ? [get_property $linked ref_name] : "nothing"}]
   result link [expr {$reference eq "tfe_top"}] "u_top of $reference in $wrapper"
 
-  # Take each clock's insertion delay from the view's clock tree paths, as
-  # the midpoint of its earliest and latest sink
-  set insertion [dict create]
-  set bounds [dict create]
-  set pin ""
-  set clock 0
-  set sense ""
-  set bound ""
-  foreach line [split $liberty_text "\n"] {
-    if {[regexp {^    (?:pin|pg_pin|bus)\("?([^")]+)"?\)} $line -> pin]} {
-      set clock 0
-      set bound ""
-    } elseif {[regexp {^\s*clock : true;} $line]} {
-      set clock 1
-    } elseif {!$clock} {
-      continue
-    } elseif {[regexp {^\s*timing\(\)} $line]} {
-      set sense ""
-      set bound ""
-    } elseif {[regexp {timing_sense : (\w+);} $line -> sense]} {
-    } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> bound]} {
-    } elseif {$bound ne "" && $sense eq "positive_unate" && [regexp {values\("([-0-9.eE+]+)"\)} $line -> value]} {
-      if {![dict exists $bounds $pin $bound]} {
-        dict set bounds $pin $bound $value
+  # Check that each view's latest clock tree path lies at or after its
+  # earliest, for every clock pin, sense and edge
+  set disordered {}
+  set paths 0
+  foreach file [lsort -unique [list $liberty $early]] {
+    set handle [open $file]
+    set view_text [read $handle]
+    close $handle
+    set bounds [dict create]
+    set pin ""
+    set bound ""
+    set sense ""
+    set edge ""
+    foreach line [split $view_text "\n"] {
+      if {[regexp {^    (?:pin|pg_pin|bus)\("?([^")]+)"?\)} $line -> pin]} {
+        set bound ""
+      } elseif {[regexp {^      timing\(\)} $line]} {
+        set bound ""
+        set sense ""
+      } elseif {[regexp {^\s*timing_sense : (\w+);} $line -> sense]} {
+      } elseif {[regexp {^\s*timing_type : (min|max)_clock_tree_path;} $line -> bound]} {
+      } elseif {$bound ne "" && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+      } elseif {$bound ne "" && $edge ne "" && [regexp {^\s*values\("([^"]*)"\)} $line -> value]} {
+        if {![string is double -strict $value]} {
+          result clock_tree_order 0 "[file tail $file]: $pin $sense $bound $edge clock tree path '$value' is no number"
+        }
+        dict set bounds $pin $sense $edge $bound $value
+        set edge ""
+        incr paths
+      }
+    }
+    dict for {pin senses} $bounds {
+      dict for {sense edges} $senses {
+        dict for {edge found} $edges {
+          if {![dict exists $found min] || ![dict exists $found max]} {
+            lappend disordered "$pin $sense $edge without both paths in [file tail $file]"
+          } elseif {[dict get $found max] < [dict get $found min]} {
+            lappend disordered [format "%s %s %s latest %.3f ns below earliest %.3f ns in %s" $pin $sense $edge \
+              [dict get $found max] [dict get $found min] [file tail $file]]
+          }
+        }
       }
     }
   }
-  dict for {pin found} $bounds {
-    if {[dict exists $found min] && [dict exists $found max]} {
-      dict set insertion $pin [expr {([dict get $found min] + [dict get $found max]) / 2.0}]
-      puts [format "Insertion: %s %.3f ns, midpoint of %.3f and %.3f ns" $pin [dict get $insertion $pin] \
-        [dict get $found min] [dict get $found max]]
-    }
-  }
-  result insertion [expr {[dict size $insertion] > 0}] "clock tree paths of [join [dict keys $insertion] {, }]"
+  result clock_tree_order [expr {$paths > 0 && ![llength $disordered]}] \
+    "$paths clock tree paths in [join [lmap file [lsort -unique [list $liberty $early]] {file tail $file}] { and }], [llength $disordered] out of order[expr {[llength $disordered] ? ": [join [lrange $disordered 0 2] {; }]" : ""}]"
 
-  # Shift the port budgets by the insertion of their clock. The budgets
-  # count from a register near the clock's mean arrival, which the view
-  # holds inside its arcs, so an input arrives later and an output is due
-  # earlier by that insertion. The register is not in the black box, so its
-  # reference pin is dropped.
-  set check(shifted) 0
-  set check(references) 0
-  proc shift_budget {command sign args} {
-    set clock ""
-    set delay ""
-    set words {}
-    for {set index 0} {$index < [llength $args]} {incr index} {
-      set word [lindex $args $index]
-      if {$word eq "-reference_pin"} {
-        incr index
-        incr ::check(references)
-      } elseif {$word eq "-clock"} {
-        set clock [get_name [sta::get_clock_error -clock [lindex $args [incr index]]]]
-        lappend words -clock $clock
-      } elseif {[string match -* $word]} {
-        lappend words $word
-      } elseif {$delay eq "" && [string is double -strict $word]} {
-        set delay $word
-        lappend words @delay
-      } else {
-        lappend words $word
-      }
-    }
-    if {$clock ne "" && $delay ne ""} {
-      set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-      if {![dict exists $::insertion $source]} {
-        error "$command: the view gives no insertion for $clock at $source"
-      }
-      set delay [expr {$delay + $sign * [dict get $::insertion $source]}]
-      incr ::check(shifted)
-    }
-    uplevel 1 [list handoff_$command {*}[lmap word $words {expr {$word eq "@delay" ? $delay : $word}}]]
-  }
-  rename set_input_delay handoff_set_input_delay
-  rename set_output_delay handoff_set_output_delay
-  proc set_input_delay {args} { uplevel 1 [list shift_budget set_input_delay 1 {*}$args] }
-  proc set_output_delay {args} { uplevel 1 [list shift_budget set_output_delay -1 {*}$args] }
-
-  # Read the top's functional constraints on the propagated clocks
+  # Read the top's functional constraints of this corner as they are. They
+  # count every budget from the clock edge at the block's pins and name no
+  # pin inside the block.
+  set handle [open $sdc]
+  set sdc_text [read $handle]
+  close $handle
+  set references [regexp -all -- {-reference_pin} $sdc_text]
   set status [catch {read_sdc $sdc} message]
-  rename set_input_delay {}
-  rename set_output_delay {}
-  rename handoff_set_input_delay set_input_delay
-  rename handoff_set_output_delay set_output_delay
-  result sdc [expr {!$status && $check(shifted) > 0 && ![namespace exists ::clock_arrival]}] \
-    [expr {$status ? $message : "$sdc, $check(shifted) budgets shifted by their clock's insertion, $check(references) reference pins dropped"}]
   set_propagated_clock [all_clocks]
+  result sdc [expr {!$status && !$references && ![namespace exists ::clock_arrival]}] \
+    [expr {$status ? $message : "$sdc read as it is, $references reference pins"}]
   if {$failures} {
     finish
   }
@@ -379,89 +386,114 @@ if {$check(part) eq "blackbox"} {
     result arcs [expr {[llength $chosen] >= 5}] \
       "[llength $chosen] [dict get {in input out output} $direction] arcs chosen from [dict size $groups] port groups with $check(name) paths"
   }
-  foreach {pin value} $insertion {
-    puts $handle "insertion $pin $value"
+  close $paths
+
+  # Take each clock's latency from the black box's clock pin to its earliest
+  # and latest sink, as your tool sees it: the driver into the pin and the
+  # view's clock tree paths
+  dict for {clock edges} [clock_latencies] {
+    if {![dict exists $edges rise rise]} {
+      continue
+    }
+    lassign [dict get $edges rise rise] early late
+    puts $handle "tree $clock $early $late"
+    puts [format "Clock tree: %s %.3f to %.3f ns rising from the port through the black box's clock tree paths" $clock $early $late]
   }
   close $handle
-  close $paths
   finish
 }
 
 if {$check(part) eq "flat"} {
-  # Take the arcs the black box chose
+  # Take the arcs and the clock latencies of the black-box session
   if {![file isfile $check(arcs)]} {
     result arcs 0 "no $check(arcs) from the black-box session"
     finish
   }
   set handle [open $check(arcs)]
   set arcs {}
-  set insertion [dict create]
+  set trees [dict create]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^(in|out) (\S+) (max|min) (\S+)$} $line -> direction port side slack]} {
       lappend arcs [list $direction $port $side $slack]
-    } elseif {[regexp {^insertion (\S+) (\S+)$} $line -> pin value]} {
-      dict set insertion $pin $value
+    } elseif {[regexp {^tree (\S+) (\S+) (\S+)$} $line -> clock early late]} {
+      dict set trees $clock [list $early $late]
     } elseif {$line ne ""} {
       result arcs 0 "unparsed line '$line' in $check(arcs)"
     }
   }
   close $handle
-  result arcs [expr {[llength $arcs] >= 10}] "[llength $arcs] arcs from $check(arcs)"
+  result arcs [expr {[llength $arcs] >= 10 && [dict size $trees] > 0}] \
+    "[llength $arcs] arcs and the latencies of [dict size $trees] clocks from $check(arcs)"
   if {$failures} {
     finish
   }
 
-  # Load the flat block as the flat timing does, up to its judgement
+  # Load the flat block as the flat timing does, up to its judgement, with
+  # the hand-off constraints of this corner in place of the project's. Both
+  # analyses then count every budget from the same point, and a difference
+  # between them is the views' own. The slice's constraints give only their
+  # exceptions between clocks.
+  set sdc $check(views)/tfe_top_$check(corner).func.sdc
+  result input [expr {[file isfile $sdc] && [file size $sdc] > 0}] $sdc
+  if {$failures} {
+    finish
+  }
+  set constraints $check(out)/flat_$check(corner)_constraints
+  file delete -force $constraints
+  file mkdir $constraints
+  file link -symbolic $constraints/tfe_top.func.sdc [file normalize $sdc]
+  file link -symbolic $constraints/tfe_slice.func.sdc $check(root)/constraints/tfe_slice.func.sdc
   set ::env(FLAT_MODE) func
   set ::env(FLAT_CORNER) $check(corner)
   set ::env(FLAT_OUT) $check(out)/flat_$check(corner)
+  set ::env(FLAT_CONSTRAINTS) $constraints
   set flat $check(root)/scripts/flat_timing.tcl
   set handle [open $flat]
   set text [read $handle]
   close $handle
+  set middle [string first "\n# Read the sign-off constraints on the built tree" $text]
   set end [string first "\n# Judge setup and hold over the whole block" $text]
-  if {$end < 0} {
-    result flat_loading 0 "$flat has no step 'Judge setup and hold over the whole block' to stop at"
+  if {$middle < 0 || $end < $middle} {
+    result flat_loading 0 "$flat has no steps 'Read the sign-off constraints on the built tree' and 'Judge setup and hold over the whole block' to stop at"
     finish
   }
-  uplevel #0 [string range $text 0 $end]
+  uplevel #0 [string range $text 0 $middle]
   if {$failures} {
     finish
   }
 
-  # Take the reference arrivals that the flat budgets count from, at the
-  # register nearest each clock's mean arrival: the late one for setup and
-  # the early one for hold
-  set reference [dict create]
+  # Update the timing before the constraints, as the project's SDC does
+  # while it picks its reference registers. The flat loading reads the
+  # parasitics again after the constraints, and without an update between
+  # the two reads the second adds to the first: a trial gave a slice net
+  # twice its load and read an ADC hold path 0.14 ns late.
   sta::worst_slack_cmd max
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    set clock [string range $key 0 [expr {[string first , $key] - 1}]]
-    set pin $::clock_arrival::chosen($key)
-    set vertex [lindex [$pin vertices] 0]
-    foreach side {min max} {
-      dict for {found time} [::clock_arrival::edges $vertex rise $side] {
-        if {[lindex $found 0] eq $clock && [lindex $found 2] eq "rise"} {
-          dict set reference $clock $side [sta::time_sta_ui $time]
-        }
-      }
-    }
-    if {![dict exists $reference $clock max] || ![dict exists $reference $clock min]} {
-      result reference 0 "no arrival of $clock at [get_full_name $pin]"
+  uplevel #0 [string range $text $middle $end]
+  if {$failures} {
+    finish
+  }
+  puts "Constraints: the flat block read with [file tail $sdc]"
+
+  # Compare each clock's earliest and latest sink with the black box's. The
+  # limit is the hold uncertainty that the budgets leave for the clock at
+  # the far side of a port, which an error in the view's clock tree paths
+  # spends for anyone who balances to them.
+  set flat_trees [clock_latencies]
+  dict for {clock bounds} $trees {
+    lassign $bounds early late
+    if {![dict exists $flat_trees $clock rise rise]} {
+      result clock_tree 0 "$clock has no sinks in the flat block"
       continue
     }
-    set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-    set taken none
-    if {[dict exists $insertion $source]} {
-      set taken [format "%.3f ns" [dict get $insertion $source]]
-    }
-    puts [format "Insertion: %s %.3f ns early and %.3f ns late flat at %s, black box %s" $clock \
-      [dict get $reference $clock min] [dict get $reference $clock max] [get_full_name $pin] $taken]
+    lassign [dict get $flat_trees $clock rise rise] flat_early flat_late
+    set error [expr {max(abs($early - $flat_early), abs($late - $flat_late))}]
+    result clock_tree [expr {$error <= $check(tree_limit)}] [format \
+      "%s %s, black box %.3f to %.3f ns rising, flat %.3f to %.3f ns, %.3f ns apart at most against %.3f ns" \
+      $check(corner) $clock $early $late $flat_early $flat_late $error $check(tree_limit)]
   }
 
-  # Time the same arcs flat and compare. The reference column is the part
-  # of the difference that comes from the two budget references, the rest
-  # is the view's own, which must not be positive: the black box must be
-  # nowhere more optimistic than flat.
+  # Time the same arcs flat and compare. The black box must be nowhere more
+  # optimistic than flat, to the check's rounding of 1 ps.
   set rows {}
   set flagged 0
   set optimistic 0
@@ -479,34 +511,18 @@ if {$check(part) eq "flat"} {
       result flat_arc 0 "no [dict get {max setup min hold} $side] path $label in the flat block"
       continue
     }
-    set end [lindex $ends 0]
-    set slack [get_property $end slack]
-    set clock [get_property $end [expr {$direction eq "in" ? "startpoint_clock" : "endpoint_clock"}]]
-    set source [get_full_name [lindex [get_property $clock sources] 0]]
-    set offset -
-    set rest -
-    if {[dict exists $reference [get_name $clock]] && [dict exists $insertion $source]} {
-      set arrival [dict get $reference [get_name $clock] $side]
-      set sign [expr {($direction eq "in") == ($side eq "max") ? 1 : -1}]
-      set offset [format %+.3f [expr {$sign * ($arrival - [dict get $insertion $source])}]]
-    }
-    set difference [expr {$blackbox - $slack}]
+    set slack [get_property [lindex $ends 0] slack]
+    set difference [format %+.3f [expr {$blackbox - $slack}]]
     set check_name [dict get {max setup min hold} $side]
     set verdict ""
-    if {$offset eq "-"} {
-      result optimism 0 "$check(corner) $check_name $label: no budget reference, so the view's own part can't be judged"
-    } else {
-      set own [expr {$difference - $offset}]
-      set rest [format %+.3f $own]
-      if {![llength $closest] || $own > [lindex $closest 0]} {
-        set closest [list $own "$check_name $label"]
-      }
-      if {$rest > 0} {
-        set verdict OPTIMISTIC
-        incr optimistic
-        result optimism 0 [format "%s %s %s: black box %.3f ns against flat %.3f ns, %.3f ns more optimistic than flat after the budget reference (%s ns)" \
-          $check(corner) $check_name $label $blackbox $slack $own $offset]
-      }
+    if {![llength $closest] || $difference > [lindex $closest 0]} {
+      set closest [list $difference "$check_name $label"]
+    }
+    if {$difference > 0} {
+      set verdict OPTIMISTIC
+      incr optimistic
+      result optimism 0 [format "%s %s %s: black box %.3f ns against flat %.3f ns, %s ns more optimistic than flat" \
+        $check(corner) $check_name $label $blackbox $slack $difference]
     }
     puts $handle "# $label, $check_name"
     puts $handle [report_text { report_checks $option $object -path_delay $side -format full_clock_expanded -digits 3 }]
@@ -514,20 +530,19 @@ if {$check(part) eq "flat"} {
     if {[string match *FLAG $flag]} {
       incr flagged
     }
-    lappend rows [format "%-5s %-5s %-32s %9.3f %9.3f %+10.3f %9s %9s  %s" $check(corner) [dict get {max setup min hold} $side] \
-      $label $blackbox $slack $difference $offset $rest $flag]
+    lappend rows [format "%-5s %-5s %-32s %9.3f %9.3f %10s  %s" $check(corner) $check_name $label $blackbox $slack $difference $flag]
   }
   close $handle
-  set table [format "%-5s %-5s %-32s %9s %9s %10s %9s %9s" corner check arc "black box" flat difference reference rest]
+  set table [format "%-5s %-5s %-32s %9s %9s %10s" corner check arc "black box" flat difference]
   append table "\n" [join $rows "\n"]
   puts $table
   set handle [open $check(out)/table_$check(corner).txt w]
   puts $handle [join $rows "\n"]
   close $handle
-  result compare [expr {[llength $rows] == [llength $arcs] && [dict size $reference] > 0}] \
+  result compare [expr {[llength $rows] == [llength $arcs]}] \
     [format "%d arcs compared, %d differ by more than %.0f ps, paths in %s" [llength $rows] $flagged [expr {$check(limit) * 1000}] $report]
   if {[llength $closest] && !$optimistic} {
-    result optimism 1 [format "%d arcs, none more optimistic than flat after the budget reference, the closest %s at %+.3f ns" \
+    result optimism 1 [format "%d arcs, none more optimistic than flat, the closest %s at %s ns" \
       [llength $rows] [lindex $closest 1] [lindex $closest 0]]
   }
   finish
@@ -631,7 +646,7 @@ proc box_area {box} {
 if {$check(part) eq "abstract"} {
   # Check the inputs
   set level $check(case)
-  set results $::env(CHECK_FLOW_BUILD)/$level/results/ihp-sg13g2/$level/base
+  set results [level_results $level]
   set lef [expr {[info exists ::env(CHECK_LEF)] ? $::env(CHECK_LEF) : "$check(handoff)/$level/$level.lef"}]
   set step 10000
   puts "Hand-off check: abstract of $level, $lef against $results/6_final.odb"
@@ -956,18 +971,18 @@ if {$check(part) in {sdc_project sdc_handoff}} {
   # Check the inputs: the routed database, the hand-off parasitics and the
   # cell views of the corner
   lassign [split $check(case) .] level mode corner
-  set results $::env(CHECK_FLOW_BUILD)/$level/results/ihp-sg13g2/$level/base
+  set results [level_results $level]
   set views $check(handoff)/$level
   set spef $views/${level}_$corner.spef
   set record [expr {[info exists ::env(CHECK_RECORD)] ? $::env(CHECK_RECORD) : "$check(out)/sdc_project_$check(case).txt"}]
   if {$check(part) eq "sdc_project"} {
     set sdc $check(root)/constraints/$level.$mode.sdc
   } else {
-    set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$views/$level.$mode.sdc"}]
+    set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$views/${level}_$corner.$mode.sdc"}]
   }
   puts "Hand-off check: $level, $mode mode at the $corner corner, $sdc on $results/6_final.odb"
-  set cells_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-  set sram_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+  set cells_view [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  set sram_view [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
   foreach file [list $results/6_final.odb $spef $sdc] {
     result input [expr {[file isfile $file] && [file size $file] > 0}] $file
   }
@@ -1011,7 +1026,8 @@ if {$check(part) in {sdc_project sdc_handoff}} {
     close $handle
     set first [lindex [split $text "\n"] 0]
     set header_corner ""
-    result sdc_header [regexp {^# Generated .* from constraints/\S+\.sdc on \S+6_final\.odb, (\w+) corner} $first -> header_corner] $first
+    result sdc_header [expr {[regexp {^# Generated .* from constraints/\S+\.sdc on \S+6_final\.odb, (\w+) corner} $first -> header_corner]
+      && $header_corner eq $corner}] "written at the [expr {$header_corner eq "" ? "no" : $header_corner}] corner, read at the $corner corner: $first"
     set helpers [regexp -all -line -inline {^.*(?:\msource\M|clock_arrival|/opt/signoff).*$} $text]
   } else {
     set ::clock_tree_built 1
@@ -1039,45 +1055,101 @@ if {$check(part) in {sdc_project sdc_handoff}} {
   write_sdc -digits 4 -no_timestamp $written
   puts [format "Constraints: %s %s %s, setup WNS %.4f ns, hold WNS %.4f ns with %s" $level $mode $corner $setup $hold [file tail $sdc]]
 
+  # Take the worst setup and hold slack at each port
+  set ports [dict create]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set slacks {}
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      lappend slacks [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : "none"}]
+    }
+    dict set ports [get_full_name $port] $slacks
+  }
+
   # Keep the project's figures for the hand-off session
   if {$check(part) eq "sdc_project"} {
     set handle [open $record w]
     puts $handle "setup $setup"
     puts $handle "hold $hold"
     puts $handle "written $written"
+    dict for {port slacks} $ports {
+      puts $handle "port $port [join $slacks { }]"
+    }
     close $handle
-    result sdc_timing [expr {abs($setup) < 1e6 && abs($hold) < 1e6}] "figures kept in $record"
+    set timed [llength [lsearch -all -not [join [dict values $ports]] none]]
+    result sdc_timing [expr {abs($setup) < 1e6 && abs($hold) < 1e6 && $timed > 0}] \
+      "figures of [dict size $ports] ports, $timed port slacks, kept in $record"
     finish
   }
 
-  # Compare with the project's SDC in its own session: the worst slacks and
-  # the constraints as write_sdc gives them. At a corner other than the one
-  # the hand-off SDC was written at, the project's SDC may pick other
-  # reference registers, so the difference is only reported there.
+  # Compare with the project's SDC in its own session at the same corner:
+  # the worst slacks, the worst slack at each port, and the constraints
+  # as write_sdc gives them apart from the port budgets, which the hand-off
+  # counts from the clock pins
   if {![file isfile $record]} {
     result input 0 "no $record from the session on the project's SDC"
     finish
   }
+  set project [dict create]
+  set project_ports [dict create]
   set handle [open $record]
-  set project [dict create {*}[read $handle]]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(setup|hold|written) (\S+)$} $line -> key value]} {
+      dict set project $key $value
+    } elseif {[regexp {^port (\S+) (\S+) (\S+)$} $line -> port max min]} {
+      dict set project_ports $port [list $max $min]
+    } elseif {$line ne ""} {
+      result input 0 "unparsed line '$line' in $record"
+    }
+  }
   close $handle
+  if {[dict size $project] != 3 || ![dict size $project_ports]} {
+    result input 0 "$record holds no complete figures"
+    finish
+  }
   set constraints {}
+  set budgets {}
   foreach file [list [dict get $project written] $written] {
     set handle [open $file]
-    lappend constraints [regsub -all -line {^#.*\n} [read $handle] {}]
+    set lines [split [regsub -all -line {^#.*\n} [read $handle] {}] "\n"]
     close $handle
+    lappend constraints [lsearch -all -inline -not -regexp $lines {^set_(input|output)_delay }]
+    lappend budgets [llength [lsearch -all -regexp $lines {^set_(input|output)_delay }]]
   }
   set same [expr {[lindex $constraints 0] eq [lindex $constraints 1]}]
   set setup_difference [expr {$setup - [dict get $project setup]}]
   set hold_difference [expr {$hold - [dict get $project hold]}]
-  set detail [format "setup %.4f against %.4f ns (%+.1f ps), hold %.4f against %.4f ns (%+.1f ps), constraints %s as write_sdc gives them after the project's SDC (%d lines)" \
-    $setup [dict get $project setup] [expr {$setup_difference * 1000}] $hold [dict get $project hold] [expr {$hold_difference * 1000}] \
-    [expr {$same ? "the same" : "not the same"}] [llength [split [lindex $constraints 1] "\n"]]]
-  if {$corner eq $header_corner} {
-    result sdc_slack [expr {abs($setup_difference) <= 0.001 && abs($hold_difference) <= 0.001 && $same}] $detail
-  } else {
-    puts "Note: $detail, not judged at this corner"
+  result sdc_slack [expr {abs($setup_difference) <= 0.001 && abs($hold_difference) <= 0.001 && $same}] \
+    [format "setup %.4f against %.4f ns (%+.1f ps), hold %.4f against %.4f ns (%+.1f ps), other constraints %s as write_sdc gives them after the project's SDC (%d lines), port budgets %d against %d lines" \
+      $setup [dict get $project setup] [expr {$setup_difference * 1000}] $hold [dict get $project hold] [expr {$hold_difference * 1000}] \
+      [expr {$same ? "the same" : "not the same"}] [llength [lindex $constraints 1]] [lindex $budgets 1] [lindex $budgets 0]]
+  set differing {}
+  set largest 0.0
+  set compared 0
+  dict for {port slacks} $project_ports {
+    if {![dict exists $ports $port]} {
+      lappend differing "$port (not in the design)"
+      continue
+    }
+    foreach side {setup hold} project_slack $slacks slack [dict get $ports $port] {
+      if {$project_slack eq "none" || $slack eq "none"} {
+        if {$project_slack ne $slack} {
+          lappend differing "$port $side ($slack against $project_slack)"
+        }
+        continue
+      }
+      incr compared
+      set difference [expr {abs($slack - $project_slack)}]
+      set largest [expr {max($largest, $difference)}]
+      if {$difference > 0.001} {
+        lappend differing [format "%s %s (%.4f against %.4f ns)" $port $side $slack $project_slack]
+      }
+    }
   }
+  result sdc_ports [expr {$compared > 0 && ![llength $differing] && [dict size $ports] == [dict size $project_ports]}] \
+    [format "%d port slacks of %d ports compared, %d differ by more than 1 ps%s, the largest difference %.1f ps" \
+      $compared [dict size $ports] [llength $differing] \
+      [expr {[llength $differing] ? " (first [join [lrange $differing 0 2] {, }])" : ""}] [expr {$largest * 1000}]]
   finish
 }
 

@@ -1,4 +1,4 @@
-# Hand-off timing views of one corner, or constraints of one mode
+# Hand-off timing views or constraints of one corner
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set design $::env(DESIGN_NAME)
@@ -6,6 +6,19 @@ set out $::env(HANDOFF_DIR)
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   utl::error FLW 963 "Hand-off views: load one corner a session, not '$corner'"
+}
+
+proc read_text {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_text {file text} {
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
 }
 
 # Read the corner's libraries. The slice's hand-off views are read as its
@@ -89,11 +102,11 @@ if {[info exists ::env(HANDOFF_CONTEXT)]} {
   exit
 }
 
-# Write one mode's constraints as plain SDC. The project's SDC takes its port
-# budgets from a helper of the sign-off tool, so it is read here as the
-# routed timing reads it, on the built tree, and write_sdc gives the
-# reference registers the helper chose as pin names. Those are chosen at this
-# corner alone.
+# Write one mode's constraints of this corner as plain SDC. The project's
+# SDC takes its port budgets from a helper of the sign-off tool, so it is
+# read here as the routed timing reads it, on the built tree. Each budget
+# then counts from the clock's arrival at a reference register, which
+# write_sdc names with -reference_pin and which moves with the corner.
 set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : ""}]
 if {$mode ne ""} {
   set source constraints/$design.$mode.sdc
@@ -105,22 +118,53 @@ if {$mode ne ""} {
   read_spef $spef
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set written $::env(RESULTS_DIR)/${design}_$corner.$mode.sdc
+  write_sdc -digits 4 -no_timestamp $written
+  set body [read_text $written]
+
+  # Count each budget from the clock edge at the block's pin instead. OpenSTA
+  # takes the reference register's late arrival for a -max budget and its
+  # early arrival for a -min one, with no reconvergence credit, so adding
+  # that arrival to an input's delay and taking it off an output's gives
+  # the same slacks. The constraints then name no pin inside the block and
+  # read alike on the block's netlist, the flat block and the timing views.
+  set lines {}
+  set references [dict create]
+  foreach line [split $body "\n"] {
+    if {![string match "*-reference_pin*" $line]} {
+      lappend lines $line
+      continue
+    }
+    if {![regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (\[get_ports .*)$} $line -> direction delay options pin ports]
+        || [string match "*-clock_fall*" $options] || [string match "*-network_latency_included*" $options]} {
+      utl::error FLW 982 "Hand-off constraints: a budget with a reference pin that can't be counted from the clock pin: $line"
+    }
+    set sides [regexp -all -inline -- {-(?:min|max)\M} $options]
+    if {![llength $sides]} {
+      set sides {-min -max}
+    }
+    regsub -all -- { -(?:min|max)\M} $options {} options
+    foreach side $sides {
+      set arrival [get_property [get_pins $pin] arrival[string map {- _} $side]_rise]
+      if {![string is double -strict $arrival]} {
+        utl::error FLW 983 "Hand-off constraints: no clock arrival at the reference pin $pin"
+      }
+      dict set references $pin $side $arrival
+      set sign [expr {$direction eq "input" ? 1 : -1}]
+      lappend lines [format "set_%s_delay %.4f %s %s %s" $direction [expr {$delay + $sign * $arrival}] $options $side $ports]
+    }
+  }
 
   # Write the constraints behind a line that names their sources
-  set written $::env(RESULTS_DIR)/$design.$mode.sdc
-  write_sdc -digits 4 -no_timestamp $written
-  set file [open $written]
-  set body [read $file]
-  close $file
   set database [string map [list $::env(PROJECT_ROOT)/ ""] $::env(HANDOFF_SOURCE)/6_final.odb]
-  set sdc $out/$design.$mode.sdc
+  set sdc $out/${design}_$corner.$mode.sdc
   set file [open $sdc w]
-  puts $file "# Generated with write_sdc by flow/common/handoff_views.tcl from $source on $database, $corner corner, clock tree propagated"
-  puts -nonewline $file $body
+  puts $file "# Generated with write_sdc by flow/common/handoff_views.tcl from $source on $database, $corner corner, clock tree propagated, port budgets counted from the clock edge at the block's clock pins"
+  puts -nonewline $file [join $lines "\n"]
   close $file
-  set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $body]]
-  puts [format "Constraints: wrote %s from %s, setup WNS %.3f ns, hold WNS %.3f ns at the %s corner, %d reference pins" \
-    [file tail $sdc] $source $setup $hold $corner [llength $references]]
+  set counted [join [lmap pin [dict keys $references] {format "%s %.3f to %.3f ns" $pin [dict get $references $pin -min] [dict get $references $pin -max]}] {, }]
+  puts [format "Constraints: wrote %s from %s, setup WNS %.3f ns, hold WNS %.3f ns at the %s corner, budgets counted from the clock pins with the arrivals at %d reference pins (%s)" \
+    [file tail $sdc] $source $setup $hold $corner [dict size $references] $counted]
   exit
 }
 
@@ -316,6 +360,90 @@ proc declare_supplies {text file} {
   return "[string range $text 0 [expr {$at - 1}]][join $maps "\n"]\n[string range $text $at end]"
 }
 
+# Give each clock's latency from its pin to its earliest and latest sink,
+# by clock edge and sink edge, with the slices' own clock trees added
+proc clock_latencies {} {
+  set latencies [dict create]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    sta::redirect_string_begin
+    report_clock_latency -clock $name -include_internal_latency -digits 6
+    set report [sta::redirect_string_end]
+    set edges {}
+    foreach line [split $report "\n"] {
+      if {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
+        set edges [list $from $to]
+      } elseif {[llength $edges] && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+        dict set latencies $name {*}$edges [list $early $late]
+        set edges {}
+      }
+    }
+    if {![dict exists $latencies $name rise rise]} {
+      utl::error FLW 984 "Hand-off views: no latency of $name from its pin to its sinks\n$report"
+    }
+  }
+  return $latencies
+}
+
+# Set a view's clock tree paths to the given latencies. The timing model
+# picks each clock's earliest and latest sink by the latency with a slice's
+# own tree, but writes only the delay up to that sink, so where the latest
+# sink lies in a slice its path ends at the slice's clock pin. At the fast
+# corner that put core_clk's latest path below its earliest.
+proc set_clock_tree_paths {text latencies} {
+  set ports [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set ports [get_full_name $source] [get_name $clock]
+    }
+  }
+  set spans {}
+  set parts {}
+  set found [dict create]
+  foreach {name span} [pin_groups $text] {
+    if {![dict exists $ports $name]} {
+      continue
+    }
+    set clock [dict get $ports $name]
+    set block [string range $text {*}$span]
+    set groups {}
+    set rewritten {}
+    foreach group [timing_groups $block] {
+      set timing [string range $block {*}$group]
+      if {![regexp {timing_type : (min|max)_clock_tree_path;} $timing -> bound]} {
+        continue
+      }
+      if {![regexp {timing_sense : (positive|negative)_unate;} $timing -> sense]} {
+        utl::error FLW 985 "Hand-off views: a clock tree path of $name without a unate sense"
+      }
+      foreach edge {rise fall} {
+        set from [expr {$sense eq "positive" ? $edge : [dict get {rise fall fall rise} $edge]}]
+        if {![regexp "cell_$edge\\(scalar\\)" $timing]} {
+          continue
+        }
+        if {![dict exists $latencies $clock $from $edge]} {
+          utl::error FLW 986 "Hand-off views: no latency of $clock from a $from edge to a $edge at its sinks for the view's clock tree path"
+        }
+        set value [lindex [dict get $latencies $clock $from $edge] [expr {$bound eq "max"}]]
+        if {[regsub "(cell_$edge\\(scalar\\) .\\s*values\\(\")\[^\"\]*(\"\\))" $timing [format "\\1%.5f\\2" $value] timing] != 1} {
+          utl::error FLW 987 "Hand-off views: the $bound clock tree path of $name has no scalar $edge value to set"
+        }
+      }
+      dict incr found $clock
+      lappend groups $group
+      lappend rewritten $timing
+    }
+    lappend spans $span
+    lappend parts [replace_spans $block $groups $rewritten]
+  }
+  foreach clock [dict values $ports] {
+    if {![dict exists $found $clock] || [dict get $found $clock] < 2} {
+      utl::error FLW 988 "Hand-off views: the timing model gives $clock no earliest and latest clock tree path"
+    }
+  }
+  return [replace_spans $text $spans $parts]
+}
+
 # Add a guard band to a view's arcs, toward the pessimistic side of the view:
 # later outputs and larger setup constraints in the late view, earlier
 # outputs and larger hold constraints in the early one. The clock tree paths
@@ -375,19 +503,6 @@ proc guard_band {text side band} {
     lappend parts $shifted
   }
   return [replace_spans $text $spans $parts]
-}
-
-proc read_text {file} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  return $text
-}
-
-proc write_text {file text} {
-  set handle [open $file w]
-  puts -nonewline $handle $text
-  close $handle
 }
 
 # Read the functional constraints on the built tree
@@ -518,6 +633,7 @@ read_sdf -unescaped_dividers $base
 check_annotation $base
 set nominal $::env(RESULTS_DIR)/${design}_${corner}_nominal.lib
 write_timing_model -scene $corner -library_name ${design}_${corner}_nominal $nominal
+write_text $nominal [set_clock_tree_paths [read_text $nominal] [clock_latencies]]
 
 # Take the derates from the constraints
 set derates [dict create]
@@ -554,6 +670,10 @@ puts [format "Views: %d arcs annotated from %s, cells early %s and late %s, nets
 set late_model $::env(RESULTS_DIR)/${design}_${corner}_late.lib
 write_timing_model -scene $corner -library_name ${design}_${corner}_late $late_model
 
+# Take the clock tree paths with the slices' own trees
+set tree_paths [clock_latencies]
+puts "Views: clock tree paths from the pins to the earliest and latest sink[expr {[llength $blocks] ? ", the trees inside [join $blocks {, }] included" : ""}], [join [lmap clock [dict keys $tree_paths] {format "%s %.3f to %.3f ns" $clock {*}[dict get $tree_paths $clock rise rise]}] {, }] rising"
+
 # Give the view's pins the limits of the cells on their ports
 source $::env(TFE_FLOW)/common/boundary_limits.tcl
 boundary_limits $late_model $corner $libraries
@@ -569,7 +689,7 @@ set early_model $::env(RESULTS_DIR)/${design}_${corner}_early_outputs.lib
 write_timing_model -scene $corner -library_name ${design}_${corner}_early $early_model
 
 # Put the early outputs into a copy of the late view
-set late_text [read_text $late_model]
+set late_text [set_clock_tree_paths [read_text $late_model] $tree_paths]
 set outputs_text [read_text $early_model]
 set early_outputs [dict create {*}[pin_groups $outputs_text]]
 set spans {}
