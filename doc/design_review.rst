@@ -193,3 +193,203 @@ flow check that covers it.
      - Flat electrical and clock tree slew checks in ``make signoff``
        (``make flat-timing``), and their faults in ``make
        flat-timing-fault``.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the field ``pen_detected_only`` in ``CONTROL[2]``. While it
+is set, a listen slot whose report would carry ``detected`` = 0 gives no
+report. The change is made as a metal-only ECO of the routed top of release
+1.3 (top-route-12) with its spare cells, and the RTL change is the ECO's
+reference.
+
+The RTL change was read against the requirement, the interface (registers,
+pen report, register port) and this plan's sections on the register block,
+the pen centroid, clock gates, scan, resets and pen latency. The ECO form was
+read against the routed top and its netlist. Two short runs backed the
+reading. An Icarus simulation of the changed ``tfe_regs`` and
+``tfe_pen_centroid`` with the kit's model of ``sg13g2_slgcp_1`` (a unit bench
+kept outside the repository) wrote the field, ran listen slots below, at and
+above the threshold, and moved the field's update over the cycles of a
+report. OpenSTA read the released top netlist with its extracted parasitics
+at the slow and fast corners, without the sign-off derates. The whole top was
+not simulated with the change, because the model and bench changes are not
+written yet.
+
+In the sweep, the accept edge is A and ``pen_valid`` rises at edge A+6. A
+report below the threshold followed the new value of the field when the
+update landed on edges A+1 to A+5, and the old value when it landed on A+6
+to A+8. The report in flight therefore uses the value that the field holds
+in the stage-6 cycle, and a write whose update lands on the edge where
+``pen_valid`` rises is seen by the next report only. All 11 reports of the
+run were checked, and ``pen_data`` never changed between them.
+
+No fault was found in these areas:
+
+- Reset. The field is cleared by ``core_reset_n``, the output of the top's
+  ``tfe_reset_sync`` on ``core_clk`` that clears ``run``, which follows
+  ``core_rst_n`` directly in ``test_mode``.
+- Unknown ``detected``. It has no reset and is unknown until the first
+  report, but ``stage`` is reset and ``stage == 6`` masks it. With the field
+  set before the first listen slot, ``pen_valid`` stayed 0 in the simulation
+  while ``detected`` was unknown.
+- Register write crossing. The field is a ``core_clk`` flop written from
+  ``access_write_data``, which is loaded a cycle before the write and held
+  after it, as for ``run``. It changes at one core edge and is read only in
+  the stage-6 cycle, so a report is given whole or not at all.
+- Latch-based report gate. ``sg13g2_slgcp_1`` takes its enable while ``CLK``
+  is low and ANDs the latch with ``CLK``, so a glitch of the new term while
+  the clock is high cannot reach ``report_clk``. The gate's clock arrives at
+  2.39 ns at the slow corner, against 3.3 ns at the register block's leaves,
+  and the enable path has 6.04 ns of setup slack today. Its hold slack at the
+  fast corner is 0.40 ns.
+- Report and ``report_valid``. Both take the one enable net
+  (``u_centroid/u_report_gate.enable``, which drives the ``report_valid``
+  flop and the gate and nothing else), so a dropped report moves neither.
+- Pen latency. The new term is combinational in the stage-6 cycle, so the
+  budget stays 18 of 20 cycles.
+- Clock gate in shift. ``scan_en`` on the gate's ``SCE`` opens it whatever
+  the enable, so the report register still shifts.
+- Clock and hold at the new flop. The register block's leaf
+  ``clknet_leaf_53_core_clk_regs`` (``run``, ``recalibrate`` and five more
+  flops, driven by a ``sg13g2_buf_16``) barely moves with one more sink. At
+  the fast corner ``run``'s D pin has 0.28 ns of hold slack and the path from
+  ``access_write_data[2]`` to the slot table 0.12 ns, so a flop on that leaf
+  fed through one spare multiplexer from the same nets keeps positive hold
+  slack. The timing of the ECO database must confirm it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The interface lists no ``CONTROL[2]``, still gives a ``pen_valid``
+       for every listen slot that completed, and says nothing of a
+       ``CONTROL`` write that meets a report. A bench built from it writes
+       ``CONTROL`` = 0x5 with no pen on the panel and flags each listen slot
+       as missing its report. A write whose update lands in the stage-6
+       cycle decides that report, but the cycle can't be seen at the ports,
+       so the bench can't tell which outcome is right.
+     - serious
+     - Add ``CONTROL[2]`` (RW, 0 after ``core_rst_n``) to the register table
+       and give ``pen_valid`` only for reports that are given. In Where
+       requests meet, state that a write of ``CONTROL`` applies to every
+       report whose ``pen_valid`` rises after ``reg_ack`` rises and to none
+       whose ``pen_valid`` rises before ``reg_req`` rises, and that a report
+       in between follows either value and is given whole or not at all.
+       The plan's pen centroid section records the cycle rule.
+     - The bench run for the new field on the changed RTL (``make
+       bench-eco``), with the write swept over the cycles around a report
+       and either outcome accepted only inside that window, and its failure
+       on the released RTL (``make bench-eco-fault``).
+   * - R4-2
+     - In the routed top ``u_regs/_1547_`` decodes only
+       ``access_address[5:0]`` = 1, and the page decode ``u_regs/net4857``
+       (``access_address[15:6]`` = 0) joins later. An ECO that ORs the field
+       ANDed with ``_1547_`` into ``access_read_data[2]`` at ``u_regs/_4166_``
+       sets bit 2 of unmapped 0x0041 and of READBACK 0x8001 (slice 0, bank 0,
+       word 1) while the field is 1.
+     - serious
+     - Qualify the read term with both decodes, NAND2(``_1547_``,
+       ``net4857``) and then NOR2 of that with the flop's ``Q_N``, and OR it
+       in behind ``_4166_`` with a NOR2 and an INV. The write needs no new
+       decode, because ``u_regs/_2341_``, the active-low select of ``run``'s
+       hold multiplexer, is exactly a ``CONTROL`` write.
+     - Equivalence of the ECO netlist with the changed RTL in the ECO's
+       sign-off run. Reads of 0x0041 and of READBACK words whose address ends
+       in 0x01 with the field set, in the bench run for the new field.
+   * - R4-3
+     - A spare flop's ``CLK``, ``D`` and ``RESET_B`` share one
+       ``sg13g2_tielo`` net with the group's other flop. If ``RESET_B`` stays
+       on it, the flop is held in reset, ``CONTROL`` reads 0x1 after a write
+       of 0x5, and every slot is reported. If ``CLK`` comes from a slot-table
+       entry gate of the same block
+       (``clknet_0_u_regs/g_entry[k].entry_clk``), the flop is clocked only
+       by writes of ``SLOT_TABLE[k]``, when its select holds it, so it never
+       changes. If ``RESET_B`` comes from ``reg_reset_n``, a ``reg_rst_n``
+       alone clears the field, and its release is asynchronous to
+       ``core_clk``.
+     - serious
+     - Use ``spare_g11_dfrbp_1_0`` at (1713.6, 1523.3) um, 8 um from
+       ``u_regs/run``. Take ``CLK`` from ``clknet_leaf_53_core_clk_regs``,
+       ``RESET_B`` from ``net5159`` (``run``'s reset, buffered from
+       ``core_reset_n``), and ``D`` from the group's ``sg13g2_mux2_1`` with
+       ``S`` on ``u_regs/_2341_``, ``A1`` on ``Q`` and ``A0`` on
+       ``access_write_data[2]``. Take every used pin off its tie net before
+       you connect it, so that no tie cell drives a design net.
+     - LVS and equivalence in the ECO's sign-off run. Gate-level bench runs
+       of the ECO netlist (write 0x5 and read 0x5 back, ``reg_rst_n`` alone
+       leaves the field set, ``core_rst_n`` clears it). The four-state reset
+       simulation of the ECO netlist.
+   * - R4-4
+     - The spare flop has no scan input and is on no chain, but in a capture
+       cycle it feeds the report gate's enable, the ``report_valid`` flop and
+       bit 2 of the read data. After a shift it holds whatever the toggling
+       ``CONTROL`` decode left, which no pattern sets. With ``stage`` = 6 and
+       ``detected`` = 0 the 64 report flops and ``report_valid`` capture an
+       unknown value, and the stuck-at faults of the new gates can't be
+       tested. Shift itself is not affected.
+     - minor
+     - State in the plan's Design for test section that the design has full
+       scan except this flop, which ATPG must treat as a non-scan cell. If
+       the centroid's coverage matters, use NOR2(``Q_N``, ``test_mode``) in
+       place of the field in the enable term, which gives the enable of
+       release 1.3 in test mode for one more gate and a route of
+       ``test_mode``.
+     - Scan shift simulation of the ECO netlist (chains and lengths as in
+       release 1.3). The project runs no ATPG, so the loss of coverage is
+       not measured.
+   * - R4-5
+     - The unclocked-register check of the flow leaves out every flop named
+       ``spare_*``, and the cell count leaves those flops out of the
+       registers. An ECO that leaves the used flop's ``CLK`` on its tie net
+       passes the check, the flat clock-slew check counts the pin as tied,
+       and only a simulation of the ECO netlist shows that the field never
+       changes.
+     - minor
+     - Tell used spares from unused ones by their connection, as the flat
+       timing's ``tied_pin`` does, in the unclocked-register check and the
+       cell count. The plan's rule that no spare pin is on a clock net or a
+       net of the design then holds for the unused spares only.
+     - A fault case of the unclocked-register check with a used spare flop
+       whose clock is tied, which must fail. Gate-level bench runs of the
+       ECO netlist.
+   * - R4-6
+     - The spare flop has ``Q`` and ``Q_N``, and the groups hold only
+       ``sg13g2_tielo``. If the hold multiplexer takes ``Q_N``, the flop
+       toggles every cycle without a write and about half the slots below
+       the threshold are reported. If the read term is built on the wrong
+       output, ``CONTROL`` reads 0x4 after reset. A NAND2 with an input left
+       on its tie gives a constant 1. A spare ``sg13g2_nor2_1`` that drives
+       the enable net from group 10 or 12 (about 210 um from
+       ``u_centroid/_4091_``) sees about 0.085 pF, where its rising
+       transition at the slow corner is about 1.1 ns, and a longer route
+       breaks the 1.26 ns limit (1.37 ns at 0.108 pF).
+     - minor
+     - Use ``Q`` for the hold multiplexer and ``Q_N`` only where the inverse
+       is wanted. Leave ``_4091_`` (``sg13g2_nor2_2``) driving the enable
+       net and move its B pin from ``u_centroid/_1556_`` (NAND2 of
+       ``stage[2]`` and ``stage[1]``) to INV(NOR2(``_1556_``, NOR2(``detected``,
+       ``Q_N``))). That is two NOR2 and one INV from group 10, every input is
+       driven, and before the first report the result is 0 whenever
+       ``stage`` is not 6.
+     - Equivalence in the ECO's sign-off run. Flat electrical checks of the
+       ECO database. Gate-level bench runs of the ECO netlist with the field
+       at 0 and at 1.
+   * - R4-7
+     - ``CONTROL[1]`` reads ``recalibrate_pending`` and a write of 1 requests
+       a seed frame. Firmware that sets the new field by reading ``CONTROL``
+       and writing it back with bit 2 set requests a second seed frame when
+       the first has started between the read and the write, which costs a
+       frame of zero deltas.
+     - minor
+     - State in the interface that you write ``CONTROL`` from a value you
+       keep, with bit 1 set only to request a seed frame, and that a write of
+       ``run`` alone also clears ``pen_detected_only``.
+     - The bench run for the new field writes 0x5 while a seed is pending
+       and checks that exactly one seed frame follows.

@@ -224,7 +224,8 @@ Pen report
      - out
      - ``core_clk``
      - One-cycle pulse, one for every pen-listen slot that completed in all
-       four slices.
+       four slices. With ``CONTROL.pen_detected_only`` set, only for those
+       whose report carries ``detected`` = 1.
 
 .. list-table:: Pen report fields
    :header-rows: 1
@@ -258,7 +259,10 @@ Pen report
 Pen latency: from the ``adc_clk`` edge that writes the last word of a listen
 slot's last set on the latest of the four buses to ``pen_valid`` high, at most
 20 core cycles pass. ``pen_valid`` is never high while ``core_rst_n`` is
-asserted, and a listen slot that is aborted gives no report.
+asserted, and a listen slot that is aborted gives no report. A listen slot
+that ``CONTROL.pen_detected_only`` drops leaves ``pen_valid`` low and
+``pen_data`` at the last report given. The frame stream, the counters and
+``STATUS`` are the same with the field at 0 and at 1.
 
 Register port
 -------------
@@ -336,7 +340,11 @@ ignore writes.
      - ``CONTROL``
      - RW
      - [0] ``run`` (0). [1] ``recalibrate`` (0): writing 1 requests a seed
-       frame. It reads 1 until the seed frame starts.
+       frame. It reads 1 until the seed frame starts. [2]
+       ``pen_detected_only`` (0): while 1, a listen slot whose report would
+       carry ``detected`` = 0 gives no report. Write ``CONTROL`` from a value
+       that you keep, never from a read-back, since bit 1 of a read-back can
+       request a second seed frame.
    * - 0x0002
      - ``STATUS``
      - RO
@@ -440,6 +448,14 @@ Where requests meet
   it starts a frame at the next cycle if none is running.
 - ``recalibrate`` takes effect at the next frame start, never in the middle of
   a frame.
+- A write of ``CONTROL.pen_detected_only`` and a pen report: a report whose
+  ``pen_valid`` would rise after the write's ``reg_ack`` rises follows the new
+  value, and one whose ``pen_valid`` would rise before the write's ``reg_req``
+  rises follows the old value. For a report in between the order is free:
+  either value may apply, and the report is given whole or not at all. Inside
+  the block, the field is taken in the core cycle before ``pen_valid`` would
+  rise, so a write that lands in that cycle or later applies from the next
+  report.
 - A frame that completes while the other buffer is being streamed is dropped,
   as described above.
 
