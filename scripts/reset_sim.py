@@ -38,6 +38,7 @@ FAULT_FILE = "rtl/tfe_slot_scheduler.sv"
 FAULT_LINE = "      afe_drive_sel <= '0;\n"
 FAULT_PORT = "afe_drive_sel"
 PACKAGE = "rtl/tfe_pkg.sv"
+PROBE_NET = "u_regs/pen_detected_only"
 
 
 def say(message):
@@ -102,7 +103,7 @@ def plant_netlist_fault(path, netlist, folder):
 
 # Write both final netlists from their databases, check them against the
 # flow's own netlists, and list the sources with the cell models
-def final_sources(folder, fault):
+def final_sources(folder, fault, variant="base", probe_fault=False):
     slice_path = netlists.write_netlist("tfe_slice", folder, "final")
     say("tfe_slice: reading netlist")
     slice_module = netlists.Parser(slice_path.read_text()).modules({})["tfe_slice"]
@@ -112,15 +113,38 @@ def final_sources(folder, fault):
     say("tfe_top: reading netlist")
     top_module = netlists.Parser(top_path.read_text()).modules(netlists.slice_pin_ranges(slice_module))["tfe_top"]
     netlists.check_final("tfe_top", top_module, folder)
+    top_netlist = netlists.Netlist(top_module, netlists.cell_outputs())
     if fault:
-        top_path = plant_netlist_fault(top_path, netlists.Netlist(top_module, netlists.cell_outputs()), folder)
+        top_path = plant_netlist_fault(top_path, top_netlist, folder)
+
+    # The ECO's CONTROL.pen_detected_only register, found by the net it drives
+    probe = None
+    if variant == "eco":
+        nets = [net for net in top_netlist.drivers if net.lstrip("\\").strip() == PROBE_NET]
+        index = register_of(top_netlist, nets[0]) if len(nets) == 1 else None
+        if index is None:
+            raise Failure(f"tfe_top: no register drives {PROBE_NET} in {local(top_path)}")
+        probe = top_netlist.module.instances[index].name
+        if not re.fullmatch(r"[A-Za-z_]\w*", probe):
+            raise Failure(f"tfe_top: the register {probe} has a name that the bench can't reach")
+        say(f"tfe_top: probing {probe}, the register of {PROBE_NET}, after the first reset")
+        if probe_fault:
+            instance = top_netlist.module.instances[index]
+            text = top_path.read_text()
+            statement = text[instance.start:instance.end]
+            changed, count = re.subn(r"\.RESET_B\((?:[^()]*)\)", ".RESET_B(1'b1)", statement)
+            if count != 1:
+                raise Failure(f"fault: {probe} has no reset pin to tie off")
+            top_path = folder / f"{top_path.stem}_probe_fault.v"
+            top_path.write_text(text[:instance.start] + changed + text[instance.end:])
+            say(f"fault: {probe} has its reset tied off in {local(top_path)}")
 
     cells = netlists.delayed_cell_models(folder)
-    return [ROOT / PACKAGE, top_path, slice_path, cells, netlists.CELL_PRIMITIVES]
+    return [ROOT / PACKAGE, top_path, slice_path, cells, netlists.CELL_PRIMITIVES], probe
 
 
 # Run the bench once and read its counts
-def check_run(image, folder, name, plusargs, stage):
+def check_run(image, folder, name, plusargs, stage, probe=None):
     say(f"run {name}: first reset {'core_rst_n only' if plusargs else 'all three'}")
     log = folder / f"sim_{name}.log"
     run(["vvp", "-n", image, *plusargs], SIMULATION_SECONDS[stage], log, echo=r"reset_sim: ")
@@ -134,6 +158,11 @@ def check_run(image, folder, name, plusargs, stage):
     if not start or not done or len(phases) != PHASES:
         raise Failure(f"run {name}: the bench log has {len(phases)} of {PHASES} phases and "
                       f"{'a' if done else 'no'} final line")
+    if probe:
+        probed = re.search(r"probed register after the first reset: (\S+)", text)
+        if not probed:
+            raise Failure(f"run {name}: the bench log has no value of {probe}")
+        say(f"run {name}: {probe} ({PROBE_NET}) is {probed.group(1)} after the first reset")
     say(f"run {name}: {int(start.group(1))} of 7 control outputs unknown before reset")
     say(f"run {name}: phase                      unknown samples")
     for phase, count in phases:
@@ -150,10 +179,23 @@ def main():
                         help="simulate the RTL (default) or the final netlists of the top and its slices")
     parser.add_argument("--fault", action="store_true",
                         help="take the reset of afe_drive_sel out of a copy of the RTL or the top netlist")
+    parser.add_argument("--top-variant", choices=["base", "eco"], default="base",
+                        help="the released top (base) or its metal-only ECO (eco), whose new register is probed")
+    parser.add_argument("--probe-fault", action="store_true",
+                        help="with --top-variant eco, tie the probed register's reset pin high in a copy of the netlist")
     options = parser.parse_args()
+    netlists.TOP_VARIANT = options.top_variant
     folder = BUILD / ("fault" if options.fault else "run")
     if options.stage == "final":
         folder = BUILD / ("final_fault" if options.fault else "final")
+    if options.top_variant != "base":
+        if options.stage != "final":
+            raise SystemExit("reset_sim: --top-variant needs --stage final")
+        folder = folder.with_name(f"{folder.name}_{options.top_variant}")
+    if options.probe_fault:
+        if options.top_variant != "eco" or options.fault:
+            raise SystemExit("reset_sim: --probe-fault needs --top-variant eco and no --fault")
+        folder = folder.with_name(f"{folder.name}_probe_fault")
     folder.mkdir(parents=True, exist_ok=True)
 
     start = time.time()
@@ -165,6 +207,7 @@ def main():
         image = folder / "reset_tb.vvp"
         image.unlink(missing_ok=True)
         compile_log = folder / "compile.log"
+        probe = None
         if options.stage == "rtl":
             rtl = [ROOT / name for name in design["files"]]
             if options.fault:
@@ -179,18 +222,21 @@ def main():
             run(["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", "reset_tb", "-o", image,
                  *sources], COMPILE_SECONDS["rtl"], compile_log)
         else:
-            sources = [*final_sources(folder, options.fault), BENCH, *(SRAM_DIR / name for name in SRAM_MODELS)]
+            final, probe = final_sources(folder, options.fault, options.top_variant, options.probe_fault)
+            sources = [*final, BENCH, *(SRAM_DIR / name for name in SRAM_MODELS)]
             for source in sources:
                 if not source.is_file():
                     raise Failure(f"{source} is missing")
-            run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "reset_tb", "-o", image, *sources],
+            defines = [f"-DPROBE_REGISTER=dut.{probe}.Q"] if probe else []
+            run(["iverilog", "-g2012", "-DFUNCTIONAL", *defines, "-s", "reset_tb", "-o", image, *sources],
                 COMPILE_SECONDS["final"], compile_log)
 
             # A port of the wrong width is only a warning in Icarus
             ports = re.findall(r"^.*warning: Port .*$", compile_log.read_text(errors="replace"), re.M)
             if ports:
                 raise Failure(f"iverilog found {len(ports)} port mismatches, the first: {ports[0]}")
-        results = [check_run(image, folder, name, plusargs, options.stage) for name, plusargs in RUNS]
+        probe = probe if options.stage == "final" else None
+        results = [check_run(image, folder, name, plusargs, options.stage, probe) for name, plusargs in RUNS]
         passed = all(results)
     except Failure as error:
         say(f"error: {error}")

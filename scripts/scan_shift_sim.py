@@ -30,8 +30,13 @@ STAGES = {"place": "3_place", "final": "6_final"}
 STAGE_NAMES = {"place": "placed", "final": "final"}
 
 
+# The top's flow variant: base for the released top, eco for its metal-only ECO
+TOP_VARIANT = "base"
+
+
 def results(level):
-    return ROOT / "build" / "flow" / level / "results" / "ihp-sg13g2" / level / "base"
+    variant = TOP_VARIANT if level == "tfe_top" else "base"
+    return ROOT / "build" / "flow" / level / "results" / "ihp-sg13g2" / level / variant
 
 
 def database(level, stage="place"):
@@ -423,6 +428,16 @@ def trace_level(level, netlist, blocks):
         names = ", ".join(sorted(instances[index].name for index in missing)[:5])
         problems.append(f"{len(missing)} scan flops on no chain ({names})")
     say(f"{level}: {len(scan_flops)} scan flops, {len(set(chained))} on chains, {other_flops} other sequential cells")
+
+    # List the registers off the chains that drive a load, such as a spare
+    # flop that an ECO has put to use
+    for instance in instances:
+        if not SEQUENTIAL.fullmatch(instance.cell) or SCAN_FLOP.fullmatch(instance.cell):
+            continue
+        driven = sorted(net for pin, net in instance.pins.items()
+                        if netlist.drivers.get(net, (None, None))[1] == pin and netlist.loads.get(net))
+        if driven:
+            say(f"{level}: register on no chain: {instance.name} ({instance.cell}) drives {', '.join(driven)}")
     for chain in chains:
         inside = f", through {' '.join(f'{name}/{bit}' for name, bit in chain.blocks)}" if chain.blocks else ""
         state = f"BROKEN ({chain.error})" if chain.error else "traced"
@@ -742,15 +757,21 @@ def main():
     parser.add_argument("--stage", choices=list(STAGES), default="place",
                         help="read 3_place.odb (default) or the routed 6_final.odb of each level")
     parser.add_argument("--level", choices=["tfe_slice", "tfe_top", "both"], default="both")
+    parser.add_argument("--top-variant", choices=["base", "eco"], default="base",
+                        help="the released top (base) or its metal-only ECO (eco)")
     parser.add_argument("--fault", choices=["cut", "enable"],
                         help="plant a fault in the slice netlist (cut a scan input, or tie a scan enable low)")
     options = parser.parse_args()
+    global TOP_VARIANT
+    TOP_VARIANT = options.top_variant
     levels = ["tfe_slice", "tfe_top"] if options.level == "both" else [options.level]
     if options.fault:
         levels = ["tfe_slice"]
     folder = BUILD / (f"fault_{options.fault}" if options.fault else "run")
     if options.stage != "place":
         folder = BUILD / (f"{options.stage}_fault_{options.fault}" if options.fault else options.stage)
+    if options.top_variant != "base":
+        folder = folder.with_name(f"{folder.name}_{options.top_variant}")
     folder.mkdir(parents=True, exist_ok=True)
 
     start = time.time()

@@ -8,7 +8,13 @@ failures=$logs/signoff-failures
 : > "$failures"
 start=$(date +%s)
 
-# Run one make target into its own log. A fault target must fail.
+# Targets that fail on release 1.3 as the README lists, and that the ECO of
+# release 1.4 mends
+misses="antenna-strict"
+
+# Run one make target into its own log. A fault target must fail, and a
+# listed miss is reported either way but fails the run only if it passes,
+# since the README would then be wrong.
 step() {
   local target=$1 expect=${2:-pass} began result
   began=$(date +%s)
@@ -18,10 +24,12 @@ step() {
   else
     result=fail
   fi
-  if [ "$result" = "$expect" ]; then
+  if [ "$expect" = miss ] && [ "$result" = fail ]; then
+    echo "signoff: $target failed, a miss of release 1.3 that the README lists, in $(( $(date +%s) - began )) s"
+  elif [ "$result" = "$expect" ]; then
     echo "signoff: $target ${result}ed as it must, in $(( $(date +%s) - began )) s"
   else
-    echo "signoff: $target FAILED: it ${result}ed where it must ${expect} (see $logs/signoff-$target.log)"
+    echo "signoff: $target FAILED: it ${result}ed where it must ${expect/miss/fail as listed} (see $logs/signoff-$target.log)"
     echo "$target" >> "$failures"
   fi
 }
@@ -32,6 +40,8 @@ lane() {
   for target in "$@"; do
     if [[ $target == *-fault ]]; then
       step "$target" fail
+    elif [[ " $misses " == *" $target "* ]]; then
+      step "$target" miss
     else
       step "$target"
     fi
@@ -41,21 +51,26 @@ lane() {
 # The slice to its views, which the top's flow takes
 lane slice-views
 
-# The slice's checks and sign-off run beside the top's flow
+# The slice's checks and sign-off run beside the top's flow, which goes on
+# to the metal-only ECO of release 1.4
 lane slice-checks signoff-slice &
-lane top-checks &
+lane top-checks top-eco-change top-eco-checks &
 wait
 
-# The top's sign-off run beside the project's own checks
+# The sign-off runs of the released top and of its ECO beside the project's
+# own checks of both
 lane signoff-top &
+lane signoff-top-eco &
 lane flow-check-routed flat-timing topmetal2-check antenna-strict scan-shift-sim-final reset-sim-final \
-  scan-shift-sim reset-sim own-check-faults handoff handoff-check \
+  scan-shift-sim reset-sim own-check-faults handoff handoff-check handoff-eco handoff-check-eco \
   flat-timing-fault topmetal2-check-fault antenna-strict-fault scan-shift-sim-final-fault \
   reset-sim-final-fault handoff-check-fault handoff-spares-fault &
+lane flow-check-routed-eco flat-timing-eco topmetal2-check-eco antenna-strict-eco scan-shift-sim-final-eco \
+  reset-sim-final-eco reset-sim-final-eco-fault spare-list-eco bench-eco-fault &
 wait
 
-# The IR drop of both levels, from both sign-off runs
-lane ir-total ir-total-fault
+# The IR drop of both levels, from the sign-off runs
+lane ir-total ir-total-fault ir-total-eco
 
 echo "signoff: took $(( $(date +%s) - start )) s"
 if [ -s "$failures" ]; then

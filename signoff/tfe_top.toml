@@ -1,4 +1,4 @@
-include = "signoff/tfe_top.limits.toml"
+include = ["signoff/tfe_top.limits.toml", "signoff/tfe_top.common.toml"]
 design = "design.json"
 # The top's GDS holds the four routed slices, so its decks run for over an hour
 patience = 4
@@ -7,182 +7,3 @@ patience = 4
 synth = "build/flow/tfe_top/results/ihp-sg13g2/tfe_top/base/1_2_yosys.v"
 odb = "build/flow/tfe_top/results/ihp-sg13g2/tfe_top/base/6_final.odb"
 gds = "build/flow/tfe_top/results/ihp-sg13g2/tfe_top/base/6_final.gds"
-
-# Hardened sense slice: views written by the slice's flow
-[[macro]]
-name = "tfe_slice"
-lef = "build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base/tfe_slice.lef"
-gds = "build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base/6_final.gds"
-lib = { slow = "build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base/tfe_slice_slow.lib", fast = "build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base/tfe_slice_fast.lib", typical = "build/flow/tfe_slice/results/ihp-sg13g2/tfe_slice/base/tfe_slice_typ.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-# Data transition limit of every mode's constraints
-[timing]
-max_slew_ns = 1.26
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tfe_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tfe_top.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by the flow after global placement"
-
-# Scan ports in func mode: budgets of the tester (constraints/tfe_top.shift.sdc)
-[[timing.port]]
-name = ["scan_in"]
-modes = ["func"]
-input_ns = [0.0, 16.0]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["func"]
-output_ns = [0.0, 16.0]
-
-# Shift mode: the functional budgets, and the tester's on the ADC buses and
-# the scan ports (constraints/tfe_top.shift.sdc)
-[[timing.port]]
-name = ["adc0_data", "adc0_valid", "adc1_data", "adc1_valid", "adc2_data", "adc2_valid", "adc3_data", "adc3_valid", "scan_in"]
-modes = ["shift"]
-input_ns = [0.0, 16.0]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["shift"]
-output_ns = [0.0, 16.0]
-
-[[timing.port]]
-name = ["afe_drive_sel", "afe_drive_en", "afe_beacon", "afe_slot_strobe"]
-modes = ["shift"]
-output_ns = [0.0, 3.5]
-
-[[timing.port]]
-name = ["frame_data", "frame_valid", "pen_data", "pen_valid"]
-modes = ["shift"]
-output_ns = [0.0, 4.8]
-
-[[timing.port]]
-name = ["frame_ready"]
-modes = ["shift"]
-input_ns = [0.0, 4.3]
-
-[[timing.port]]
-name = ["reg_req", "reg_we", "reg_addr", "reg_wdata"]
-modes = ["shift"]
-input_ns = [0.0, 18.8]
-
-[[timing.port]]
-name = ["reg_ack", "reg_rdata"]
-modes = ["shift"]
-output_ns = [0.0, 18.8]
-
-# Outputs that are constant by the specification
-[[allow]]
-what = "constant_output"
-names = ["pen_data[45]", "pen_data[46]", "pen_data[47]"]
-reason = "the pen report's reserved field, zero by the specification"
-
-[[allow]]
-what = "constant_output"
-names = ["pen_data[38]", "pen_data[39]"]
-reason = "top bits of the pen report's 8-bit channel field, zero while 4 x CHANNELS (40) stays below 64"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_reg_port.u_core_reset_sync.stage1"]
-modes = ["func"]
-reason = "the core reset port is asserted asynchronously and released through its reset synchronizer, and the register port sees it through a two-flop synchronizer on reg_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-to = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2", "u_reg_port.u_reg_reset_sync.stage1"]
-modes = ["func"]
-reason = "the register reset port is asserted asynchronously and released through its reset synchronizer, and the core side sees it through a two-flop synchronizer on core_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "adc_rst_n"]
-to = ["u_slice*.core_rst_n", "u_slice*.adc_rst_n"]
-modes = ["func"]
-reason = "the slices receive the raw reset ports and synchronize them inside, where the slice's own sign-off judges the crossing"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.request_level", "u_reg_port.acknowledge_level"]
-reason = "request and acknowledge levels of the register port's four-phase handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.held_address", "u_reg_port.held_write", "u_reg_port.held_write_data"]
-to = ["u_reg_port.access_address", "u_reg_port.access_write", "u_reg_port.access_write_data"]
-reason = "the register request is held on reg_clk until the core side has seen the request level through its synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.held_read_data"]
-to = ["u_reg_port.reg_rdata"]
-reason = "the read data is held on core_clk until the register side has seen the acknowledge level through its synchronizer"
-
-# Supply feed points, generated by scripts/power_sources.py (make power-sources)
-[power]
-sources.VDD = [
-  ["TopMetal2", 17.360, 52.920], ["TopMetal2", 4351.600, 52.920], ["TopMetal2", 17.360, 103.320], ["TopMetal2", 4351.600, 103.320],
-  ["TopMetal2", 17.360, 153.720], ["TopMetal2", 4351.600, 153.720], ["TopMetal2", 17.360, 204.120], ["TopMetal2", 4351.600, 204.120],
-  ["TopMetal2", 17.360, 254.520], ["TopMetal2", 4351.600, 254.520], ["TopMetal2", 17.360, 304.920], ["TopMetal2", 4351.600, 304.920],
-  ["TopMetal2", 17.360, 355.320], ["TopMetal2", 4351.600, 355.320], ["TopMetal2", 17.360, 405.720], ["TopMetal2", 4351.600, 405.720],
-  ["TopMetal2", 17.360, 456.120], ["TopMetal2", 4351.600, 456.120], ["TopMetal2", 17.360, 506.520], ["TopMetal2", 4351.600, 506.520],
-  ["TopMetal2", 17.360, 556.920], ["TopMetal2", 4351.600, 556.920], ["TopMetal2", 17.360, 607.320], ["TopMetal2", 4351.600, 607.320],
-  ["TopMetal2", 17.360, 657.720], ["TopMetal2", 4351.600, 657.720], ["TopMetal2", 17.360, 708.120], ["TopMetal2", 4351.600, 708.120],
-  ["TopMetal2", 17.360, 758.520], ["TopMetal2", 4351.600, 758.520], ["TopMetal2", 17.360, 808.920], ["TopMetal2", 4351.600, 808.920],
-  ["TopMetal2", 17.360, 859.320], ["TopMetal2", 4351.600, 859.320], ["TopMetal2", 17.360, 909.720], ["TopMetal2", 4351.600, 909.720],
-  ["TopMetal2", 17.360, 960.120], ["TopMetal2", 4351.600, 960.120], ["TopMetal2", 17.360, 1010.520], ["TopMetal2", 4351.600, 1010.520],
-  ["TopMetal2", 17.360, 1060.920], ["TopMetal2", 4351.600, 1060.920], ["TopMetal2", 17.360, 1111.320], ["TopMetal2", 4351.600, 1111.320],
-  ["TopMetal2", 17.360, 1161.720], ["TopMetal2", 4351.600, 1161.720], ["TopMetal2", 17.360, 1212.120], ["TopMetal2", 4351.600, 1212.120],
-  ["TopMetal2", 17.360, 1262.520], ["TopMetal2", 4351.600, 1262.520], ["TopMetal2", 17.360, 1312.920], ["TopMetal2", 4351.600, 1312.920],
-  ["TopMetal2", 17.360, 1363.320], ["TopMetal2", 4351.600, 1363.320], ["TopMetal2", 17.360, 1413.720], ["TopMetal2", 4351.600, 1413.720],
-  ["TopMetal2", 17.360, 1464.120], ["TopMetal2", 4351.600, 1464.120], ["TopMetal2", 17.360, 1514.520], ["TopMetal2", 4351.600, 1514.520],
-  ["TopMetal2", 17.360, 1564.920], ["TopMetal2", 4351.600, 1564.920], ["TopMetal2", 17.360, 1615.320], ["TopMetal2", 4351.600, 1615.320],
-  ["TopMetal2", 17.360, 1665.720], ["TopMetal2", 4351.600, 1665.720], ["TopMetal2", 17.360, 1716.120], ["TopMetal2", 4351.600, 1716.120],
-  ["TopMetal2", 17.360, 1766.520], ["TopMetal2", 4351.600, 1766.520], ["TopMetal2", 17.360, 1816.920], ["TopMetal2", 4351.600, 1816.920],
-  ["TopMetal2", 17.360, 1867.320], ["TopMetal2", 4351.600, 1867.320], ["TopMetal2", 17.360, 1917.720], ["TopMetal2", 4351.600, 1917.720],
-  ["TopMetal2", 17.360, 1968.120], ["TopMetal2", 4351.600, 1968.120],
-]
-sources.VSS = [
-  ["TopMetal2", 17.360, 27.720], ["TopMetal2", 4351.600, 27.720], ["TopMetal2", 17.360, 78.120], ["TopMetal2", 4351.600, 78.120],
-  ["TopMetal2", 17.360, 128.520], ["TopMetal2", 4351.600, 128.520], ["TopMetal2", 17.360, 178.920], ["TopMetal2", 4351.600, 178.920],
-  ["TopMetal2", 17.360, 229.320], ["TopMetal2", 4351.600, 229.320], ["TopMetal2", 17.360, 279.720], ["TopMetal2", 4351.600, 279.720],
-  ["TopMetal2", 17.360, 330.120], ["TopMetal2", 4351.600, 330.120], ["TopMetal2", 17.360, 380.520], ["TopMetal2", 4351.600, 380.520],
-  ["TopMetal2", 17.360, 430.920], ["TopMetal2", 4351.600, 430.920], ["TopMetal2", 17.360, 481.320], ["TopMetal2", 4351.600, 481.320],
-  ["TopMetal2", 17.360, 531.720], ["TopMetal2", 4351.600, 531.720], ["TopMetal2", 17.360, 582.120], ["TopMetal2", 4351.600, 582.120],
-  ["TopMetal2", 17.360, 632.520], ["TopMetal2", 4351.600, 632.520], ["TopMetal2", 17.360, 682.920], ["TopMetal2", 4351.600, 682.920],
-  ["TopMetal2", 17.360, 733.320], ["TopMetal2", 4351.600, 733.320], ["TopMetal2", 17.360, 783.720], ["TopMetal2", 4351.600, 783.720],
-  ["TopMetal2", 17.360, 834.120], ["TopMetal2", 4351.600, 834.120], ["TopMetal2", 17.360, 884.520], ["TopMetal2", 4351.600, 884.520],
-  ["TopMetal2", 17.360, 934.920], ["TopMetal2", 4351.600, 934.920], ["TopMetal2", 17.360, 985.320], ["TopMetal2", 4351.600, 985.320],
-  ["TopMetal2", 17.360, 1035.720], ["TopMetal2", 4351.600, 1035.720], ["TopMetal2", 17.360, 1086.120], ["TopMetal2", 4351.600, 1086.120],
-  ["TopMetal2", 17.360, 1136.520], ["TopMetal2", 4351.600, 1136.520], ["TopMetal2", 17.360, 1186.920], ["TopMetal2", 4351.600, 1186.920],
-  ["TopMetal2", 17.360, 1237.320], ["TopMetal2", 4351.600, 1237.320], ["TopMetal2", 17.360, 1287.720], ["TopMetal2", 4351.600, 1287.720],
-  ["TopMetal2", 17.360, 1338.120], ["TopMetal2", 4351.600, 1338.120], ["TopMetal2", 17.360, 1388.520], ["TopMetal2", 4351.600, 1388.520],
-  ["TopMetal2", 17.360, 1438.920], ["TopMetal2", 4351.600, 1438.920], ["TopMetal2", 17.360, 1489.320], ["TopMetal2", 4351.600, 1489.320],
-  ["TopMetal2", 17.360, 1539.720], ["TopMetal2", 4351.600, 1539.720], ["TopMetal2", 17.360, 1590.120], ["TopMetal2", 4351.600, 1590.120],
-  ["TopMetal2", 17.360, 1640.520], ["TopMetal2", 4351.600, 1640.520], ["TopMetal2", 17.360, 1690.920], ["TopMetal2", 4351.600, 1690.920],
-  ["TopMetal2", 17.360, 1741.320], ["TopMetal2", 4351.600, 1741.320], ["TopMetal2", 17.360, 1791.720], ["TopMetal2", 4351.600, 1791.720],
-  ["TopMetal2", 17.360, 1842.120], ["TopMetal2", 4351.600, 1842.120], ["TopMetal2", 17.360, 1892.520], ["TopMetal2", 4351.600, 1892.520],
-  ["TopMetal2", 17.360, 1942.920], ["TopMetal2", 4351.600, 1942.920],
-]

@@ -24,11 +24,24 @@ estimate_parasitics -placement
 # Unclocked registers and loops must be clean in every mode. An endpoint may
 # be left untimed in one mode if the other times it (the first register of a
 # chain shifts only in shift mode), so the make recipe compares the two lists.
-# A spare flop's clock pin is tied low on purpose, so the spares are left out
-# of the unclocked registers
+# An unused spare flop's clock pin is tied low on purpose, so a spare is left
+# out of the unclocked registers only while a tie cell holds its clock. A
+# spare that an ECO has put to use is checked like any other register.
+proc tied_spare {pin} {
+  if {![string match spare_* [get_full_name $pin]]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
-  if {![llength [get_property $pin clocks]] && ![string match spare_* [get_full_name $pin]]} {
+  if {![llength [get_property $pin clocks]] && ![tied_spare $pin]} {
     lappend unclocked [get_full_name $pin]
   }
 }

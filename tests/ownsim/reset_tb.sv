@@ -221,6 +221,13 @@ module reset_tb;
     watching = 1'b1;
     idle("idle after first reset");
 
+    // Show a register of an ECO that drives no output of its own
+`ifdef PROBE_REGISTER
+    $display("reset_sim: %0.1f ns, probed register after the first reset: %b", $realtime, `PROBE_REGISTER);
+    if (`PROBE_REGISTER !== 1'b0)
+      failures++;
+`endif
+
     // Reset each domain on its own
     for (int domain = 0; domain < 3; domain++)
       single_reset(domain);
