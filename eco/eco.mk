@@ -117,10 +117,13 @@ bench-eco-released:
 	@mkdir -p build
 	@if $(MAKE) --no-print-directory bench-eco-fault > build/own-bench-eco-fault.log 2>&1; then \
 	  echo "FAIL bench-eco-fault: the changed bench passed on the released RTL"; exit 1; \
-	else \
-	  grep -E "^ *fail " build/own-bench-eco-fault.log | head -20; \
-	  echo "PASS bench-eco-fault: the changed bench failed on the released RTL, as it must"; \
-	fi
+	fi; \
+	grep -E "^ *fail " build/own-bench-eco-fault.log | head -20; \
+	if ! grep -q "^FAIL  bench " build/own-bench-eco-fault.log \
+	    || grep -E "^ *fail " build/own-bench-eco-fault.log | grep -qv "pen_detected_only"; then \
+	  echo "FAIL bench-eco-fault: the run failed, but not on the new tests alone (see build/own-bench-eco-fault.log)"; exit 1; \
+	fi; \
+	echo "PASS bench-eco-fault: the changed bench failed on the released RTL in its new tests alone, as it must"
 
 # Must end in FAIL: the probed register of the ECO with its reset tied off
 .PHONY: reset-sim-final-eco-fault

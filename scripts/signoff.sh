@@ -66,7 +66,7 @@ lane flow-check-routed flat-timing topmetal2-check antenna-strict scan-shift-sim
   flat-timing-fault topmetal2-check-fault antenna-strict-fault scan-shift-sim-final-fault \
   reset-sim-final-fault handoff-check-fault handoff-spares-fault &
 lane flow-check-routed-eco flat-timing-eco topmetal2-check-eco antenna-strict-eco scan-shift-sim-final-eco \
-  reset-sim-final-eco reset-sim-final-eco-fault spare-list-eco bench-eco-fault &
+  reset-sim-final-eco reset-sim-final-eco-fault spare-list-eco bench-eco-released &
 wait
 
 # The IR drop of both levels, from the sign-off runs

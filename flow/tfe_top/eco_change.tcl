@@ -564,11 +564,12 @@ foreach name $broken {
   lappend lifted $net
 }
 
-# Release 1.3's delta SRAM pins that the stricter antenna deck flags. Each
-# sees a long Metal3 run that joins its driver only through Metal4 and
-# Metal5, and the SRAM's LEF gives the technology LEF's check no gate area
-# to judge them by.
-foreach pin {u_delta0/u_macro/A_ADDR[5] u_delta2/u_macro/A_ADDR[5] u_delta3/u_macro/A_CLK} {
+# Release 1.3's delta SRAM pins whose gates the stricter antenna deck flags,
+# traced from each marker through the SRAM's own metal to its pin. Each pin
+# sees a Metal3 run of 160 to 190 um that joins its driver only through
+# Metal4 and Metal5, and the SRAM's LEF gives the technology LEF's check no
+# gate area to judge them by.
+foreach pin {u_delta0/u_macro/A_ADDR[5] u_delta2/u_macro/A_ADDR[4] u_delta3/u_macro/A_ADDR[0]} {
   set inst [$block findInst [file dirname $pin]]
   if {$inst eq "NULL"} {
     utl::error FLW 947 "ECO change: no instance [file dirname $pin]"
