@@ -219,16 +219,17 @@ foreach line [split [read $file] "\n"] {
 close $file
 result slice_exceptions [expr {$exceptions > 0}] "$exceptions exceptions between clocks from $slice_sdc"
 
-# Add the extra port load of a fault run, and read the parasitics again,
-# since set_load came after them. Only the project's constraints, which
-# update the timing while they pick their reference registers, keep a second
-# reading from adding to the first, so a normal run reads them once.
+# Add the extra port load of a fault run
 if {[info exists ::env(FLAT_EXTRA_LOAD)] && $::env(FLAT_EXTRA_LOAD) ne ""} {
   lassign $::env(FLAT_EXTRA_LOAD) port load
   set_load -pin_load $load [get_ports $port]
   puts "Extra load: $load pF on port $port"
-  read_parasitics
 }
+
+# Read the parasitics again, since set_load came after them. OpenSTA adds a
+# second reading to the first unless the timing was updated between, which
+# the project's constraints do while they pick their reference registers.
+read_parasitics
 if {$failures} {
   stop
 }
