@@ -93,7 +93,8 @@ antenna-strict-eco: top-eco-change
 
 # The slice's drop from its release 1.3 sign-off, the top's from the ECO's
 ir-total-eco:
-	$(MAKE) --no-print-directory ir-total IR_TOP=$(PROJECT_ROOT)/build/signoff/tfe_top_eco/report.json
+	python3 $(PROJECT_ROOT)/scripts/ir_total.py --slice $(PROJECT_ROOT)/build/signoff/tfe_slice/report.json \
+	  --top $(PROJECT_ROOT)/build/signoff/tfe_top_eco/report.json --top-name tfe_top_eco
 
 scan-shift-sim-final-eco:
 	python3 $(PROJECT_ROOT)/scripts/scan_shift_sim.py --stage final --top-variant eco
@@ -129,3 +130,14 @@ bench-eco-released:
 .PHONY: reset-sim-final-eco-fault
 reset-sim-final-eco-fault:
 	python3 $(PROJECT_ROOT)/scripts/reset_sim.py --stage final --top-variant eco --probe-fault
+
+# Picture of the ECO's routed top
+.PHONY: pictures-eco
+pictures-eco: top-eco-change
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(COMMON)/final_picture.tcl RUN_LOG_NAME_STEM=6_picture
+
+# Must end in FAIL: the ECO's report taken for the released top's
+.PHONY: ir-total-eco-fault
+ir-total-eco-fault:
+	python3 $(PROJECT_ROOT)/scripts/ir_total.py --slice $(PROJECT_ROOT)/build/signoff/tfe_slice/report.json \
+	  --top $(PROJECT_ROOT)/build/signoff/tfe_top_eco/report.json

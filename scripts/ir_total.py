@@ -119,6 +119,8 @@ def main():
     parser = argparse.ArgumentParser(description="static IR drop of slice and top, added per rail")
     parser.add_argument("--slice", default=str(ROOT / "build/signoff/tfe_slice/report.json"), help="report.json of the slice's sign-off")
     parser.add_argument("--top", default=str(ROOT / "build/signoff/tfe_top/report.json"), help="report.json of the top's sign-off")
+    parser.add_argument("--top-name", default="tfe_top", choices=["tfe_top", "tfe_top_eco"],
+                        help="the configuration that the top's report must come from: the released top or its ECO")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="total drop per rail, in percent of the supply")
     parser.add_argument("--write-raised", metavar="OUT", help="write a copy of --top with every drop set to --percent, and stop")
     parser.add_argument("--percent", type=float, default=3.5, help="drop for --write-raised, in percent")
@@ -131,9 +133,9 @@ def main():
 
         # Read both levels
         levels = {}
-        for name, path in (("tfe_slice", args.slice), ("tfe_top", args.top)):
+        for name, path, configuration in (("tfe_slice", args.slice, "tfe_slice"), ("tfe_top", args.top, args.top_name)):
             say(f"reading {local(path)}")
-            levels[name] = drops(path, name)
+            levels[name] = drops(path, configuration)
             for rail, (share, bar, millivolts, where) in levels[name].items():
                 say(f"  {name} {rail}: {share:.4g} % ({millivolts:.3g} mV) at {where}, level budget {bar:g} %")
     except Failure as error:

@@ -70,7 +70,7 @@ lane flow-check-routed-eco flat-timing-eco topmetal2-check-eco antenna-strict-ec
 wait
 
 # The IR drop of both levels, from the sign-off runs
-lane ir-total ir-total-fault ir-total-eco
+lane ir-total ir-total-fault ir-total-eco ir-total-eco-fault
 
 echo "signoff: took $(( $(date +%s) - start )) s"
 if [ -s "$failures" ]; then
