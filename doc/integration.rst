@@ -11,16 +11,35 @@ AFE's slot controls, streams delta frames and pen reports to the MCU, and is
 configured through a four-phase register port. The ports and registers are
 specified in the Jubail-TFE interface, and the design in the Jubail-TFE plan.
 
-Both levels were built from a clean checkout at commit |top_commit| by one
-``make signoff``, which also runs the sign-off command on each level, the
-project's own checks and the hand-off. The block is signed off by that run.
-The sign-off command ends in SIGNOFF PASS on both levels, with
-|slice_signoff_passed| checks passed on the slice (|slice_run|) and
-|top_signoff_passed| on the top (|top_run|). The project's own checks pass,
-except the stricter antenna deck on the top's GDS (see Open items and
-estimates), and each fails on its bad input as it must. After routing the
-block holds |cells_total| standard cells, |cells_split| in the four slices and the
-top.
+These notes describe release 1.4, which is the slice of release 1.3 with
+the top after a metal-only change. The change adds the register field
+``CONTROL[2]`` (``pen_detected_only``) from spare cells, and no cell is
+added, moved, resized or removed. Both levels were built from a clean
+checkout at commit |top_commit| by one ``make signoff``, which builds the
+slice and the top of release 1.3 again, makes the change on the routed top,
+and runs the sign-off command on each level, the project's own checks and
+the hand-off. The block is signed off by that run. The sign-off command ends
+in SIGNOFF PASS on both levels, with |slice_signoff_passed| checks passed on
+the slice (|slice_run|) and |top_signoff_passed| on the changed top
+(|top_run|). Two of the project's own checks, the hand-off check and the
+sum of both levels' IR drop, failed in that run on faults of their scripts,
+and passed once those were mended, in a second ``make signoff`` at
+|handoff_commit| in the same checkout with every flow stage up to date. The
+project's own checks pass on the changed top, the stricter antenna deck
+among them, and each fails on its bad input as it must. After routing the
+block holds |cells_total| standard cells, |cells_split| in the four slices
+and the top, as in release 1.3.
+
+For your integration, release 1.4 differs from release 1.3 in one register
+field and in the folder of its views. ``CONTROL[2]`` is new, and the
+Jubail-TFE interface specifies it (section Registers). The change uses
+|top_spares_used| spare cells of the top, and ``tfe_top_spares.txt`` gives
+the signal that each of them now drives (see Spare cells). The new register
+is on no scan chain. Scan shift still passes through all 43 chains, and the
+scan shift simulation lists the register as off the chains (see Scan
+chains). You take the views of release 1.4 from ``build/handoff_eco/``,
+which ``make handoff-eco`` writes (see Hand-off views). The ports, pins,
+outline and supply pins are those of release 1.3.
 
 Every measured figure in these notes names the run it comes from, with the
 run names of the project's runs table. Figures that are set by the
@@ -29,25 +48,24 @@ constraints or the flow settings name no run.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from their routed databases
-(``6_final.odb`` in each level's flow results) into ``build/handoff/``. The
-slice is handed off first, and the top's views are then written against the
-slice's hand-off views, so both folders describe the same slice. The target
-fails when a view is missing or empty, when a level's SPEF is older than its
-database, or when a file in a folder has no recorded source.
-``make handoff-eco`` writes the same views of release 1.4 into
-``build/handoff_eco/``, from the top's metal-only change (the flow's ``eco``
-variant) with the released slice, and ``make handoff-check-eco`` checks
-them.
+``make handoff-eco`` writes the views of release 1.4 into
+``build/handoff_eco/``, from the routed database (``6_final.odb``) of the
+top's metal-only change (the flow's ``eco`` variant) and of the released
+slice. The slice is handed off first, and the top's views are then written
+against the slice's hand-off views, so both folders describe the same
+slice. The target fails when a view is missing or empty, when a level's
+SPEF is older than its database, or when a file in a folder has no recorded
+source. ``make handoff`` writes the same views of release 1.3 into
+``build/handoff/``.
 
-You need ``build/handoff/tfe_top/`` to place the block. ``build/handoff/tfe_slice/``
-holds the same set of views for the slice, which you need only if you time or
-verify the top hierarchically. ``make handoff-check`` reads the views back.
-It compares each level's LEF with the shapes of its routed database, loads
-each SDC alone and compares its slacks at every port with those of the
-project's constraints at the same corner, and times the top's views as a
-black box against flat timing of the whole block, both under the hand-off
-SDC of the corner.
+You need ``build/handoff_eco/tfe_top/`` to place the block.
+``build/handoff_eco/tfe_slice/`` holds the same set of views for the slice,
+which you need only if you time or verify the top hierarchically.
+``make handoff-check-eco`` reads the views back. It compares each level's
+LEF with the shapes of its routed database, loads each SDC alone and
+compares its slacks at every port with those of the project's constraints
+at the same corner, and times the top's views as a black box against flat
+timing of the whole block, both under the hand-off SDC of the corner.
 
 .. list-table::
    :header-rows: 1
@@ -122,16 +140,11 @@ SDC of the corner.
      - 1.32 V, -55 C
 
 The views described here come from |slice_run| (database of
-|slice_odb_date|) and |top_run| (database of |top_odb_date|). They were
-written again after the sign-off run, from the same databases, by
-``make handoff`` at commit |handoff_commit|, and ``make handoff-check``
-passes on them. Against the sign-off commit, that commit adds the views'
-guard band of 5 ps (see Timing views), and otherwise changes only documents,
-the generator of the cell table and the run records, among them
-``runs/signoff.csv``, where the sign-off runs record their figures. Neither
-the flow nor the hand-off reads these files. Each ``MANIFEST.txt`` records
-the tree as |handoff_dirty|. Check the hashes in the manifest before you take
-the files.
+|slice_odb_date|) and |top_run| (database of |top_odb_date|).
+``make handoff-eco`` wrote them in the second sign-off run, at commit
+|handoff_commit| in the same checkout, and each ``MANIFEST.txt`` records
+the tree as |handoff_dirty|. ``make handoff-check-eco`` passed in that run.
+Check the hashes in the manifest before you take the files.
 
 Note the following before you read the views into your own tools.
 
@@ -216,7 +229,7 @@ the instance ``u_tfe``:
    set_timing_derate -early -cell_delay 1.0 [get_cells u_tfe]
    set_timing_derate -late -cell_delay 1.0 [get_cells u_tfe]
 
-``make handoff-check`` reads the views in exactly this way at the slow and
+``make handoff-check-eco`` reads the views in exactly this way at the slow and
 the fast corner, and times the whole block flat under the same SDC. It fails
 when the black box reads any compared arc more optimistic than
 flat timing, or when the clock's arrival at its earliest or latest sink,
@@ -496,7 +509,7 @@ block and join each slice's TopMetal1 supply pins through TopVia2.
 The straps stay 4 um wide, below the 5 um width from which the kit asks for
 5 um of space along parallel runs of over 50 um (rule TM2.bR). If you run a
 TopMetal2 line wider than 5 um beside a strap for more than 50 um, keep it
-5 um away. ``make topmetal2-check`` finds no line wider than 5 um in
+5 um away. ``make topmetal2-check-eco`` finds no line wider than 5 um in
 |top_run|.
 
 The sign-off IR analysis of the top feeds each strap at both ends, at
@@ -533,7 +546,8 @@ supply pins to the slice pins and its own cells.
      - 3.0%
      - |ir_total_vdd|
      - |ir_total_vss|
-     - the two runs above
+     - the slice's run above and the sign-off run on top-route-14, the
+       top of release 1.3 (see Open items and estimates)
 
 The top's run counts each slice with the power of the slice's own run and
 draws the slices' current at their supply pins, so its figure covers the
@@ -724,14 +738,18 @@ one in a ``-min`` delay. The fast SDC, for example, gives ``frame_ready``
 an input delay of |frame_ready_min_fast| (``-min``) and
 |frame_ready_max_fast| (``-max``). Read at its own corner on the block's
 netlist, each file gives every port the slack of the project's constraints
-to within 1 ps.
+to within 1 ps. Release 1.3 handed off one SDC of each mode, with the
+reference registers of the slow corner, and read with it at the fast corner
+the black box gave ``frame_ready`` a hold slack of -0.249 ns.
 
 Inside the block, the top's clock tree takes each slice's clock pin as a
 sink with the slice's own insertion delay, so that it reaches the pin early
 by that delay, and it balances the four slice clock pins itself. It then
 takes buffers out of the delta SRAMs' own clock branches, so the latest
 sink of the block is a register of the top and not an SRAM clock pin. No
-cell of the routed ECO stands on a clock net. The plan allows 0.7 ns of
+cell of the flow's routed repair ECO stands on a clock net. The release 1.4
+change joins its new register to a leaf of the top's core clock tree and
+adds no cell to a tree. The plan allows 0.7 ns of
 core clock skew across partitions at the slow corner. The clock trunks of both levels,
 from the root of each tree to its last buffer level before the flops, run on
 Metal4 and Metal5, with Metal2 and Metal3 only within 0.6 um of their own
@@ -961,9 +979,10 @@ the budget is held to them at the top.
 Scan chains
 -----------
 
-Every register is a scan flop, and each chain holds flops of one clock, so
-no lockup latch is needed. To shift, set ``scan_en`` and ``test_mode`` to 1
-and run each clock at 40 ns from its own port. The chains' ports sit on the
+Every register but that of ``CONTROL[2]`` is a scan flop, and each chain
+holds flops of one clock, so no lockup latch is needed. To shift, set
+``scan_en`` and ``test_mode`` to 1 and run each clock at 40 ns from its own
+port. The chains' ports sit on the
 west edge of the top (``scan_in[42:0]``, ``scan_out[42:0]``), beside
 ``scan_en`` and ``test_mode``.
 
@@ -1007,9 +1026,13 @@ number of shift cycles of a pattern.
 
 The lengths are those that the scan shift simulation of ``make signoff``
 traced and shifted on the final netlists of |slice_run| and |top_run|, with
-fill cells, antenna diodes and the cells of the routed ECO. All 9 chains of
-the slice and all 43 of the top shifted correctly. The flow's scan report of
-|top_run| gives the same lengths for the top's own chains.
+fill cells, antenna diodes, the cells of the flow's routed repair ECO and
+the spares of the release 1.4 change. All 9 chains of the slice and all 43
+of the top shifted correctly. The flow's scan report of the top's placement,
+which the release 1.4 change keeps, gives the same lengths for the top's own
+chains. The simulation lists the register of ``CONTROL[2]``, the spare
+``spare_g11_dfrbp_1_0``, as a register on no chain. The project runs no
+ATPG, so the test coverage that this register costs is not measured.
 
 Spare cells
 -----------
@@ -1018,30 +1041,52 @@ Both levels carry groups of spare cells for a later logic fix in the metal
 layers alone. A group holds four ``sg13g2_nand2_1``, three
 ``sg13g2_nor2_1``, four ``sg13g2_inv_1``, one ``sg13g2_mux2_1`` and two
 ``sg13g2_dfrbp_1``, with four ``sg13g2_tielo`` that hold every input low.
-Every register lies within about 200 um of a group. The outputs are open,
-the spare flops sit in reset with their clock pins tied low, and no spare is
-on a clock tree or a scan chain. The cells and their tie nets are marked
-``dont_touch``.
+Every register lies within about 200 um of a group. The outputs of a
+free spare are open, a free spare flop sits in reset with its clock pin
+tied low, and no free spare is on a clock tree or a scan chain. The cells
+and their tie nets are marked ``dont_touch``.
 
 ``tfe_slice_spares.txt`` and ``tfe_top_spares.txt`` list every spare with
-its cell, origin, orientation and group, written from each level's routed
-database. The top holds |top_spare_groups| groups (|top_spare_cells| cells)
-and each slice |slice_spare_groups| (|slice_spare_cells| cells). To use a
-spare, cut its inputs from the tie net in the metal layers, connect them to
-the nets of the fix, and route its output to the load. The tie cells and
-the other spares of the group stay as they are.
+its cell, origin, orientation and group, and with the signal that it drives
+if it is in use, written from each level's routed database. The top holds
+|top_spare_groups| groups (|top_spare_cells| cells) and each slice
+|slice_spare_groups| (|slice_spare_cells| cells). The release 1.4 change
+uses |top_spares_used| spares of the top, six in group g11 for the register
+and its read-back and four in group g16 for the report enable. Its register
+is the spare flop ``spare_g11_dfrbp_1_0``, which is clocked by
+``core_clk``. No spare of the slice is in use. To use a spare, cut its
+inputs from the tie net in the metal layers, connect them to the nets of
+the fix, and route its output to the load. The tie cells and the other
+spares of the group stay as they are.
 
 Open items and estimates
 ------------------------
 
 Both levels repair slew and capacitance to 15% under every limit, last in
-a routed ECO that reads parasitics extracted as the sign-off extracts them.
+the flow's routed repair ECO, which reads parasitics extracted as the
+sign-off extracts them.
 At the slow corner the sign-off runs name as the pin nearest its capacitance limit
 |top_worst_cap| in the top (|top_run|) and |slice_worst_cap| in the slice
 (|slice_run|). The slice's LEF gives the antenna areas of its pins, so the antenna check of the
 sign-off command on the top judges the nets that end at the slice pins. It
-passes with no net or pin violation. The items below remain open after the
-sign-off run at commit |top_commit|.
+passes with no net or pin violation.
+
+The project also runs a stricter antenna deck on the top's GDS, which
+allows a ratio of 220 against the kit's 200. It is kept as an own check
+because the kit's deck passes a net that only a higher metal joins to its
+driver. The deck gives |antenna_strict_markers_eco| markers in |top_run|. On
+the top of release 1.3 it gives |antenna_strict_markers| markers over 220,
+6 on each metal step from Metal3 to TopMetal2, with ratios up to
+|antenna_strict_ratio|. They trace to the address pins ``A_ADDR[5]`` of
+``u_delta0``, ``A_ADDR[4]`` of ``u_delta2`` and ``A_ADDR[0]`` of
+``u_delta3``, not to the SRAMs' clock pins as the notes of release 1.3
+said. Each of these pins was reached by a long Metal3 run that joined its
+driver only through Metal4 and Metal5, and the release 1.4 change routes
+the three nets again on Metal4 and Metal5. The kit's own antenna deck gives
+no marker on the GDS of release 1.3 (run record Antennas of the release 1.4
+ECO).
+
+The items below remain open after the sign-off run at commit |top_commit|.
 
 .. list-table::
    :header-rows: 1
@@ -1074,18 +1119,6 @@ sign-off run at commit |top_commit|.
      - not checked
      - The trunk rule's check reads wire segments and vias, not the router's
        min-area patches, which can reach 0.57 um from a via at a trunk pin.
-   * - Antenna ratio, stricter deck on the top's GDS
-     - Not met. |antenna_strict_markers| markers over 220, up to a ratio of
-       |antenna_strict_ratio|, on two gates each inside ``u_delta0``,
-       ``u_delta2`` and ``u_delta3`` beside the SRAM's clock pin
-       (|top_run|)
-     - The check allows 220 against the kit's 200. It is kept as the
-       project's own check on the top's GDS, because the kit's deck passes a
-       net that only a higher metal joins to its driver. The marked nets
-       carry no diode. They are clock branches of the delta SRAMs, which
-       the top's tree thinned, and the sign-off command's antenna check
-       passes them. The check finds no marker at the slice
-       pins.
    * - Power
      - |power_top| for the whole block, each slice at |power_slice|
        (|top_run| and |slice_run|)
@@ -1093,6 +1126,7 @@ sign-off run at commit |top_commit|.
        is left out.
    * - IR drop
      - |ir_total_vdd| (VDD), |ir_total_vss| (VSS), slice and top added
+       (|top_run| and |slice_run|)
      - Static, with ideal supplies at the feed points of Supplies and IR
        drop.
 
@@ -1101,22 +1135,23 @@ sign-off run at commit |top_commit|.
    from.
 
 .. Runs, from the runs table and the progress log of make signoff
-.. |top_run| replace:: top-route-12
-.. |slice_run| replace:: route-9
-.. |top_commit| replace:: 7a79c74
-.. |slice_signoff_commit| replace:: 7a79c74
-.. |flat_run| replace:: flat timing of route-9 and top-route-12
+.. |top_run| replace:: top-eco-3
+.. |slice_run| replace:: route-10
+.. |top_commit| replace:: 13260bc
+.. |slice_signoff_commit| replace:: 13260bc
+.. |flat_run| replace:: flat timing of route-10 and top-eco-3
 
 .. Verdicts, the checks of build/signoff/tfe_slice/report.json and
-   build/signoff/tfe_top/report.json
+   build/signoff/tfe_top_eco/report.json
 .. |slice_signoff_passed| replace:: 29
-.. |top_signoff_passed| replace:: 30
+.. |top_signoff_passed| replace:: 31
 
-.. Hand-off, build/handoff/tfe_slice/MANIFEST.txt, build/handoff/tfe_top/MANIFEST.txt
-   and build/handoff/work/tfe_top/handoff_abstract.log
-.. |slice_odb_date| replace:: 2026-12-26 13:42 UTC
-.. |top_odb_date| replace:: 2026-12-26 14:11 UTC
-.. |handoff_commit| replace:: 026d016
+.. Hand-off, build/handoff_eco/tfe_slice/MANIFEST.txt,
+   build/handoff_eco/tfe_top/MANIFEST.txt and
+   build/handoff_eco/work/tfe_top/handoff_abstract.log
+.. |slice_odb_date| replace:: 2026-12-26 18:31 UTC
+.. |top_odb_date| replace:: 2026-12-26 19:53 UTC
+.. |handoff_commit| replace:: d68324a
 .. |handoff_dirty| replace:: clean
 .. |top_v_instances| replace:: 16,090
 .. |top_pg_instances| replace:: 219,689
@@ -1124,16 +1159,17 @@ sign-off run at commit |top_commit|.
 .. |top_gate_pins| replace:: 298
 .. |top_diff_pins| replace:: 211
 
-.. Hand-off constraints, build/handoff/tfe_top/tfe_top_fast.func.sdc and
-   build/handoff/check/summary.txt
+.. Hand-off constraints, build/handoff_eco/tfe_top/tfe_top_fast.func.sdc and
+   build/handoff_eco/check/summary.txt
 .. |frame_ready_min_fast| replace:: 1.342 ns
 .. |frame_ready_max_fast| replace:: 5.783 ns
 .. |frame_ready_hold_fast| replace:: +0.179 ns
 .. |frame_ready_hold_fast_flat| replace:: +0.184 ns
 
-.. Outline, build/signoff/tfe_top/report.json (die_*, core_*),
-   build/signoff/tfe_slice/report.json (die_*), and the top's
-   2_1_floorplan.log and 2_2_floorplan_macro.log
+.. Outline, build/signoff/tfe_top_eco/report.json (die_*, core_*),
+   build/signoff/tfe_slice/report.json (die_*), and the 2_1_floorplan.log
+   and 2_2_floorplan_macro.log of top-route-14, whose floorplan the ECO
+   keeps
 .. |die_width| replace:: 4,368.96
 .. |die_height| replace:: 1,984.50
 .. |die_aspect| replace:: 2.202:1
@@ -1155,7 +1191,7 @@ sign-off run at commit |top_commit|.
 .. |delta1_origin| replace:: (1,835.46, 1,258.74)
 .. |delta3_origin| replace:: (2,638.98, 1,258.74)
 
-.. Pins, block terminals of the top's 6_final.odb (pin centres)
+.. Pins, block terminals of the ECO's 6_final.odb (pin centres)
 .. |pin_adc0| replace:: 73.44 to 120.48
 .. |pin_adc_clock| replace:: 1,137.12 and 1,138.08
 .. |pin_adc_clk| replace:: 1,137.12
@@ -1175,25 +1211,26 @@ sign-off run at commit |top_commit|.
 .. |pin_scan_in| replace:: 1,097.46 to 1,981.98
 .. |pin_scan_out| replace:: 1,098.30 to 1,869.42
 
-.. Keep-out contents, the top's 6_final.gds clipped to the keep-out, and the
-   obstructed Metal1 area from build/handoff/work/tfe_top/handoff_abstract.log
+.. Keep-out contents, the ECO's 6_final.gds clipped to the keep-out, and the
+   obstructed Metal1 area from
+   build/handoff_eco/work/tfe_top/handoff_abstract.log
 .. |keepout_topmetal1| replace:: 28
 .. |keepout_topmetal2| replace:: 26
 .. |keepout_topvia2| replace:: 728
 .. |keepout_overhang| replace:: 0.22
 .. |keepout_metal1_area| replace:: 156.8
 
-.. Reserved tracks, Metal5 obstructions of each level's 6_final.odb and
-   build/handoff/rule-compliance.txt
+.. Reserved tracks, Metal5 obstructions of the ECO's and the slice's
+   6_final.odb and build/handoff_eco/rule-compliance.txt
 .. |top_reserved_tracks| replace:: 1,182
 .. |top_reserved_span| replace:: 0.21 and 1,984.29
-.. |top_metal5_shapes| replace:: 43,421
+.. |top_metal5_shapes| replace:: 43,463
 .. |slice_reserved_tracks| replace:: 624
 .. |slice_reserved_span| replace:: 0.21 and 1,046.85
 .. |slice_metal5_shapes| replace:: 16,250
 
-.. Supply pins, the top's 6_final.odb, and the feed points of
-   signoff/tfe_top.toml and signoff/tfe_slice.toml
+.. Supply pins, the ECO's 6_final.odb, and the feed points of
+   signoff/tfe_top.common.toml and signoff/tfe_slice.toml
 .. |supply_straps| replace:: 39
 .. |strap_x_span| replace:: 15.36 to 4,353.60
 .. |vss_strap_centres| replace:: 27.72 + 50.4 n, n = 0 to 38
@@ -1203,8 +1240,8 @@ sign-off run at commit |top_commit|.
 .. |slice_feed_points| replace:: 400
 
 .. IR drop and power, build/signoff/tfe_slice/report.json and
-   build/signoff/tfe_top/report.json (checks ir and power), and
-   build/logs/signoff-ir-total.log
+   build/signoff/tfe_top_eco/report.json (checks ir and power), and for the
+   sum build/logs/signoff-ir-total-eco.log of the second run
 .. |ir_slice_vdd| replace:: 0.0755% (0.906 mV)
 .. |ir_slice_vss| replace:: 0.06967% (0.836 mV)
 .. |ir_top_vdd| replace:: 0.287% (3.44 mV)
@@ -1216,14 +1253,16 @@ sign-off run at commit |top_commit|.
 .. |power_top| replace:: 76.47 mW
 .. |power_slice| replace:: 15.51 mW
 
-.. Clocks, build/flat/summary.txt, the 6_timing_*.log of each level's flow,
-   the report.json of each level (clock_arrival_*, check clocks) and the
-   clock pins of the hand-off's late Liberty views (rise values)
+.. Clocks, build/flat_eco/summary.txt, the 6_timing_*.log of the ECO's and
+   the slice's flow, build/signoff/tfe_top_eco/report.json and
+   build/signoff/tfe_slice/report.json (clock_arrival_*, check clocks) and
+   the clock pins of the late Liberty views in build/handoff_eco/tfe_top
+   (rise values)
 .. |ins_core_flat_slow| replace:: 3.517
 .. |ins_core_flat_fast| replace:: 1.568
 .. |ins_core_top_slow| replace:: 3.517
 .. |ins_core_top_fast| replace:: 1.568
-.. |mean_core_slow| replace:: 3.147
+.. |mean_core_slow| replace:: 3.148
 .. |mean_core_typ| replace:: 2.020
 .. |mean_core_fast| replace:: 1.413
 .. |lib_core_slow| replace:: 2.467 to 3.383
@@ -1254,11 +1293,11 @@ sign-off run at commit |top_commit|.
 .. |mean_slice_adc_slow| replace:: 0.653
 .. |mean_slice_adc_typ| replace:: 0.417
 .. |mean_slice_adc_fast| replace:: 0.285
-.. |spread_core_flat_slow| replace:: 0.657
+.. |spread_core_flat_slow| replace:: 0.656
 .. |spread_core_flat_fast| replace:: 0.292
 .. |spread_slice_pins_flat_slow| replace:: 0.063
 .. |spread_slice_pins_flat_fast| replace:: 0.046
-.. |port_skew_core_slow| replace:: 0.081
+.. |port_skew_core_slow| replace:: 0.080
 .. |port_skew_core_fast| replace:: 0.046
 .. |port_skew_core_shift_slow| replace:: 0.272
 .. |port_skew_core_shift_fast| replace:: 0.126
@@ -1273,8 +1312,8 @@ sign-off run at commit |top_commit|.
 .. |skew_adc_slice_slow| replace:: 0.031
 .. |skew_adc_slice_fast| replace:: 0.024
 
-.. Scan chains, the 3_3_place_gp.log of each level (Scan lines) and
-   build/logs/signoff-scan-shift-sim-final.log
+.. Scan chains, the 3_3_place_gp.log of the slice and of top-route-14
+   (Scan lines) and build/logs/signoff-scan-shift-sim-final-eco.log
 .. |chain_slice_core| replace:: 394
 .. |chain_slice_core_last| replace:: 393
 .. |chain_slice_adc| replace:: 422
@@ -1282,27 +1321,31 @@ sign-off run at commit |top_commit|.
 .. |chain_top_core_last| replace:: 287
 .. |chain_top_reg| replace:: 93
 
-.. Trunks and cells, the 6_checks.log of each level (Clock wire, trunk nets)
-   and placed_cells of both report.json
+.. Trunks and cells, the 6_checks.log of the ECO and of the slice (Clock
+   wire, trunk nets) and placed_cells of build/signoff/tfe_top_eco/report.json
+   and build/signoff/tfe_slice/report.json
 .. |trunk_slice| replace:: 7 um on Metal2 and 189 um on Metal3 of 63.1 mm
 .. |trunk_top| replace:: 15 um on Metal2 and 104 um on Metal3 of 57.8 mm
 .. |cells_total| replace:: 124,042
 .. |cells_split| replace:: 4 x 26,990 + 16,082
 
-.. Open items, build/signoff/tfe_top/report.json and
+.. Open items, build/signoff/tfe_top_eco/report.json and
    build/signoff/tfe_slice/report.json (check electrical, the capacitance
-   item of the slow corner in func, and setup_slack_ns), the top's
-   4_1_cts.log (Slice balance) and build/logs/signoff-antenna-strict.log
+   item of the slow corner in func, and setup_slack_ns), the 4_1_cts.log of
+   top-route-14 (Slice balance), build/logs/signoff-antenna-strict-eco.log
+   and, for release 1.3's top, build/logs/signoff-antenna-strict.log
 .. |top_worst_cap| replace:: 32.48 fF against 64 fF at ``u_delta1/u_macro/A_DOUT[31]``
 .. |slice_worst_cap| replace:: 45.16 fF against 64 fF at ``u_node_odd/u_macro/A_DOUT[9]``
 .. |slice_pins_estimated| replace:: 0.043
 .. |slice_setup| replace:: +0.263 ns
+.. |antenna_strict_markers_eco| replace:: 0
 .. |antenna_strict_markers| replace:: 30
 .. |antenna_strict_ratio| replace:: 257.5
 
-.. Spare cells, build/handoff/tfe_slice/tfe_slice_spares.txt and
-   build/handoff/tfe_top/tfe_top_spares.txt
+.. Spare cells, build/handoff_eco/tfe_slice/tfe_slice_spares.txt and
+   build/handoff_eco/tfe_top/tfe_top_spares.txt
 .. |slice_spare_groups| replace:: 14
 .. |slice_spare_cells| replace:: 252
 .. |top_spare_groups| replace:: 17
 .. |top_spare_cells| replace:: 306
+.. |top_spares_used| replace:: 10

@@ -488,3 +488,82 @@ Not checked
   has no ``ANTENNAPARTIALMETALAREA``. Its gate and diffusion areas are the sums
   over the cell pins on each port's net, taken from the cell LEFs and the
   slice's hand-off LEF.
+
+Release 1.4: per-corner constraints and clock tree paths
+--------------------------------------------------------
+
+Two faults of release 1.3's hand-off were traced on top-route-12's
+databases in a scratch build, with the hand-off of commit 99983c3.
+
+The fast views gave ``core_clk`` a largest rising clock tree path of
+0.719 ns below the smallest of 1.108 ns. Each view's session loads one
+corner, its SPEF and the functional SDC, so the session was not at fault.
+OpenSTA's ``write_timing_model`` picks the latest sink by its latency with
+the slice's own tree, but writes only the path up to that sink's pin. At the
+fast corner the latest rising sink lies in a slice (about 0.72 ns to the
+slice's pin and 0.81 ns inside it), so the view held the arrival at the
+slice pin. At the slow and typical corners the latest sink is a top register,
+and those views were right. ``adc_clk``, whose sinks all lie in the slices,
+was short at every corner. The hand-off now writes each clock tree path
+again from the clock latency report with the slices' trees included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rising clock tree path
+     - Release 1.3
+     - After the fix
+   * - fast ``core_clk``
+     - 1.108 to 0.719 ns, largest below smallest
+     - 1.108 to 1.526 ns
+   * - fast ``adc_clk``
+     - 0.362 to 0.464 ns
+     - 0.601 to 0.784 ns
+   * - slow ``adc_clk``
+     - 0.809 to 0.993 ns
+     - 1.350 to 1.668 ns
+
+The hand-off SDC of release 1.3 named the slow corner's reference
+registers, and the check shifted every budget by the midpoint of the view's
+clock tree paths. The fast corner's -0.249 ns on ``frame_ready`` came mostly
+from that shift, taken from the wrong paths above; the slow corner's
+reference register arrives within 1 ps of the fast corner's own choice. Each
+corner now has its own SDC of each mode (``tfe_top_fast.func.sdc`` and so
+on), written in a session of that corner. Every port budget counts from the
+clock edge at the block's pin, with the arrival at that corner's reference
+register added to an input delay and taken off an output delay, so no
+constraint names a pin inside the block. On the routed netlist every
+port's slack equals the project's constraints' within 0.1 ps, at every
+corner and mode of both levels. ``make handoff-check`` reads those SDCs as
+they are and times the flat block under the same SDC.
+
+.. code-block:: text
+
+   handoff-check: PASS clock_tree: fast core_clk, black box 1.155 to 1.577 ns rising, flat 1.155 to 1.568 ns, 0.009 ns apart at most against 0.050 ns
+   handoff-check: fast  hold  frame_ready -> register              0.179     0.184     -0.005
+   handoff-check: PASS optimism: 12 arcs, none more optimistic than flat, the closest hold frame_ready -> register at -0.005 ns
+
+The check gained two items. ``clock_tree_order`` fails a view whose largest
+clock tree path lies below its smallest; release 1.3's fast views fail it.
+``clock_tree`` fails when the earliest or latest clock arrival, read
+through the black box, lies more than 0.05 ns from flat timing, the hold
+uncertainty that the budgets leave for the clock at the far side of a port.
+``make handoff-check-fault`` plants a fast late view with its latest
+``core_clk`` path 0.1 ns below its earliest, and views with that path
+0.1 ns early, and fails on each.
+
+In the clean-checkout ``make signoff`` at 13260bc both hand-off checks
+failed on six fast output hold arcs (``frame_data[21]`` 0.198 ns in the
+black box against 0.173 ns flat), because ``scripts/flat_timing.tcl`` read
+the parasitics once, before the hand-off SDC set the port loads. With the
+second reading back (d339cbe), the second ``make signoff`` at d68324a in
+the same checkout passed both, on release 1.3's top (top-route-14) and on
+the ECO's (top-eco-3), with the same lines:
+
+.. code-block:: text
+
+   handoff-check: PASS clock_tree: fast core_clk, black box 1.155 to 1.577 ns rising, flat 1.155 to 1.568 ns, 0.009 ns apart at most against 0.050 ns
+   handoff-check: fast  hold  frame_ready -> register              0.179     0.184     -0.005
+   handoff-check: PASS optimism: 12 arcs, none more optimistic than flat, the closest hold frame_ready -> register at -0.005 ns
+   handoff-check: slow  setup frame_ready -> register              0.413     0.418     -0.005
+   handoff-check: PASS optimism: 12 arcs, none more optimistic than flat, the closest setup frame_ready -> register at -0.005 ns

@@ -375,3 +375,63 @@ core.
      - not recorded
      - not recorded
      - sram-clock-balance.rst
+   * - route-10
+     - c8d71dc, 13260bc
+     - slice, C = 10
+     - GDS, clean checkout, the same inputs as route-9 and the same figures, SIGNOFF PASS; the slice of release 1.4
+     - +0.263
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 26,990
+     - 60.5%
+     - signoff-clean.rst
+   * - top-route-14
+     - c8d71dc, 13260bc
+     - top, C = 10
+     - GDS, clean checkout, the same inputs as top-route-12 and the same figures, SIGNOFF PASS; the stricter antenna deck fails as in top-route-12
+     - +0.384
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 16,082
+     - 58.6%
+     - signoff-clean.rst
+   * - top-eco-1
+     - a40628d
+     - top, C = 10
+     - metal-only ECO of top-route-12 with pen_detected_only, trial outside a clean checkout; the stricter deck's nets taken by the markers' positions, 20 markers left on two gates
+     - +0.384
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 16,082
+     - not recorded
+     - eco-antennas.rst
+   * - top-eco-2
+     - 13260bc
+     - top, C = 10
+     - metal-only ECO of top-route-12, trial outside a clean checkout; the stricter deck's three traced nets lifted, 0 markers
+     - +0.384
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 16,082
+     - not recorded
+     - eco-antennas.rst
+   * - top-eco-3
+     - 13260bc
+     - top, C = 10
+     - metal-only ECO of top-route-14, clean checkout, SIGNOFF PASS; 10 spare cells used, 0 cells added, moved or resized, 31 nets routed again, stricter antenna deck 0 markers; the top of release 1.4
+     - +0.384
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 16,082
+     - 58.6%
+     - release-1.4.rst, eco-antennas.rst

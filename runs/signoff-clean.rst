@@ -376,3 +376,117 @@ was rebuilt bit for bit. The top's DEF equals that of the trial top-route-11
    * - Static IR drop, worst rail
      - 0.076%
      - 0.287%, 0.362% with the slice's added
+
+Release 1.4: 13260bc
+--------------------
+
+A fresh clone with an empty ``build/`` first built release 1.3's flow
+stages at c8d71dc (``make slice-views`` 1,761 s, then ``make top-final``
+1,382 s). At 13260bc, whose flow stages have the same inputs, ``make
+signoff`` found those stages up to date and ran the rest, the ECO of the top
+among it: slice route-10, top top-route-14, ECO top-eco-3. The DEFs of
+route-10 and top-route-14 equal those of route-9 and top-route-12 line for
+line. The run took 4,692 s::
+
+   signoff: slice-views passed as it must, in 0 s
+   signoff: top-checks passed as it must, in 129 s
+   signoff: top-eco-change passed as it must, in 445 s
+   signoff: top-eco-checks passed as it must, in 129 s
+   signoff: signoff-slice passed as it must, in 1090 s
+   signoff: flat-timing-eco passed as it must, in 358 s
+   signoff: antenna-strict failed, a miss of release 1.3 that the README lists, in 587 s
+   signoff: antenna-strict-eco passed as it must, in 602 s
+   signoff: reset-sim-final-eco passed as it must, in 47 s
+   signoff: reset-sim-final-eco-fault failed as it must, in 44 s
+   signoff: bench-eco-released passed as it must, in 41 s
+   signoff: handoff-check FAILED: it failed where it must pass (see build/logs/signoff-handoff-check.log)
+   signoff: signoff-top-eco passed as it must, in 2250 s
+   signoff: handoff-check-eco FAILED: it failed where it must pass (see build/logs/signoff-handoff-check-eco.log)
+   signoff: signoff-top passed as it must, in 2338 s
+   signoff: ir-total-eco FAILED: it failed where it must pass (see build/logs/signoff-ir-total-eco.log)
+   signoff: took 4692 s
+   signoff: failed: handoff-check handoff-check-eco ir-total-eco
+
+The three sign-off runs passed::
+
+   SIGNOFF PASS tfe_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tfe_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS tfe_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Two faults of the project's scripts failed three steps:
+
+- Both hand-off checks read six fast-corner output hold arcs of the black
+  box up to 25 ps more optimistic than flat timing (``frame_data[21]``
+  0.198 ns against 0.173 ns). The flat session of the check runs the first
+  part of ``scripts/flat_timing.tcl``, which at 13260bc read the
+  parasitics once, before the hand-off SDC set the port loads. The
+  hand-off's own trial on release 1.3's databases, with the parasitics read
+  again after the constraints, read the same arcs at 0.203 ns flat. The
+  second reading is back (d339cbe).
+- ``ir_total.py`` refused the ECO's sign-off report because its
+  configuration is named ``tfe_top_eco``; it now takes the name as an
+  option (d68324a).
+
+Release 1.4: second run at d68324a
+----------------------------------
+
+With both scripts mended, ``make signoff`` ran again at d68324a in the same
+checkout. Every flow stage was up to date, so it ran the checks, the three
+sign-off runs, the hand-offs and every own check and fault target again on
+the same databases, and took 4,919 s::
+
+   signoff: slice-views passed as it must, in 0 s
+   signoff: top-eco-change passed as it must, in 1 s
+   signoff: signoff-slice passed as it must, in 972 s
+   signoff: flat-timing-eco passed as it must, in 441 s
+   signoff: antenna-strict failed, a miss of release 1.3 that the README lists, in 635 s
+   signoff: handoff-check passed as it must, in 158 s
+   signoff: signoff-top passed as it must, in 2328 s
+   signoff: signoff-top-eco passed as it must, in 2342 s
+   signoff: handoff-check-eco passed as it must, in 153 s
+   signoff: handoff-check-fault failed as it must, in 157 s
+   signoff: ir-total-eco passed as it must, in 0 s
+   signoff: ir-total-eco-fault failed as it must, in 0 s
+   signoff: took 4919 s
+   signoff: every step passed
+
+The sign-off runs gave the same verdicts and figures as at 13260bc, and
+``runs/signoff.csv`` did not change. Flat timing read the same figures with
+the parasitics read again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice route-10
+     - Top top-eco-3 (release 1.3's top-route-14)
+   * - Setup WNS, slow (sign-off)
+     - +0.263 ns
+     - +0.384 ns (+0.384 ns)
+   * - Hold WNS, fast (sign-off)
+     - +0.035 ns
+     - +0.024 ns (+0.024 ns)
+   * - Flat timing, setup slow and hold fast
+     - +0.273 ns, +0.021 ns
+     - (whole block, as with top-route-14)
+   * - Insertion delay and skew over all sinks, slow (flat)
+     - 3.517 ns, 0.656 ns
+     - (whole block; 0.657 ns with top-route-14)
+   * - Worst capacitance ratio, slow
+     - 0.706 (``u_node_odd/u_macro/A_DOUT[9]``)
+     - 0.542 (``place5973/X``)
+   * - Worst data slew ratio, slow
+     - 0.874 (``u_node_even/u_macro/A_DIN[17]``)
+     - 0.844 (``u_frame_writer/_1159_/A``)
+   * - Standard cells, spare cells among them
+     - 26,990, 252
+     - 16,082, 306 (10 used)
+   * - Power, typical, sustained workload
+     - 15.51 mW
+     - 76.47 mW with the four slices
+   * - Static IR drop, worst rail
+     - 0.076%
+     - 0.287%, 0.362% with the slice's added
+   * - Stricter antenna deck
+     - (slice inside the top)
+     - 0 markers (30 on top-route-14)
