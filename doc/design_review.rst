@@ -212,9 +212,9 @@ reading. An Icarus simulation of the changed ``tfe_regs`` and
 kept outside the repository) wrote the field, ran listen slots below, at and
 above the threshold, and moved the field's update over the cycles of a
 report. OpenSTA read the released top netlist with its extracted parasitics
-at the slow and fast corners, without the sign-off derates. The whole top was
-not simulated with the change, because the model and bench changes are not
-written yet.
+at the slow and fast corners, without the sign-off derates. The review did
+not simulate the whole top with the change, since the model and bench
+changes came after it; the bench of the change does (``make bench-eco``).
 
 In the sweep, the accept edge is A and ``pen_valid`` rises at edge A+6. A
 report below the threshold followed the new value of the field when the

@@ -29,6 +29,18 @@ top's own synthesis as the netlist for equivalence, reads the slice's
 release 1.3 sign-off for the levels check, and starts its frozen check from
 top-route-14's routed database.
 
+Three own-check steps of that run failed on faults of the project's
+scripts, both hand-off checks and the IR total of the ECO
+(``runs/signoff-clean.rst``). Once those were mended, the second
+``make signoff`` at d68324a in the same checkout, with every flow stage up to
+date, passed every step and gave the same verdicts and figures. The
+release 1.4 hand-off (``build/handoff_eco``, from top-eco-3 and route-10)
+was written and checked in that run: no compared arc of the black box is
+more optimistic than flat timing at either corner (the closest at
+-0.005 ns, the guard band), ``frame_ready`` reads +0.179 ns of fast hold
+against +0.184 ns flat, and the clock arrivals through the views lie within
+0.009 ns of flat.
+
 Spare cells used
 ----------------
 
