@@ -15,7 +15,7 @@ test: lock model-test
 	$(MAKE) --no-print-directory -j2 test-bench test-flow
 
 test-bench:
-	$(MAKE) --no-print-directory bench-top bench-slice bench-eco bench-eco-released SIGNOFF_CORES=6
+	$(MAKE) --no-print-directory bench-top bench-slice SIGNOFF_CORES=6
 
 test-flow:
 	$(MAKE) --no-print-directory slice-ci early-slice early-top flow-check own-checks own-check-faults FLOW_CORES=6 TOP_SLICE_VIEWS=placed
@@ -97,4 +97,3 @@ include scripts/power.mk
 include scripts/flat.mk
 include scripts/antenna.mk
 include flow/handoff.mk
-include eco/eco.mk

@@ -85,7 +85,7 @@
       "+test=xtalk +verilator+error+limit+10000",
       "+test=seed_decay +verilator+error+limit+10000",
       "+test=table_order +verilator+error+limit+10000",
-      "+test=writes_running +verilator+error+limit+10000"
+      "+test=writes_running+pen_detected_only +verilator+error+limit+10000"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,8 +10,7 @@ HANDOFF_CHECK_TIMEOUT ?= 1800
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_RULE_GATES = trunk_layers padding reserved_tracks
 
-# The flow variant of the top's database: base for the released top, eco
-# for its metal-only change. The slice is always the released one.
+# The flow variant of the top's database. The slice is always the base one.
 HANDOFF_TOP_VARIANT ?= base
 handoff_variant = $(if $(filter tfe_top,$(1)),$(HANDOFF_TOP_VARIANT),base)
 handoff_results = $(HANDOFF_FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(call handoff_variant,$(1))
@@ -30,8 +29,7 @@ handoff_orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(HAND
   WORK_HOME=$(HANDOFF_WORK)/$(1) TFE_SLICE_VIEWS=$(HANDOFF_OUT)/tfe_slice \
   HANDOFF_SOURCE=$(call handoff_results,$(1)) HANDOFF_DIR=$(HANDOFF_OUT)/$(1) run
 
-.PHONY: handoff handoff-context handoff-slice handoff-top handoff-rules handoff-check handoff-check-fault handoff-spares-fault \
-  handoff-eco handoff-check-eco
+.PHONY: handoff handoff-context handoff-slice handoff-top handoff-rules handoff-check handoff-check-fault handoff-spares-fault
 
 handoff: handoff-slice handoff-top handoff-rules
 	@echo "handoff: views of tfe_slice and tfe_top in $(HANDOFF_OUT), rule compliance in $(HANDOFF_OUT)/rule-compliance.txt"
@@ -370,10 +368,3 @@ handoff-spares-fault:
 	  echo "handoff-spares-fault: no spare cells found, so this target fails as it must"; exit 1; \
 	fi; \
 	echo "handoff-spares-fault: a spare list was written from a database without spares"
-
-# The hand-off of release 1.4's top, a metal-only change of the released top
-# in the flow's eco variant, with the released slice
-HANDOFF_ECO_OUT ?= $(HANDOFF_ROOT)/build/handoff_eco
-
-handoff-eco handoff-check-eco:
-	@$(MAKE) --no-print-directory -C $(HANDOFF_ROOT) $(@:-eco=) HANDOFF_TOP_VARIANT=eco HANDOFF_OUT=$(HANDOFF_ECO_OUT)

@@ -72,6 +72,7 @@ class Config:
         self.touch_threshold = 0xFFFF
         self.lms_threshold = 0xFFFF
         self.pen_threshold = 0
+        self.pen_detected_only = 0
         for name, value in fields.items():
             if not hasattr(self, name):
                 raise KeyError(name)
@@ -82,7 +83,9 @@ class Config:
 
     def write(self, address, data):
         """Apply a register write; returns False for addresses that are not configuration."""
-        if address == 0x0009:
+        if address == 0x0001:
+            self.pen_detected_only = (data >> 2) & 1
+        elif address == 0x0009:
             self.pen_threshold = data & 0xFFFF
         elif address == 0x0010:
             self.touch_freq = data & 0xFFFF
@@ -227,6 +230,11 @@ def centroid(peaks, channels, threshold):
     glob = channels * best + channel
     position = 256 * glob + (-fraction if numerator < 0 else fraction)
     return position, peak, glob, peak > threshold
+
+
+def report_given(detected, detected_only):
+    """A listen slot gives a report unless only detections are wanted and the peak is not above the threshold."""
+    return detected or not detected_only
 
 
 def pen_report(position, peak, channel, entry, detected, frame):
@@ -638,6 +646,29 @@ def case_centroid(channels):
     return failures
 
 
+def case_detected_only(channels):
+    """CONTROL[2] resets to 0, follows writes, and drops exactly the reports that are not detected."""
+    failures = []
+    config = Config()
+    if config.pen_detected_only != 0:
+        failures.append(f"reset value {config.pen_detected_only}")
+    for data, wanted in ((0x4, 1), (0x3, 0), (0x7, 1), (0xFFFFFFFB, 0), (0x5, 1), (0x0, 0)):
+        config.write(0x0001, data)
+        if config.pen_detected_only != wanted:
+            failures.append(f"CONTROL write {data:#x} gives {config.pen_detected_only}")
+    rng = random.Random(channels)
+    for trial in range(200):
+        pen = [[rng.randint(0, 3000) for _ in range(channels)] for _ in range(SLICES)]
+        peaks = [peak_search(values) for values in pen]
+        threshold = rng.choice([0, 1500, 2999, 3000, max(max(values) for values in pen)])
+        position, peak, glob, detected = centroid(peaks, channels, threshold)
+        if not report_given(detected, 0):
+            failures.append(f"trial {trial}: report dropped with the field at 0")
+        if report_given(detected, 1) != (peak > threshold):
+            failures.append(f"trial {trial}: peak {peak}, threshold {threshold}, report given {report_given(detected, 1)}")
+    return failures
+
+
 def case_drop_rules(channels):
     """frame_ready held low: the first complete frame waits, later ones are dropped, incomplete ones are bad."""
     buffers = FrameBuffers()
@@ -669,6 +700,7 @@ CASES = [
     ("constant pen crosstalk learnt by sign-LMS", case_crosstalk),
     ("pen centroid across slices", case_centroid),
     ("frame completeness and drop rules", case_drop_rules),
+    ("pen reports with pen_detected_only", case_detected_only),
 ]
 
 

@@ -21,6 +21,7 @@ module tfe_pen_centroid
   input  logic [3:0] entry,
   input  logic [15:0] frame_number,
   input  logic [15:0] threshold,
+  input  logic detected_only,
 
   // Pen report
   output logic [63:0] report,
@@ -56,6 +57,7 @@ module tfe_pen_centroid
   logic ratio_clk;
   logic divide_clk;
   logic report_clk;
+  logic report_enable;
 
   logic [15:0] selected_peak;
   logic [15:0] selected_left;
@@ -159,13 +161,16 @@ module tfe_pen_centroid
   assign wins[3] = above_03 && above_13 && above_23;
   assign winner = {wins[2] || wins[3], wins[1] || wins[3]};
 
+  // Drop a report without a pen when only detections are wanted
+  assign report_enable = stage == 3'd6 && (detected || !detected_only);
+
   // Step through the stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
       report_valid <= 1'b0;
     end else begin
-      report_valid <= stage == 3'd6;
+      report_valid <= report_enable;
       if (accept) begin
         stage <= 3'd1;
       end else if (stage == 3'd6) begin
@@ -199,7 +204,7 @@ module tfe_pen_centroid
 
   tfe_clock_gate u_report_gate (
     .clk(clk),
-    .enable(stage == 3'd6),
+    .enable(report_enable),
     .scan_en(scan_en),
     .gated_clk(report_clk)
   );

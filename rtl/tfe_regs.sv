@@ -23,6 +23,7 @@ module tfe_regs
   output logic [15:0] beacon_pattern,
   output logic [15:0] beacon_period,
   output logic [15:0] pen_threshold,
+  output logic pen_detected_only,
 
   // Slot table read port
   input  logic [3:0] table_index,
@@ -126,6 +127,7 @@ module tfe_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
+      pen_detected_only <= 1'b0;
       table_length <= 5'd16;
       timeout <= 20'hFFFFF;
       beacon_pattern <= '0;
@@ -142,6 +144,7 @@ module tfe_regs
       unique case (offset)
         ADDR_CONTROL: begin
           run <= access_write_data[0];
+          pen_detected_only <= access_write_data[2];
         end
         ADDR_TABLE_LENGTH: begin
           table_length <= access_write_data[4:0];
@@ -291,7 +294,7 @@ module tfe_regs
     if (low_page) begin
       unique casez (offset)
         6'h00: register_value = ID_VALUE;
-        ADDR_CONTROL: register_value = {30'd0, recalibrate_pending, run};
+        ADDR_CONTROL: register_value = {29'd0, pen_detected_only, recalibrate_pending, run};
         6'h02: register_value = {19'd0, current_line, current_entry, last_bad, streaming, seed_pending, frame_active};
         6'h03: register_value = {frames_streamed, frames_started};
         6'h04: register_value = {drops_bad, drops_busy};

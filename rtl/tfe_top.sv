@@ -104,6 +104,7 @@ module tfe_top
   logic [15:0] beacon_pattern;
   logic [15:0] beacon_period;
   logic [15:0] pen_threshold;
+  logic pen_detected_only;
   logic [3:0] table_index;
   logic [18:0] table_entry;
 
@@ -367,6 +368,7 @@ module tfe_top
     .beacon_pattern(beacon_pattern),
     .beacon_period(beacon_period),
     .pen_threshold(pen_threshold),
+    .pen_detected_only(pen_detected_only),
     .table_index(table_index),
     .table_entry(table_entry),
     .frame_active(frame_active),
@@ -453,6 +455,7 @@ module tfe_top
     .entry(entry),
     .frame_number(frame_number),
     .threshold(pen_threshold),
+    .detected_only(pen_detected_only),
     .report(pen_data),
     .report_valid(pen_valid)
   );

@@ -8,9 +8,8 @@ failures=$logs/signoff-failures
 : > "$failures"
 start=$(date +%s)
 
-# Targets that fail on release 1.3 as the README lists, and that the ECO of
-# release 1.4 mends
-misses="antenna-strict"
+# Targets that are known to fail and that the README lists
+misses=""
 
 # Run one make target into its own log. A fault target must fail, and a
 # listed miss is reported either way but fails the run only if it passes,
@@ -25,7 +24,7 @@ step() {
     result=fail
   fi
   if [ "$expect" = miss ] && [ "$result" = fail ]; then
-    echo "signoff: $target failed, a miss of release 1.3 that the README lists, in $(( $(date +%s) - began )) s"
+    echo "signoff: $target failed, a miss that the README lists, in $(( $(date +%s) - began )) s"
   elif [ "$result" = "$expect" ]; then
     echo "signoff: $target ${result}ed as it must, in $(( $(date +%s) - began )) s"
   else
@@ -51,26 +50,21 @@ lane() {
 # The slice to its views, which the top's flow takes
 lane slice-views
 
-# The slice's checks and sign-off run beside the top's flow, which goes on
-# to the metal-only ECO of release 1.4
+# The slice's checks and sign-off run beside the top's flow
 lane slice-checks signoff-slice &
-lane top-checks top-eco-change top-eco-checks &
+lane top-checks &
 wait
 
-# The sign-off runs of the released top and of its ECO beside the project's
-# own checks of both
+# The sign-off run of the top beside the project's own checks
 lane signoff-top &
-lane signoff-top-eco &
 lane flow-check-routed flat-timing topmetal2-check antenna-strict scan-shift-sim-final reset-sim-final \
-  scan-shift-sim reset-sim own-check-faults handoff handoff-check handoff-eco handoff-check-eco \
+  scan-shift-sim reset-sim own-check-faults handoff handoff-check \
   flat-timing-fault topmetal2-check-fault antenna-strict-fault scan-shift-sim-final-fault \
   reset-sim-final-fault handoff-check-fault handoff-spares-fault &
-lane flow-check-routed-eco flat-timing-eco topmetal2-check-eco antenna-strict-eco scan-shift-sim-final-eco \
-  reset-sim-final-eco reset-sim-final-eco-fault spare-list-eco bench-eco-released &
 wait
 
 # The IR drop of both levels, from the sign-off runs
-lane ir-total ir-total-fault ir-total-eco ir-total-eco-fault
+lane ir-total ir-total-fault
 
 echo "signoff: took $(( $(date +%s) - start )) s"
 if [ -s "$failures" ]; then
