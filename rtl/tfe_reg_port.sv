@@ -44,6 +44,8 @@ module tfe_reg_port (
   logic acknowledge_seen;
   logic core_running;
   logic request_taken;
+  logic request_withdrawn;
+  logic answer;
   logic held_write;
   logic [15:0] held_address;
   logic [31:0] held_write_data;
@@ -75,17 +77,25 @@ module tfe_reg_port (
 
   assign request_taken = reg_state == REG_IDLE && reg_req && !acknowledge_seen && core_running;
 
+  // A transfer is answered only while its request is still high and has not
+  // fallen since it was taken; one withdrawn before its acknowledge is
+  // finished through REG_RELEASE without reg_ack and without read data
+  assign answer = acknowledge_seen && reg_req && !request_withdrawn;
+
   // Run the four-phase handshake with the master
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_state <= REG_IDLE;
       request_level <= 1'b0;
       reg_ack <= 1'b0;
+      request_withdrawn <= 1'b0;
     end else if (!core_running) begin
       reg_state <= REG_RELEASE;
       request_level <= 1'b0;
       reg_ack <= 1'b0;
+      request_withdrawn <= 1'b0;
     end else begin
+      request_withdrawn <= reg_state == REG_REQUEST && !acknowledge_seen && (request_withdrawn || !reg_req);
       unique case (reg_state)
         REG_IDLE: begin
           if (request_taken) begin
@@ -94,9 +104,12 @@ module tfe_reg_port (
           end
         end
         REG_REQUEST: begin
-          if (acknowledge_seen) begin
+          if (answer) begin
             reg_ack <= 1'b1;
             reg_state <= REG_ACKNOWLEDGE;
+          end else if (acknowledge_seen) begin
+            request_level <= 1'b0;
+            reg_state <= REG_RELEASE;
           end
         end
         REG_ACKNOWLEDGE: begin
@@ -126,7 +139,7 @@ module tfe_reg_port (
 
   // Copy the read data when the acknowledge arrives
   always_ff @(posedge reg_clk) begin
-    if (reg_state == REG_REQUEST && acknowledge_seen) begin
+    if (reg_state == REG_REQUEST && answer) begin
       reg_rdata <= held_read_data;
     end
   end
