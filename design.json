@@ -76,7 +76,7 @@
     "plusargs": [
       "+test=workload +verilator+error+limit+10000",
       "+test=frame_ready +verilator+error+limit+10000",
-      "+test=resets +verilator+error+limit+10000",
+      "+test=resets+held_request +verilator+error+limit+10000",
       "+test=reset_min +verilator+error+limit+10000",
       "+test=reset_sweep +verilator+error+limit+10000",
       "+test=alignment +verilator+error+limit+10000",
