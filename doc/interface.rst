@@ -56,7 +56,9 @@ deepest handshake that the reset must clear. The derivation is in the plan
    * - ``adc_rst_n``
      - 1000 ns (six ``adc_clk`` cycles)
      - The write side of every sample FIFO and, through synchronizers, its read
-       side. A slot in progress is aborted.
+       side. A slot in progress, and every slot that the slices start before
+       the release has passed the synchronizers, is aborted (see Slot
+       scheduling).
    * - ``reg_rst_n``
      - 250 ns (six ``reg_clk`` cycles)
      - The register clock half of the register port and, through a
@@ -98,7 +100,10 @@ The AFE must follow these rules:
    own reset.
 2. Within a slot, ``adcK_valid`` stays high for all beats of a set. It may go
    low between two sets, but never in the two ``adc_clk`` cycles before the
-   next ``afe_slot_strobe`` reaches it.
+   next ``afe_slot_strobe`` reaches it. This does not bind a strobe that the
+   AFE cannot foresee (one that follows an abort or a time-out). A set that
+   such a strobe meets can break the slot's first set, and the slot is then
+   aborted.
 3. It may go on converting after the slot's last set until the next strobe.
    Those words are discarded.
 
@@ -143,6 +148,10 @@ AFE control
        other three outputs change in the same cycle.
 
 All four outputs are registered and are low after ``core_rst_n``.
+``afe_drive_en`` and ``afe_beacon`` go low when the scheduler ends the frame,
+after its last slot (and, for a touch slot, its commit), also when the next
+frame follows at once. ``afe_beacon`` goes on with the pattern from a beacon
+slot's last set to the next strobe.
 
 Delta frame stream
 ------------------
@@ -169,8 +178,10 @@ Delta frame stream
 
 A word is transferred in each cycle in which ``frame_valid`` and
 ``frame_ready`` are both high. The block offers words at an average rate of at
-most one every two cycles (two words back to back, then a pause), so a frame
-takes at least 2(64C + 1) - 2 cycles to stream. Once ``frame_valid`` is high, it and
+most one every two cycles. With ``frame_ready`` high, two words go back to
+back, then a pause. After ``frame_ready`` was low, up to three go back to back.
+Counted from the cycle in which the header is first offered, a frame takes at
+least 2(64C + 1) - 2 cycles. Once ``frame_valid`` is high, it and
 ``frame_data`` hold until the transfer. ``frame_valid`` never depends on
 ``frame_ready`` in the same cycle.
 
@@ -187,9 +198,10 @@ C = 10), in this order:
 
 The header is ``{frame_number[15:0], channels[3:0], 11'b0, seed}``, where
 ``frame_number`` is the number of the frame (the first frame after
-``core_rst_n`` is 0), ``channels`` is C, and ``seed`` is 1 for a seed frame. A
-delta is a 16-bit two's-complement value. Slice s channel c is panel channel
-Cs+c.
+``core_rst_n`` is 0), ``channels`` is C, and ``seed`` is 1 for a seed frame.
+Every frame started since ``core_rst_n`` takes the next number, streamed or
+not, modulo 65536. A delta is a 16-bit two's-complement value. Slice s
+channel c is panel channel Cs+c.
 
 Only complete frames are streamed. A frame is complete when every one of the
 16 drive-line pairs was updated in it (see Slot scheduling). An incomplete
@@ -304,8 +316,28 @@ A transfer runs as follows. The master raises ``reg_req`` with the address,
 direction and data, and keeps them until ``reg_ack`` rises. The block performs
 the access in the core domain and raises ``reg_ack``. The master then lowers
 ``reg_req``, and the block lowers ``reg_ack``. The master may raise
-``reg_req`` again only after ``reg_ack`` is low. A transfer takes about ten
-``reg_clk`` cycles, longer for a readback that waits for a node update.
+``reg_req`` again only after ``reg_ack`` is low.
+
+Counted from the ``reg_clk`` edge on which ``reg_req`` rises, ``reg_ack``
+rises within the ``reg_clk`` cycles below, at the clock frequencies above and
+C = 10. It falls at most 4 ``reg_clk`` cycles after ``reg_req`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``reg_req`` to ``reg_ack``, at most
+   * - Readback (0x8000 to 0x9FFF)
+     - 6, or 15 when it waits for a slot commit and a node update
+   * - Configuration write (0x0010 to 0x0015)
+     - 5, or 9 when it waits for a slot commit
+   * - Any other access
+     - 5
+
+If the master lowers ``reg_req`` before ``reg_ack`` rises, the access may
+still be made, and no ``reg_ack`` is given for it and ``reg_rdata`` is not
+loaded. A request raised after that is taken as a new transfer once the
+withdrawn one has finished.
 
 While ``reg_rst_n`` or ``core_rst_n`` is asserted, and until both are released
 through their synchronizers, ``reg_ack`` stays low and no access is made. Because
@@ -340,7 +372,8 @@ ignore writes.
      - ``CONTROL``
      - RW
      - [0] ``run`` (0). [1] ``recalibrate`` (0): writing 1 requests a seed
-       frame. It reads 1 until the seed frame starts. [2]
+       frame. Writing 0 to ``recalibrate`` has no effect. It reads 1 until
+       the seed frame starts. [2]
        ``pen_detected_only`` (0): while 1, a listen slot whose report would
        carry ``detected`` = 0 gives no report. Write ``CONTROL`` from a value
        that you keep, never from a read-back, since bit 1 of a read-back can
@@ -348,9 +381,10 @@ ignore writes.
    * - 0x0002
      - ``STATUS``
      - RO
-     - [0] ``active``: a frame is in progress. [1] ``seed_pending``. [2]
-       ``streaming``. [3] ``last_bad``: the last frame that ended was
-       incomplete. [7:4] ``entry``: current table entry. [12:8] ``line``:
+     - [0] ``active``: a frame is in progress. [1] ``seed_pending``: the
+       next frame to start is a seed frame (0 during a seed frame, unless
+       ``recalibrate`` is written in it). [2] ``streaming``. [3]
+       ``last_bad``: the last frame that ended was incomplete. [7:4] ``entry``: current table entry. [12:8] ``line``:
        current drive line.
    * - 0x0003
      - ``FRAME_COUNT``
@@ -371,7 +405,7 @@ ignore writes.
      - ``TABLE_LENGTH``
      - RW
      - [4:0] number of table entries, 1 to 16 (16). 0 is taken as 16 and
-       values above 16 as 16.
+       values above 16 as 16. It reads back as written.
    * - 0x0007
      - ``TIMEOUT``
      - RW
@@ -414,12 +448,56 @@ ignore writes.
      - RW
      - [7:0] ``length`` in sample sets, 0 taken as 256. [9:8] ``kind``: 0
        touch, 1 pen beacon, 2 pen listen, 3 taken as beacon. [13:10]
-       ``first_pair``. [18:14] ``pairs``: count of pairs, 1 to 16, 0 taken as
-       16. All fields reset to 0.
+       ``first_pair``. [18:14] ``pairs``: count of pairs, 1 to 31, 0 taken as
+       16. 17 to 31 run that many pairs, the pair index wrapping from 15 to
+       0. All fields reset to 0.
    * - 0x8000 to 0x9FFF
      - ``READBACK``
      - RO
      - SRAM readback window, see below.
+
+Status timing
+~~~~~~~~~~~~~
+
+Every ``STATUS`` field and counter changes in the core cycle in which the
+block acts on the event that it shows, or at most one core cycle later. At the
+ports this gives the times below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Fields
+     - Change
+   * - Frame start
+     - ``FRAME_COUNT.started``, ``active`` rises, ``seed_pending`` and
+       ``CONTROL.recalibrate`` fall, ``entry`` goes to 0
+     - 2 core cycles before the frame's first ``afe_slot_strobe``
+   * - Next table entry
+     - ``entry``
+     - 2 core cycles before the entry's first strobe
+   * - Touch slot start
+     - ``line``
+     - With the slot's strobe
+   * - Abort
+     - ``SLOT_COUNT``
+     - 1 core cycle before the repeat's strobe, or at least 2 before the next
+       strobe when the slot is not repeated
+   * - Stream start
+     - ``FRAME_COUNT.streamed``, ``streaming`` rises
+     - In the first cycle of the header on ``frame_valid``
+   * - Stream end
+     - ``streaming`` falls
+     - In the cycle after the transfer of the last word
+   * - Frame close
+     - ``DROP_COUNT``, ``last_bad``
+     - In the cycle in which the frame's header is, or would be, first offered
+   * - Frame close
+     - ``active`` falls, ``seed_pending`` rises after an incomplete seed frame
+     - 1 core cycle after the frame closes
+   * - Write of ``recalibrate`` = 1
+     - ``seed_pending`` and ``CONTROL.recalibrate`` rise
+     - 1 core cycle after the write is made, before its ``reg_ack``
 
 Readback window
 ~~~~~~~~~~~~~~~
@@ -428,6 +506,7 @@ Address 0x8000 + 0x800 s + 0x200 b + a reads word a of bank b of slice s.
 Bank 0 is the even node-state bank and bank 1 the odd one (256 words of
 ``{coefficient[11:0], baseline[19:0]}``, a = {pair, channel}). Bank 2 is the
 raw frame bank (512 words, a = {line, channel}, the touch magnitude in [15:0]).
+Words of channels C to 15 are not written and read as the SRAM holds them.
 Bank 3 and the addresses a > 255 of banks 0 and 1 read as 0. A readback waits
 while the bank is busy with a node update or a slot commit, and is then served
 in a free cycle, so it always completes, and it returns the word as it stands
@@ -444,6 +523,8 @@ Where requests meet
   entry. The scheduler reads an entry once, when it starts it, so an entry
   that is running keeps the values it started with.
 - ``TABLE_LENGTH`` is read at each frame start.
+- ``TIMEOUT`` is taken at each slot start, repeats included.
+- ``BEACON``: a write applies from the next bit of a running beacon slot.
 - Clearing ``run`` lets the current frame finish; no new frame starts. Setting
   it starts a frame at the next cycle if none is running.
 - ``recalibrate`` takes effect at the next frame start, never in the middle of
@@ -456,6 +537,9 @@ Where requests meet
   the block, the field is taken in the core cycle before ``pen_valid`` would
   rise, so a write that lands in that cycle or later applies from the next
   report.
+- ``PEN_THRESHOLD`` meets a report as ``CONTROL.pen_detected_only`` does.
+  Inside the block it is taken six core cycles before ``pen_valid`` would
+  rise.
 - A frame that completes while the other buffer is being streamed is dropped,
   as described above.
 
@@ -478,6 +562,21 @@ time-out, in ``SLOT_COUNT.timeouts``). The scheduler repeats it once at once.
 If the repeat fails too, a touch slot's pair is abandoned: the remaining slot
 of that pair is skipped, the pair is not updated, and the frame is
 incomplete. A listen slot that fails twice gives no report.
+
+The repeat's strobe comes ``TIMEOUT`` + 2 core cycles after the first strobe
+for a time-out. It comes within 8 core cycles of the ``adc_clk`` edge that
+writes the word that breaks a set, and within 7 core cycles of the assertion
+of ``adc_rst_n``. Every slot that the slices start while ``adc_rst_n`` is
+asserted, or before its release has passed their synchronizers, is aborted at
+once, so an ADC reset abandons the pairs and listen slots scheduled in that
+time and can leave this frame and the next incomplete.
+
+After a slot that completes, the next strobe comes at most C + 25 core cycles
+(35 at C = 10) after the ``adc_clk`` edge that writes the last word of a touch
+slot's last set on the latest of the four buses, and at most 16 core cycles
+after that of a beacon or listen slot. While ``run`` is set, the first strobe of
+the next frame comes 4 core cycles after the frame's header is first offered,
+or would be if the frame were streamed.
 
 After the odd slot of a pair completes, the pair's node update runs in all
 four slices, and its deltas are written to the delta buffer. A frame is
