@@ -384,8 +384,8 @@ ignore writes.
      - [0] ``active``: a frame is in progress. [1] ``seed_pending``: the
        next frame to start is a seed frame (0 during a seed frame, unless
        ``recalibrate`` is written in it). [2] ``streaming``. [3]
-       ``last_bad``: the last frame that ended was incomplete. [7:4] ``entry``: current table entry. [12:8] ``line``:
-       current drive line.
+       ``last_bad``: the last frame that ended was incomplete. [7:4]
+       ``entry``: current table entry. [12:8] ``line``: current drive line.
    * - 0x0003
      - ``FRAME_COUNT``
      - RO
