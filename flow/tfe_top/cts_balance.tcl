@@ -78,7 +78,11 @@ proc add_balance_buffer {dbu inst pin_name master} {
 }
 
 # Delay the earliest slice by one buffer at a time, of the size that leaves
-# the smallest spread, while that spread shrinks
+# the smallest spread, while that spread shrinks. A size whose estimated slew
+# at the slice pin passes 0.4 ns is not taken: the slice pin loads a buffer
+# with 0.094 pF, and in top-route-15 a sg13g2_buf_1 there reached 0.614 ns
+# once extracted, against the constraints' clock-path limit of 0.5 ns.
+set balance_slew 0.4
 set arrivals [slice_arrivals $slices $slice_clock]
 set before $arrivals
 set added {}
@@ -90,11 +94,14 @@ while {[llength $added] < 8} {
   foreach master $balance_buffers {
     replace_cell [$buffer getName] $master
     set trial_spread [arrival_spread [slice_arrivals $slices $slice_clock]]
+    if {[get_property [get_pins [$earliest getName]/$slice_clock] slew_max] > $balance_slew} {
+      continue
+    }
     if {![llength $best] || $trial_spread < [lindex $best 1]} {
       set best [list $master $trial_spread]
     }
   }
-  if {[lindex $best 1] >= $spread} {
+  if {![llength $best] || [lindex $best 1] >= $spread} {
     set name [$buffer getName]
     remove_buffers [list $name]
     if {[$block findInst $name] ne "NULL"} {
@@ -196,3 +203,100 @@ foreach inst [$block getInsts] {
     $name $start [sink_arrival [get_pins $name]] $latest]
 }
 puts "SRAM balance: [llength $removed] buffers taken out[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]"
+
+# Clock gate balance
+#
+# The tree builder balances a gated branch against the free ones coarsely.
+# In top-route-15 the registers behind the gate of slot table entry 1 came
+# out 0.70 ns ahead of the latest top register, and the spread over all
+# sinks was 0.742 ns against 0.7. The estimate of the top's own registers
+# was within 0.03 ns of the extracted routes. Buffers go in front of a
+# gate's clock pin here, one at a time, while the earliest register behind
+# it is more than 0.45 ns ahead of the top's latest register and its latest
+# stays 0.05 ns short of that.
+set gate_window 0.45
+set gate_margin 0.05
+set gate_buffer sg13g2_buf_16
+
+# Register clock pins behind a gate, through the buffers of its tree
+proc gate_sinks {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+proc gate_spread {pins} {
+  set times {}
+  foreach pin $pins {
+    set late [sink_arrival $pin]
+    if {$late ne ""} {
+      lappend times $late
+    }
+  }
+  if {![llength $times]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+set latest [register_latest]
+set gate_added {}
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set pins [gate_sinks $gate]
+  set start [gate_spread $pins]
+  if {![llength $start]} {
+    continue
+  }
+  set range $start
+  set count 0
+  while {[lindex $range 0] < $latest - $gate_window && $count < 6} {
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]] \
+      -buffer_name clkbuf_gate_ -net_name clknet_gate_
+    set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set trial [gate_spread $pins]
+    if {[lindex $trial 1] > $latest - $gate_margin} {
+      set name [$buffer getName]
+      remove_buffers [list $name]
+      if {[$block findInst $name] ne "NULL"} {
+        utl::error FLW 942 "Gate balance: the trial buffer $name could not be taken out"
+      }
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      break
+    }
+    lappend gate_added [$buffer getName]
+    set range $trial
+    incr count
+  }
+  if {$count} {
+    puts [format "Gate balance: %s %d buffers, registers %.3f to %.3f ns, now %.3f to %.3f ns, latest register %.3f ns (slow, estimated)" \
+      [$gate getName] $count {*}$start {*}$range $latest]
+  }
+}
+puts "Gate balance: [llength $gate_added] buffers added ahead of clock gates"

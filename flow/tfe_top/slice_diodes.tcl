@@ -57,6 +57,46 @@ if {$slices != 4} {
 }
 puts "Slice diodes: $input_diodes at slice inputs and $gate_diodes beside gates driven by a slice"
 
+# Antenna diodes at the top's SRAM inputs
+
+# An SRAM input is reached by a lower-metal run that can join its driver only
+# through Metal4 or Metal5, and the kit's deck counts the SRAM's gate against
+# that run alone when no diffusion joins it on the same level (ratios up to
+# 257 against 200 in earlier routes). The flow's checker takes the gate area
+# from the SRAM's LEF and passes these nets, so give each driven input its own
+# diode at the pin. Clock pins and tied pins are left out.
+set sram_diodes 0
+set srams 0
+foreach inst [$block getInsts] {
+  if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr srams
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]
+        || [string match "*CLK*" [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    add_diode $block $diode_master $net $x $y
+    incr sram_diodes
+  }
+}
+if {$srams != 4} {
+  utl::error FLW 963 "SRAM diodes: found $srams SRAM instances in the top, not 4"
+}
+puts "SRAM diodes: $sram_diodes at the inputs of $srams SRAMs"
+
 # Legalize the diodes and join their supplies. The other cells may move too.
 # The five rows under the slices' ADC pins are full of hold buffers, so the
 # diodes there may go further along the rows than the default search allows.
