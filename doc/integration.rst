@@ -11,35 +11,43 @@ AFE's slot controls, streams delta frames and pen reports to the MCU, and is
 configured through a four-phase register port. The ports and registers are
 specified in the Jubail-TFE interface, and the design in the Jubail-TFE plan.
 
-These notes describe release 1.4, which is the slice of release 1.3 with
-the top after a metal-only change. The change adds the register field
-``CONTROL[2]`` (``pen_detected_only``) from spare cells, and no cell is
-added, moved, resized or removed. Both levels were built from a clean
-checkout at commit |top_commit| by one ``make signoff``, which builds the
-slice and the top of release 1.3 again, makes the change on the routed top,
-and runs the sign-off command on each level, the project's own checks and
-the hand-off. The block is signed off by that run. The sign-off command ends
-in SIGNOFF PASS on both levels, with |slice_signoff_passed| checks passed on
-the slice (|slice_run|) and |top_signoff_passed| on the changed top
-(|top_run|). Two of the project's own checks, the hand-off check and the
-sum of both levels' IR drop, failed in that run on faults of their scripts,
-and passed once those were mended, in a second ``make signoff`` at
-|handoff_commit| in the same checkout with every flow stage up to date. The
-project's own checks pass on the changed top, the stricter antenna deck
-among them, and each fails on its bad input as it must. After routing the
-block holds |cells_total| standard cells, |cells_split| in the four slices
-and the top, as in release 1.3.
+These notes describe release 1.5. Both levels are built from ``rtl/`` as it
+stands, and the register field ``CONTROL[2]`` (``pen_detected_only``), which
+release 1.4 added to the routed top from spare cells, is now an ordinary
+register of the register block. The slice is built from the same inputs as
+that of release 1.4 (|slice_run|), and the top is laid out again from
+synthesis (|top_run|). One ``make signoff`` at commit |top_commit| runs the
+sign-off command on each level, the project's own checks and the hand-off
+on these databases. Every flow stage was found up to date with the sources
+of that commit, and the tree was |handoff_dirty| during the run. The
+sign-off command ends in SIGNOFF PASS on the slice, with
+|slice_signoff_passed| checks passed. Its run on the top had not ended when
+these notes were written, so the top's verdict, IR drop, power, cell count,
+mean clock arrivals and port skew below are still the figures of release
+1.4 and are not those of |top_run|. Three of the project's own checks fail
+on the top: flat timing on the core clock skew across partitions, the
+stricter antenna deck, and the hand-off check on the clock tree paths of
+the slow views (see Hand-off views and Open items and estimates). The
+block is therefore not signed off by this run.
 
-For your integration, release 1.4 differs from release 1.3 in one register
-field and in the folder of its views. ``CONTROL[2]`` is new, and the
-Jubail-TFE interface specifies it (section Registers). The change uses
-|top_spares_used| spare cells of the top, and ``tfe_top_spares.txt`` gives
-the signal that each of them now drives (see Spare cells). The new register
-is on no scan chain. Scan shift still passes through all 43 chains, and the
-scan shift simulation lists the register as off the chains (see Scan
-chains). You take the views of release 1.4 from ``build/handoff_eco/``,
-which ``make handoff-eco`` writes (see Hand-off views). The ports, pins,
-outline and supply pins are those of release 1.3.
+For your integration, release 1.5 differs from release 1.4 as follows.
+
+- The register port raises ``reg_ack`` only for a request that is still
+  high and has not fallen since the block took it. If you lower ``reg_req``
+  before its ``reg_ack``, the access may still be made, but it gets no
+  ``reg_ack`` and ``reg_rdata`` is not loaded (Jubail-TFE interface, section
+  Register port).
+- The top is a new layout, so its GDS, netlists, parasitics and timing
+  views are new, and the top's figures in these notes are those of
+  |top_run|, except the ones named above. The ports, the outline, the supply pins and the places of the
+  slices and the delta SRAMs are those of release 1.4. On the north edge
+  the pins of the register port, the frame stream and the pen reports,
+  ``reg_rst_n`` among them, lie at new places, and on the west edge the
+  ``scan_out`` pins are closer together (see Outline and pins).
+- The register of ``CONTROL[2]`` is a scan flop on one of the top's chains
+  like every other register (see Scan chains). No spare cell is in use.
+- You take the views from ``build/handoff/``, which ``make handoff`` writes
+  and ``make handoff-check`` reads back (see Hand-off views).
 
 Every measured figure in these notes names the run it comes from, with the
 run names of the project's runs table. Figures that are set by the
@@ -48,20 +56,17 @@ constraints or the flow settings name no run.
 Hand-off views
 --------------
 
-``make handoff-eco`` writes the views of release 1.4 into
-``build/handoff_eco/``, from the routed database (``6_final.odb``) of the
-top's metal-only change (the flow's ``eco`` variant) and of the released
-slice. The slice is handed off first, and the top's views are then written
+``make handoff`` writes the views into ``build/handoff/``, from the routed
+database (``6_final.odb``) of each level. The slice is handed off first, and the top's views are then written
 against the slice's hand-off views, so both folders describe the same
 slice. The target fails when a view is missing or empty, when a level's
 SPEF is older than its database, or when a file in a folder has no recorded
-source. ``make handoff`` writes the same views of release 1.3 into
-``build/handoff/``.
+source.
 
-You need ``build/handoff_eco/tfe_top/`` to place the block.
-``build/handoff_eco/tfe_slice/`` holds the same set of views for the slice,
+You need ``build/handoff/tfe_top/`` to place the block.
+``build/handoff/tfe_slice/`` holds the same set of views for the slice,
 which you need only if you time or verify the top hierarchically.
-``make handoff-check-eco`` reads the views back. It compares each level's
+``make handoff-check`` reads the views back. It compares each level's
 LEF with the shapes of its routed database, loads each SDC alone and
 compares its slacks at every port with those of the project's constraints
 at the same corner, and times the top's views as a black box against flat
@@ -141,9 +146,13 @@ timing of the whole block, both under the hand-off SDC of the corner.
 
 The views described here come from |slice_run| (database of
 |slice_odb_date|) and |top_run| (database of |top_odb_date|).
-``make handoff-eco`` wrote them in the second sign-off run, at commit
-|handoff_commit| in the same checkout, and each ``MANIFEST.txt`` records
-the tree as |handoff_dirty|. ``make handoff-check-eco`` passed in that run.
+``make handoff`` wrote them in the sign-off run at commit |handoff_commit|,
+and each ``MANIFEST.txt`` records the tree as |handoff_dirty|.
+``make handoff-check`` failed in that run on the clock tree paths of
+``core_clk`` at the slow corner. The black box reads the earliest sink
+0.093 ns early against flat timing (2.511 against 2.604 ns), over the limit
+of 0.05 ns. Its other checks at the slow corner and every check at the fast
+corner passed. The abstract and SDC checks did not run.
 Check the hashes in the manifest before you take the files.
 
 Note the following before you read the views into your own tools.
@@ -229,7 +238,7 @@ the instance ``u_tfe``:
    set_timing_derate -early -cell_delay 1.0 [get_cells u_tfe]
    set_timing_derate -late -cell_delay 1.0 [get_cells u_tfe]
 
-``make handoff-check-eco`` reads the views in exactly this way at the slow and
+``make handoff-check`` reads the views in exactly this way at the slow and
 the fast corner, and times the whole block flat under the same SDC. It fails
 when the black box reads any compared arc more optimistic than
 flat timing, or when the clock's arrival at its earliest or latest sink,
@@ -509,7 +518,7 @@ block and join each slice's TopMetal1 supply pins through TopVia2.
 The straps stay 4 um wide, below the 5 um width from which the kit asks for
 5 um of space along parallel runs of over 50 um (rule TM2.bR). If you run a
 TopMetal2 line wider than 5 um beside a strap for more than 50 um, keep it
-5 um away. ``make topmetal2-check-eco`` finds no line wider than 5 um in
+5 um away. ``make topmetal2-check`` finds no line wider than 5 um in
 |top_run|.
 
 The sign-off IR analysis of the top feeds each strap at both ends, at
@@ -546,8 +555,7 @@ supply pins to the slice pins and its own cells.
      - 3.0%
      - |ir_total_vdd|
      - |ir_total_vss|
-     - the slice's run above and the sign-off run on top-route-14, the
-       top of release 1.3 (see Open items and estimates)
+     - the two runs above
 
 The top's run counts each slice with the power of the slice's own run and
 draws the slices' current at their supply pins, so its figure covers the
@@ -744,12 +752,15 @@ the black box gave ``frame_ready`` a hold slack of -0.249 ns.
 
 Inside the block, the top's clock tree takes each slice's clock pin as a
 sink with the slice's own insertion delay, so that it reaches the pin early
-by that delay, and it balances the four slice clock pins itself. It then
-takes buffers out of the delta SRAMs' own clock branches, so the latest
-sink of the block is a register of the top and not an SRAM clock pin. No
-cell of the flow's routed repair ECO stands on a clock net. The release 1.4
-change joins its new register to a leaf of the top's core clock tree and
-adds no cell to a tree. The plan allows 0.7 ns of
+by that delay, and it balances the four slice clock pins itself. That
+balance takes no buffer whose estimated slew at the slice pin exceeds
+0.4 ns, to stay clear of the clock-path slew limit of 0.5 ns. The tree then
+loses buffers in the delta SRAMs' own clock branches, so the latest sink of
+the block is a register of the top and not an SRAM clock pin. Last, a clock
+gate whose earliest register is more than 0.45 ns ahead of the top's latest
+register gets ``sg13g2_buf_16`` buffers ahead of its clock pin, up to 0.05 ns
+short of that register. No cell of the flow's routed repair ECO stands on a
+clock net. The plan allows 0.7 ns of
 core clock skew across partitions at the slow corner. The clock trunks of both levels,
 from the root of each tree to its last buffer level before the flops, run on
 Metal4 and Metal5, with Metal2 and Metal3 only within 0.6 um of their own
@@ -979,7 +990,7 @@ the budget is held to them at the top.
 Scan chains
 -----------
 
-Every register but that of ``CONTROL[2]`` is a scan flop, and each chain
+Every register is a scan flop, and each chain
 holds flops of one clock, so no lockup latch is needed. To shift, set
 ``scan_en`` and ``test_mode`` to 1 and run each clock at 40 ns from its own
 port. The chains' ports sit on the
@@ -1005,11 +1016,11 @@ west edge of the top (``scan_in[42:0]``, ``scan_out[42:0]``), beside
      - chain 8 of ``u_slicek``
      - ``adc_clk``
      - |chain_slice_adc|
-   * - 36 to 40
+   * - 36, 37, 39 and 40
      - the top's own
      - ``core_clk``
      - |chain_top_core|
-   * - 41
+   * - 38 and 41
      - the top's own
      - ``core_clk``
      - |chain_top_core_last|
@@ -1026,13 +1037,11 @@ number of shift cycles of a pattern.
 
 The lengths are those that the scan shift simulation of ``make signoff``
 traced and shifted on the final netlists of |slice_run| and |top_run|, with
-fill cells, antenna diodes, the cells of the flow's routed repair ECO and
-the spares of the release 1.4 change. All 9 chains of the slice and all 43
-of the top shifted correctly. The flow's scan report of the top's placement,
-which the release 1.4 change keeps, gives the same lengths for the top's own
-chains. The simulation lists the register of ``CONTROL[2]``, the spare
-``spare_g11_dfrbp_1_0``, as a register on no chain. The project runs no
-ATPG, so the test coverage that this register costs is not measured.
+fill cells, antenna diodes and the cells of the flow's routed repair ECO.
+All 9 chains of the slice and all 43 of the top shifted correctly, and every
+scan flop of the top is on a chain. The flow's scan report of the top's
+placement gives the same lengths for the top's own chains. The project runs
+no ATPG.
 
 Spare cells
 -----------
@@ -1050,11 +1059,8 @@ and their tie nets are marked ``dont_touch``.
 its cell, origin, orientation and group, and with the signal that it drives
 if it is in use, written from each level's routed database. The top holds
 |top_spare_groups| groups (|top_spare_cells| cells) and each slice
-|slice_spare_groups| (|slice_spare_cells| cells). The release 1.4 change
-uses |top_spares_used| spares of the top, six in group g11 for the register
-and its read-back and four in group g16 for the report enable. Its register
-is the spare flop ``spare_g11_dfrbp_1_0``, which is clocked by
-``core_clk``. No spare of the slice is in use. To use a spare, cut its
+|slice_spare_groups| (|slice_spare_cells| cells). No spare of either level
+is in use. To use a spare, cut its
 inputs from the tie net in the metal layers, connect them to the nets of
 the fix, and route its output to the load. The tie cells and the other
 spares of the group stay as they are.
@@ -1074,17 +1080,21 @@ passes with no net or pin violation.
 The project also runs a stricter antenna deck on the top's GDS, which
 allows a ratio of 220 against the kit's 200. It is kept as an own check
 because the kit's deck passes a net that only a higher metal joins to its
-driver. The deck gives |antenna_strict_markers_eco| markers in |top_run|. On
-the top of release 1.3 it gives |antenna_strict_markers| markers over 220,
-6 on each metal step from Metal3 to TopMetal2, with ratios up to
-|antenna_strict_ratio|. They trace to the address pins ``A_ADDR[5]`` of
-``u_delta0``, ``A_ADDR[4]`` of ``u_delta2`` and ``A_ADDR[0]`` of
-``u_delta3``, not to the SRAMs' clock pins as the notes of release 1.3
-said. Each of these pins was reached by a long Metal3 run that joined its
-driver only through Metal4 and Metal5, and the release 1.4 change routes
-the three nets again on Metal4 and Metal5. The kit's own antenna deck gives
-no marker on the GDS of release 1.3 (run record Antennas of the release 1.4
-ECO).
+driver. On the top of release 1.3 it gave 30 markers, up to 257.5, at the
+address pins ``A_ADDR[5]`` of ``u_delta0``, ``A_ADDR[4]`` of ``u_delta2``
+and ``A_ADDR[0]`` of ``u_delta3``. Each was reached by a long Metal3 run
+that joined its driver only through Metal4 and Metal5 (run record Antennas
+of the release 1.4 ECO). The top's flow therefore places an antenna diode
+at every driven input of the four delta SRAMs before global routing,
+|sram_diodes| in all.
+
+In |top_run| the deck gives |antenna_strict_markers| markers over 220, with
+ratios up to |antenna_strict_ratio|, so this check fails. They all lie on
+two gates of the top just north of the north-west corner of ``u_slice1``, at
+about (1,120, 1,140) um, each with a Metal3 ratio of 319 and no diode, and
+none lies at an SRAM. The two gates have not been traced to their nets.
+The kit's own antenna deck gave no marker on the GDS of release 1.3. It was
+not run on |top_run|.
 
 The items below remain open after the sign-off run at commit |top_commit|.
 
@@ -1097,11 +1107,12 @@ The items below remain open after the sign-off run at commit |top_commit|.
      - Where it stands
    * - Core clock skew across partitions
      - |spread_core_flat_slow| ns at the slow corner against 0.7 ns
-       (|flat_run|)
-     - The slice clock pins lie within |spread_slice_pins_flat_slow| ns, and
-       the rest is the spread of the top's own sinks. The top's registers
-       were not balanced further. The top's balance of the slice pins works
-       on estimated parasitics, which gave a spread of |slice_pins_estimated| ns.
+       (|flat_run|), so flat timing fails
+     - The slice clock pins lie |spread_slice_pins_flat_slow| ns apart, and
+       ``u_slice3``'s pin is the earliest. The top's balance of the slice pins
+       works on estimated parasitics, which gave a spread of
+       |slice_pins_estimated| ns, and it added no buffer. Not mended in this
+       release.
    * - Revision of the cell views
      - The slice's worst setup path has a slack of |slice_setup| in
        |slice_run|. In route-4 the kit's later revision of the
@@ -1135,41 +1146,42 @@ The items below remain open after the sign-off run at commit |top_commit|.
    from.
 
 .. Runs, from the runs table and the progress log of make signoff
-.. |top_run| replace:: top-eco-3
-.. |slice_run| replace:: route-10
-.. |top_commit| replace:: 13260bc
-.. |slice_signoff_commit| replace:: 13260bc
-.. |flat_run| replace:: flat timing of route-10 and top-eco-3
+.. |top_run| replace:: top-route-17
+.. |slice_run| replace:: route-11
+.. |top_commit| replace:: f01a4cb
+.. |slice_signoff_commit| replace:: f01a4cb
+.. |flat_run| replace:: flat timing of route-11 and top-route-17
 
 .. Verdicts, the checks of build/signoff/tfe_slice/report.json and
-   build/signoff/tfe_top_eco/report.json
+   build/signoff/tfe_top/report.json. The top's report was not written when
+   this was read, so |top_signoff_passed| is still release 1.4's.
 .. |slice_signoff_passed| replace:: 29
 .. |top_signoff_passed| replace:: 31
 
-.. Hand-off, build/handoff_eco/tfe_slice/MANIFEST.txt,
-   build/handoff_eco/tfe_top/MANIFEST.txt and
-   build/handoff_eco/work/tfe_top/handoff_abstract.log
-.. |slice_odb_date| replace:: 2026-12-26 18:31 UTC
-.. |top_odb_date| replace:: 2026-12-26 19:53 UTC
-.. |handoff_commit| replace:: d68324a
-.. |handoff_dirty| replace:: clean
-.. |top_v_instances| replace:: 16,090
-.. |top_pg_instances| replace:: 219,689
+.. Hand-off, build/handoff/tfe_slice/MANIFEST.txt,
+   build/handoff/tfe_top/MANIFEST.txt and
+   build/handoff/work/tfe_top/handoff_abstract.log
+.. |slice_odb_date| replace:: 2026-12-27 11:23 UTC
+.. |top_odb_date| replace:: 2026-12-27 13:50 UTC
+.. |handoff_commit| replace:: f01a4cb
+.. |handoff_dirty| replace:: not clean (8 paths changed or untracked)
+.. |top_v_instances| replace:: 16,063
+.. |top_pg_instances| replace:: 219,785
 .. |top_signal_pins| replace:: 480
 .. |top_gate_pins| replace:: 298
-.. |top_diff_pins| replace:: 211
+.. |top_diff_pins| replace:: 212
 
-.. Hand-off constraints, build/handoff_eco/tfe_top/tfe_top_fast.func.sdc and
-   build/handoff_eco/check/summary.txt
-.. |frame_ready_min_fast| replace:: 1.342 ns
-.. |frame_ready_max_fast| replace:: 5.783 ns
-.. |frame_ready_hold_fast| replace:: +0.179 ns
-.. |frame_ready_hold_fast_flat| replace:: +0.184 ns
+.. Hand-off constraints, build/handoff/tfe_top/tfe_top_fast.func.sdc and
+   build/handoff/check/table_fast.txt, since the failed check wrote no
+   summary.txt
+.. |frame_ready_min_fast| replace:: 1.425 ns
+.. |frame_ready_max_fast| replace:: 5.875 ns
+.. |frame_ready_hold_fast| replace:: +0.204 ns
+.. |frame_ready_hold_fast_flat| replace:: +0.209 ns
 
-.. Outline, build/signoff/tfe_top_eco/report.json (die_*, core_*),
+.. Outline, build/signoff/tfe_top/report.json (die_*, core_*),
    build/signoff/tfe_slice/report.json (die_*), and the 2_1_floorplan.log
-   and 2_2_floorplan_macro.log of top-route-14, whose floorplan the ECO
-   keeps
+   and 2_2_floorplan_macro.log of top-route-17
 .. |die_width| replace:: 4,368.96
 .. |die_height| replace:: 1,984.50
 .. |die_aspect| replace:: 2.202:1
@@ -1191,7 +1203,7 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |delta1_origin| replace:: (1,835.46, 1,258.74)
 .. |delta3_origin| replace:: (2,638.98, 1,258.74)
 
-.. Pins, block terminals of the ECO's 6_final.odb (pin centres)
+.. Pins, block terminals of the top's 6_final.odb (pin centres)
 .. |pin_adc0| replace:: 73.44 to 120.48
 .. |pin_adc_clock| replace:: 1,137.12 and 1,138.08
 .. |pin_adc_clk| replace:: 1,137.12
@@ -1200,36 +1212,37 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |pin_adc2| replace:: 2,242.08 to 2,289.12
 .. |pin_afe| replace:: 3,249.12 to 3,255.84
 .. |pin_adc3| replace:: 3,325.92 to 3,372.96
-.. |pin_reg| replace:: 1,670.88 to 1,943.52
-.. |pin_reg_rst| replace:: 1,765.92
-.. |pin_frame| replace:: 1,832.16 to 2,137.44
+.. |pin_reg| replace:: 1,674.72 to 1,908.00
+.. |pin_reg_rst| replace:: 1,727.52
+.. |pin_frame| replace:: 1,812.00 to 2,194.08
 .. |pin_reg_clk| replace:: 2,145.12
-.. |pin_pen| replace:: 2,146.08 to 2,842.08
+.. |pin_pen| replace:: 2,206.56 to 3,130.08
 .. |pin_core_clk| replace:: 2,223.84
 .. |pin_core_rst| replace:: 3,516.00
 .. |pin_test| replace:: 1,739.22 and 1,757.70
 .. |pin_scan_in| replace:: 1,097.46 to 1,981.98
-.. |pin_scan_out| replace:: 1,098.30 to 1,869.42
+.. |pin_scan_out| replace:: 1,098.30 to 1,754.34
 
-.. Keep-out contents, the ECO's 6_final.gds clipped to the keep-out, and the
+.. Keep-out contents, the top's 6_final.gds clipped to the keep-out, and the
    obstructed Metal1 area from
-   build/handoff_eco/work/tfe_top/handoff_abstract.log
+   build/handoff/work/tfe_top/handoff_abstract.log
 .. |keepout_topmetal1| replace:: 28
 .. |keepout_topmetal2| replace:: 26
 .. |keepout_topvia2| replace:: 728
 .. |keepout_overhang| replace:: 0.22
 .. |keepout_metal1_area| replace:: 156.8
 
-.. Reserved tracks, Metal5 obstructions of the ECO's and the slice's
-   6_final.odb and build/handoff_eco/rule-compliance.txt
+.. Reserved tracks, Metal5 obstructions of the top's and the slice's
+   6_final.odb, and the shapes of the reserved_tracks check in the
+   6_checks.log of each level
 .. |top_reserved_tracks| replace:: 1,182
 .. |top_reserved_span| replace:: 0.21 and 1,984.29
-.. |top_metal5_shapes| replace:: 43,463
+.. |top_metal5_shapes| replace:: 42,853
 .. |slice_reserved_tracks| replace:: 624
 .. |slice_reserved_span| replace:: 0.21 and 1,046.85
 .. |slice_metal5_shapes| replace:: 16,250
 
-.. Supply pins, the ECO's 6_final.odb, and the feed points of
+.. Supply pins, the top's 6_final.odb, and the feed points of
    signoff/tfe_top.common.toml and signoff/tfe_slice.toml
 .. |supply_straps| replace:: 39
 .. |strap_x_span| replace:: 15.36 to 4,353.60
@@ -1240,8 +1253,10 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |slice_feed_points| replace:: 400
 
 .. IR drop and power, build/signoff/tfe_slice/report.json and
-   build/signoff/tfe_top_eco/report.json (checks ir and power), and for the
-   sum build/logs/signoff-ir-total-eco.log of the second run
+   build/signoff/tfe_top/report.json (checks ir and power), and for the
+   sum build/logs/signoff-ir-total.log. Neither of the last two was written
+   when this was read, so the top's figures and the sum are still release
+   1.4's.
 .. |ir_slice_vdd| replace:: 0.0755% (0.906 mV)
 .. |ir_slice_vss| replace:: 0.06967% (0.836 mV)
 .. |ir_top_vdd| replace:: 0.287% (3.44 mV)
@@ -1253,35 +1268,36 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |power_top| replace:: 76.47 mW
 .. |power_slice| replace:: 15.51 mW
 
-.. Clocks, build/flat_eco/summary.txt, the 6_timing_*.log of the ECO's and
-   the slice's flow, build/signoff/tfe_top_eco/report.json and
+.. Clocks, build/flat/summary.txt, the 6_timing_*.log of the top's and
+   the slice's flow, build/signoff/tfe_top/report.json and
    build/signoff/tfe_slice/report.json (clock_arrival_*, check clocks) and
-   the clock pins of the late Liberty views in build/handoff_eco/tfe_top
-   (rise values)
-.. |ins_core_flat_slow| replace:: 3.517
-.. |ins_core_flat_fast| replace:: 1.568
-.. |ins_core_top_slow| replace:: 3.517
-.. |ins_core_top_fast| replace:: 1.568
+   the clock pins of the late Liberty views in build/handoff/tfe_top
+   (rise values). The top's report was not written when this was read, so
+   mean_core_*, mean_reg_* and port_skew_* are still release 1.4's.
+.. |ins_core_flat_slow| replace:: 3.704
+.. |ins_core_flat_fast| replace:: 1.659
+.. |ins_core_top_slow| replace:: 3.704
+.. |ins_core_top_fast| replace:: 1.659
 .. |mean_core_slow| replace:: 3.148
 .. |mean_core_typ| replace:: 2.020
 .. |mean_core_fast| replace:: 1.413
-.. |lib_core_slow| replace:: 2.467 to 3.383
-.. |lib_core_typ| replace:: 1.586 to 2.168
-.. |lib_core_fast| replace:: 1.108 to 1.526
-.. |reg_clk_sinks| replace:: 93
-.. |ins_reg_slow| replace:: 0.508 to 0.520
-.. |ins_reg_fast| replace:: 0.219 to 0.229
+.. |lib_core_slow| replace:: 2.393 to 3.575
+.. |lib_core_typ| replace:: 1.582 to 2.297
+.. |lib_core_fast| replace:: 1.129 to 1.614
+.. |reg_clk_sinks| replace:: 94
+.. |ins_reg_slow| replace:: 0.505 to 0.513
+.. |ins_reg_fast| replace:: 0.218 to 0.223
 .. |mean_reg_slow| replace:: 0.488
 .. |mean_reg_typ| replace:: 0.312
 .. |mean_reg_fast| replace:: 0.212
-.. |lib_reg_slow| replace:: 0.392 to 0.446
-.. |lib_reg_typ| replace:: 0.252 to 0.289
-.. |lib_reg_fast| replace:: 0.173 to 0.201
-.. |ins_adc_top_slow| replace:: 0.988 to 1.086
-.. |ins_adc_top_fast| replace:: 0.434 to 0.499
-.. |lib_adc_slow| replace:: 1.350 to 1.668
-.. |lib_adc_typ| replace:: 0.868 to 1.100
-.. |lib_adc_fast| replace:: 0.601 to 0.784
+.. |lib_reg_slow| replace:: 0.390 to 0.439
+.. |lib_reg_typ| replace:: 0.250 to 0.283
+.. |lib_reg_fast| replace:: 0.172 to 0.195
+.. |ins_adc_top_slow| replace:: 0.991 to 1.080
+.. |ins_adc_top_fast| replace:: 0.435 to 0.496
+.. |lib_adc_slow| replace:: 1.353 to 1.659
+.. |lib_adc_typ| replace:: 0.870 to 1.095
+.. |lib_adc_fast| replace:: 0.602 to 0.780
 .. |ins_core_slice_slow| replace:: 1.673 to 1.883
 .. |ins_core_slice_fast| replace:: 0.745 to 0.839
 .. |mean_slice_core_slow| replace:: 1.688
@@ -1293,10 +1309,10 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |mean_slice_adc_slow| replace:: 0.653
 .. |mean_slice_adc_typ| replace:: 0.417
 .. |mean_slice_adc_fast| replace:: 0.285
-.. |spread_core_flat_slow| replace:: 0.656
-.. |spread_core_flat_fast| replace:: 0.292
-.. |spread_slice_pins_flat_slow| replace:: 0.063
-.. |spread_slice_pins_flat_fast| replace:: 0.046
+.. |spread_core_flat_slow| replace:: 0.826
+.. |spread_core_flat_fast| replace:: 0.309
+.. |spread_slice_pins_flat_slow| replace:: 0.557
+.. |spread_slice_pins_flat_fast| replace:: 0.215
 .. |port_skew_core_slow| replace:: 0.080
 .. |port_skew_core_fast| replace:: 0.046
 .. |port_skew_core_shift_slow| replace:: 0.272
@@ -1305,47 +1321,49 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |port_skew_reg_fast| replace:: 0.006
 .. |skew_core_slice_slow| replace:: 0.210
 .. |skew_core_slice_fast| replace:: 0.093
-.. |skew_reg_slow| replace:: 0.013
-.. |skew_reg_fast| replace:: 0.009
-.. |skew_adc_pins_slow| replace:: 0.098
-.. |skew_adc_pins_fast| replace:: 0.065
+.. |skew_reg_slow| replace:: 0.008
+.. |skew_reg_fast| replace:: 0.005
+.. |skew_adc_pins_slow| replace:: 0.089
+.. |skew_adc_pins_fast| replace:: 0.061
 .. |skew_adc_slice_slow| replace:: 0.031
 .. |skew_adc_slice_fast| replace:: 0.024
 
-.. Scan chains, the 3_3_place_gp.log of the slice and of top-route-14
-   (Scan lines) and build/logs/signoff-scan-shift-sim-final-eco.log
+.. Scan chains, the 3_3_place_gp.log of the slice and of the top (Scan
+   lines) and build/logs/signoff-scan-shift-sim-final.log
 .. |chain_slice_core| replace:: 394
 .. |chain_slice_core_last| replace:: 393
 .. |chain_slice_adc| replace:: 422
 .. |chain_top_core| replace:: 286
 .. |chain_top_core_last| replace:: 287
-.. |chain_top_reg| replace:: 93
+.. |chain_top_reg| replace:: 94
 
-.. Trunks and cells, the 6_checks.log of the ECO and of the slice (Clock
-   wire, trunk nets) and placed_cells of build/signoff/tfe_top_eco/report.json
-   and build/signoff/tfe_slice/report.json
+.. Trunks and cells, the 6_checks.log of the top and of the slice (Clock
+   wire, trunk nets) and placed_cells of build/signoff/tfe_top/report.json
+   and build/signoff/tfe_slice/report.json. The top's report was not written
+   when this was read, so cells_total and cells_split are still release
+   1.4's.
 .. |trunk_slice| replace:: 7 um on Metal2 and 189 um on Metal3 of 63.1 mm
-.. |trunk_top| replace:: 15 um on Metal2 and 104 um on Metal3 of 57.8 mm
+.. |trunk_top| replace:: 9 um on Metal2 and 97 um on Metal3 of 57.0 mm
 .. |cells_total| replace:: 124,042
 .. |cells_split| replace:: 4 x 26,990 + 16,082
 
-.. Open items, build/signoff/tfe_top_eco/report.json and
+.. Open items, build/signoff/tfe_top/report.json and
    build/signoff/tfe_slice/report.json (check electrical, the capacitance
-   item of the slow corner in func, and setup_slack_ns), the 4_1_cts.log of
-   top-route-14 (Slice balance), build/logs/signoff-antenna-strict-eco.log
-   and, for release 1.3's top, build/logs/signoff-antenna-strict.log
+   item of the slow corner in func, and setup_slack_ns), the 4_1_cts.log
+   (Slice balance) and 5_1_grt.log (SRAM diodes) of top-route-17, and
+   build/logs/signoff-antenna-strict.log. The top's report was not written
+   when this was read, so top_worst_cap is still release 1.4's.
 .. |top_worst_cap| replace:: 32.48 fF against 64 fF at ``u_delta1/u_macro/A_DOUT[31]``
 .. |slice_worst_cap| replace:: 45.16 fF against 64 fF at ``u_node_odd/u_macro/A_DOUT[9]``
-.. |slice_pins_estimated| replace:: 0.043
+.. |slice_pins_estimated| replace:: 0.074
 .. |slice_setup| replace:: +0.263 ns
-.. |antenna_strict_markers_eco| replace:: 0
-.. |antenna_strict_markers| replace:: 30
-.. |antenna_strict_ratio| replace:: 257.5
+.. |sram_diodes| replace:: 176
+.. |antenna_strict_markers| replace:: 10
+.. |antenna_strict_ratio| replace:: 324.1
 
-.. Spare cells, build/handoff_eco/tfe_slice/tfe_slice_spares.txt and
-   build/handoff_eco/tfe_top/tfe_top_spares.txt
+.. Spare cells, build/handoff/tfe_slice/tfe_slice_spares.txt and
+   build/handoff/tfe_top/tfe_top_spares.txt
 .. |slice_spare_groups| replace:: 14
 .. |slice_spare_cells| replace:: 252
-.. |top_spare_groups| replace:: 17
-.. |top_spare_cells| replace:: 306
-.. |top_spares_used| replace:: 10
+.. |top_spare_groups| replace:: 18
+.. |top_spare_cells| replace:: 324
