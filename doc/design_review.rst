@@ -393,3 +393,34 @@ No fault was found in these areas:
        ``run`` alone also clears ``pen_detected_only``.
      - The bench run for the new field writes 0x5 while a seed is pending
        and checks that exactly one seed frame follows.
+
+Since release 1.5 the field is part of ``rtl/``, and the tests named above
+run in the bench's ``writes_running+pen_detected_only`` run on it.
+
+Release 1.5
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - A master keeps ``reg_req`` high after its ``reg_ack``, and
+       ``reg_rst_n`` or ``core_rst_n`` comes. The block takes the held
+       request again 4 to 6 ``reg_clk`` cycles after the release. The master
+       lowers ``reg_req`` in that window and starts its next transfer, which
+       takes the old transfer's ``reg_ack`` and read data, and a write is
+       acknowledged but not made. The interface did not say what happens to
+       a request lowered before its ``reg_ack``.
+     - serious
+     - The register port answers a transfer only while ``reg_req`` is high
+       and has not fallen since it was taken. A withdrawn transfer ends
+       without ``reg_ack`` and without read data, and the interface says so.
+     - Bench test ``held_request`` in the ``resets+held_request`` run, and
+       its monitor in every run that ``reg_ack`` never rises while
+       ``reg_req`` is low.

@@ -20,11 +20,9 @@ synthesis (|top_run|). One ``make signoff`` at commit |top_commit| runs the
 sign-off command on each level, the project's own checks and the hand-off
 on these databases. Every flow stage was found up to date with the sources
 of that commit, and the tree was |handoff_dirty| during the run. The
-sign-off command ends in SIGNOFF PASS on the slice, with
-|slice_signoff_passed| checks passed. Its run on the top had not ended when
-these notes were written, so the top's verdict, IR drop, power, cell count,
-mean clock arrivals and port skew below are still the figures of release
-1.4 and are not those of |top_run|. Three of the project's own checks fail
+sign-off command ends in SIGNOFF PASS on both levels, with
+|slice_signoff_passed| checks passed on the slice and |top_signoff_passed|
+on the top. Three of the project's own checks fail
 on the top: flat timing on the core clock skew across partitions, the
 stricter antenna deck, and the hand-off check on the clock tree paths of
 the slow views (see Hand-off views and Open items and estimates). The
@@ -1153,10 +1151,9 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |flat_run| replace:: flat timing of route-11 and top-route-17
 
 .. Verdicts, the checks of build/signoff/tfe_slice/report.json and
-   build/signoff/tfe_top/report.json. The top's report was not written when
-   this was read, so |top_signoff_passed| is still release 1.4's.
+   build/signoff/tfe_top/report.json.
 .. |slice_signoff_passed| replace:: 29
-.. |top_signoff_passed| replace:: 31
+.. |top_signoff_passed| replace:: 30
 
 .. Hand-off, build/handoff/tfe_slice/MANIFEST.txt,
    build/handoff/tfe_top/MANIFEST.txt and
@@ -1254,9 +1251,7 @@ The items below remain open after the sign-off run at commit |top_commit|.
 
 .. IR drop and power, build/signoff/tfe_slice/report.json and
    build/signoff/tfe_top/report.json (checks ir and power), and for the
-   sum build/logs/signoff-ir-total.log. Neither of the last two was written
-   when this was read, so the top's figures and the sum are still release
-   1.4's.
+   sum make ir-total on those reports.
 .. |ir_slice_vdd| replace:: 0.0755% (0.906 mV)
 .. |ir_slice_vss| replace:: 0.06967% (0.836 mV)
 .. |ir_top_vdd| replace:: 0.287% (3.44 mV)
@@ -1265,31 +1260,30 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |ir_top_vss_at| replace:: ``u_slice2`` at (2,710.92, 599.10)
 .. |ir_total_vdd| replace:: 0.362% (4.35 mV)
 .. |ir_total_vss| replace:: 0.353% (4.24 mV)
-.. |power_top| replace:: 76.47 mW
+.. |power_top| replace:: 76.65 mW
 .. |power_slice| replace:: 15.51 mW
 
 .. Clocks, build/flat/summary.txt, the 6_timing_*.log of the top's and
    the slice's flow, build/signoff/tfe_top/report.json and
    build/signoff/tfe_slice/report.json (clock_arrival_*, check clocks) and
    the clock pins of the late Liberty views in build/handoff/tfe_top
-   (rise values). The top's report was not written when this was read, so
-   mean_core_*, mean_reg_* and port_skew_* are still release 1.4's.
+   (rise values).
 .. |ins_core_flat_slow| replace:: 3.704
 .. |ins_core_flat_fast| replace:: 1.659
 .. |ins_core_top_slow| replace:: 3.704
 .. |ins_core_top_fast| replace:: 1.659
-.. |mean_core_slow| replace:: 3.148
-.. |mean_core_typ| replace:: 2.020
-.. |mean_core_fast| replace:: 1.413
+.. |mean_core_slow| replace:: 3.333
+.. |mean_core_typ| replace:: 2.142
+.. |mean_core_fast| replace:: 1.500
 .. |lib_core_slow| replace:: 2.393 to 3.575
 .. |lib_core_typ| replace:: 1.582 to 2.297
 .. |lib_core_fast| replace:: 1.129 to 1.614
 .. |reg_clk_sinks| replace:: 94
 .. |ins_reg_slow| replace:: 0.505 to 0.513
 .. |ins_reg_fast| replace:: 0.218 to 0.223
-.. |mean_reg_slow| replace:: 0.488
-.. |mean_reg_typ| replace:: 0.312
-.. |mean_reg_fast| replace:: 0.212
+.. |mean_reg_slow| replace:: 0.485
+.. |mean_reg_typ| replace:: 0.309
+.. |mean_reg_fast| replace:: 0.211
 .. |lib_reg_slow| replace:: 0.390 to 0.439
 .. |lib_reg_typ| replace:: 0.250 to 0.283
 .. |lib_reg_fast| replace:: 0.172 to 0.195
@@ -1313,12 +1307,12 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |spread_core_flat_fast| replace:: 0.309
 .. |spread_slice_pins_flat_slow| replace:: 0.557
 .. |spread_slice_pins_flat_fast| replace:: 0.215
-.. |port_skew_core_slow| replace:: 0.080
-.. |port_skew_core_fast| replace:: 0.046
-.. |port_skew_core_shift_slow| replace:: 0.272
-.. |port_skew_core_shift_fast| replace:: 0.126
-.. |port_skew_reg_slow| replace:: 0.007
-.. |port_skew_reg_fast| replace:: 0.006
+.. |port_skew_core_slow| replace:: 0.077
+.. |port_skew_core_fast| replace:: 0.066
+.. |port_skew_core_shift_slow| replace:: 0.080
+.. |port_skew_core_shift_fast| replace:: 0.066
+.. |port_skew_reg_slow| replace:: 0.004
+.. |port_skew_reg_fast| replace:: 0.003
 .. |skew_core_slice_slow| replace:: 0.210
 .. |skew_core_slice_fast| replace:: 0.093
 .. |skew_reg_slow| replace:: 0.008
@@ -1339,21 +1333,19 @@ The items below remain open after the sign-off run at commit |top_commit|.
 
 .. Trunks and cells, the 6_checks.log of the top and of the slice (Clock
    wire, trunk nets) and placed_cells of build/signoff/tfe_top/report.json
-   and build/signoff/tfe_slice/report.json. The top's report was not written
-   when this was read, so cells_total and cells_split are still release
-   1.4's.
+   and build/signoff/tfe_slice/report.json, and for the top the flow's
+   6_report.log of top-route-17 (standard cells without macros and fill).
 .. |trunk_slice| replace:: 7 um on Metal2 and 189 um on Metal3 of 63.1 mm
 .. |trunk_top| replace:: 9 um on Metal2 and 97 um on Metal3 of 57.0 mm
-.. |cells_total| replace:: 124,042
-.. |cells_split| replace:: 4 x 26,990 + 16,082
+.. |cells_total| replace:: 124,015
+.. |cells_split| replace:: 4 x 26,990 + 16,055
 
 .. Open items, build/signoff/tfe_top/report.json and
    build/signoff/tfe_slice/report.json (check electrical, the capacitance
    item of the slow corner in func, and setup_slack_ns), the 4_1_cts.log
    (Slice balance) and 5_1_grt.log (SRAM diodes) of top-route-17, and
-   build/logs/signoff-antenna-strict.log. The top's report was not written
-   when this was read, so top_worst_cap is still release 1.4's.
-.. |top_worst_cap| replace:: 32.48 fF against 64 fF at ``u_delta1/u_macro/A_DOUT[31]``
+   build/logs/signoff-antenna-strict.log.
+.. |top_worst_cap| replace:: 24.07 fF against 64 fF at ``u_delta1/u_macro/A_DOUT[31]``
 .. |slice_worst_cap| replace:: 45.16 fF against 64 fF at ``u_node_odd/u_macro/A_DOUT[9]``
 .. |slice_pins_estimated| replace:: 0.074
 .. |slice_setup| replace:: +0.263 ns

@@ -435,3 +435,63 @@ core.
      - 16,082
      - 58.6%
      - release-1.4.rst, eco-antennas.rst
+   * - route-11
+     - 21e9253, f01a4cb
+     - slice, C = 10
+     - GDS, build folder emptied, the same inputs as route-10 and the same figures, SIGNOFF PASS; the slice of release 1.5
+     - +0.263
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 26,990
+     - 60.5%
+     - signoff-clean.rst
+   * - top-route-15
+     - d75a012
+     - top, C = 10
+     - GDS from rtl/ with pen_detected_only and the register port fix; flat skew 0.742 ns and 4 clock pins at 0.616 ns over the 0.5 ns clock-path limit behind a sg13g2_buf_1 at slice 3
+     - +0.405
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 15,862
+     - 59%
+     - top-route-15.rst
+   * - top-route-16
+     - d75a012 with the SRAM diodes
+     - top, C = 10
+     - GDS from top-route-15's tree with a diode at every driven delta SRAM input, trial; stricter antenna deck 0 markers
+     - +0.229
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 16,006
+     - 59%
+     - top-route-15.rst
+   * - top-route-17
+     - dc25e78
+     - top, C = 10
+     - GDS with the clock gate balance, the slice balance slew bound and the SRAM diodes; clock slew passes, flat skew 0.826 ns with slice 3's clock pin 0.45 ns early
+     - +0.404
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 16,055
+     - 59%
+     - top-route-17.rst
+   * - top-route-18
+     - f01a4cb with the slice balance read from a global route
+     - top, C = 10
+     - stopped in the tree step (EST-0104) during the slice balance, trial
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - top-route-17.rst

@@ -490,3 +490,89 @@ the parasitics read again.
    * - Stricter antenna deck
      - (slice inside the top)
      - 0 markers (30 on top-route-14)
+
+Release 1.5: f01a4cb
+--------------------
+
+The build folder was empty at the start of the session. The slice's flow
+stages were built from committed sources at 21e9253, whose slice inputs are
+those of f01a4cb, and the top's stages from f01a4cb itself (top-route-17,
+after top-route-15 and the trials in ``runs/top-route-15.rst``). ``make
+signoff`` at f01a4cb found every flow stage up to date and ran the checks,
+both sign-off runs, the hand-off and the own checks with their fault
+targets::
+
+   signoff: slice-views passed as it must, in 0 s
+   signoff: top-checks passed as it must, in 262 s
+   signoff: signoff-slice passed as it must, in 2441 s
+   signoff: flat-timing FAILED: it failed where it must pass (see build/logs/signoff-flat-timing.log)
+   signoff: antenna-strict FAILED: it failed where it must pass (see build/logs/signoff-antenna-strict.log)
+   signoff: scan-shift-sim-final passed as it must, in 154 s
+   signoff: reset-sim-final passed as it must, in 134 s
+   signoff: handoff passed as it must, in 1078 s
+   signoff: handoff-check FAILED: it failed where it must pass (see build/logs/signoff-handoff-check.log)
+   signoff: flat-timing-fault failed as it must, in 909 s
+   signoff: signoff-top passed as it must, in 5672 s
+   signoff: antenna-strict-fault failed as it must, in 1252 s
+   signoff: handoff-check-fault failed as it must, in 335 s
+   signoff: ir-total passed as it must, in 0 s
+   signoff: ir-total-fault failed as it must, in 1 s
+   signoff: took 8741 s
+   signoff: failed: flat-timing antenna-strict handoff-check
+
+Both sign-off runs passed::
+
+   SIGNOFF PASS tfe_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tfe_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The other steps not shown above passed, and every fault target failed as it
+must. The run took 8,741 s on a machine that also ran a trial of the top's
+flow and CI beside it. The checkout held uncommitted documents and run
+records during the run; no input of a build step differed from f01a4cb.
+
+Three own checks miss on the top, and ``signoff/pending`` lists them:
+
+- Flat timing misses the skew target only: ``core_clk`` spreads 0.826 ns
+  over all sinks at the slow corner against 0.7 ns. Slice 3's clock pin
+  comes 0.45 ns before those of the other slices
+  (``runs/top-route-17.rst``). Setup, hold, insertion delay, slew,
+  capacitance, fanout and clock slew pass in every mode and corner.
+- The stricter antenna deck finds the hold delay cell
+  ``u_centroid/hold8990`` on the slice output ``pen_left[6]`` at a Metal3
+  ratio of 324.1 against the 220 that may stand. The net's diode stands
+  114 um from the gate.
+- The hand-off check reads ``core_clk``'s earliest register arrival through
+  the black box at 2.511 ns, against 2.604 ns flat (0.093 ns apart, 0.05 ns
+  allowed), at the slow corner. Every compared arc passes at both corners,
+  the closest at -0.005 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice route-11
+     - Top top-route-17
+   * - Setup WNS, slow (sign-off)
+     - +0.263 ns
+     - +0.404 ns
+   * - Hold WNS, fast (sign-off)
+     - +0.035 ns
+     - +0.021 ns
+   * - Flat timing, setup slow and hold fast
+     - +0.256 ns, +0.020 ns
+     - (whole block)
+   * - Insertion delay and skew over all sinks, slow (flat)
+     - 3.704 ns, 0.826 ns
+     - (whole block)
+   * - Worst capacitance ratio, slow
+     - 0.706 (``u_node_odd/u_macro/A_DOUT[9]``)
+     - 0.546 (``u_centroid/place5295/X``)
+   * - Worst data slew ratio, slow
+     - 0.874 (``u_node_even/u_macro/A_DIN[17]``)
+     - 0.842 (``u_centroid/_4003_/B1``)
+   * - Standard cells, spare cells among them
+     - 26,990, 252
+     - 16,055, 324
+   * - Stricter antenna deck
+     - (slice inside the top)
+     - 18 markers, 10 over 220, highest 324.1

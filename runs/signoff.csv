@@ -18,34 +18,17 @@ tfe_slice,wire_length_um,1.22532e+06
 tfe_top,bench_frame_drain_cycles,57
 tfe_top,bench_pen_latency_cycles,18
 tfe_top,bench_slice_channels,10
-tfe_top,cell_area_um2,277999
+tfe_top,cell_area_um2,280143
 tfe_top,core_area_um2,8.47805e+06
 tfe_top,die_area_um2,8.6702e+06
 tfe_top,drain_cycles_per_channel,5.7
-tfe_top,excepted_endpoints,2080
+tfe_top,excepted_endpoints,2084
 tfe_top,exceptions,18
-tfe_top,hold_slack_ns,0.024044
+tfe_top,hold_slack_ns,0.020567
 tfe_top,max_delays_ns,8
 tfe_top,period_ns,8.695
-tfe_top,power_mw,76.4652
-tfe_top,setup_slack_ns,0.383898
-tfe_top,synth_cells,8948
-tfe_top,timed_endpoints,10428
-tfe_top,wire_length_um,2.06734e+06
-tfe_top_eco,bench_frame_drain_cycles,57
-tfe_top_eco,bench_pen_latency_cycles,18
-tfe_top_eco,bench_slice_channels,10
-tfe_top_eco,cell_area_um2,277999
-tfe_top_eco,core_area_um2,8.47805e+06
-tfe_top_eco,die_area_um2,8.6702e+06
-tfe_top_eco,drain_cycles_per_channel,5.7
-tfe_top_eco,excepted_endpoints,2082
-tfe_top_eco,exceptions,18
-tfe_top_eco,hold_slack_ns,0.024059
-tfe_top_eco,max_delays_ns,8
-tfe_top_eco,period_ns,8.695
-tfe_top_eco,power_mw,76.4739
-tfe_top_eco,setup_slack_ns,0.383666
-tfe_top_eco,synth_cells,8969
-tfe_top_eco,timed_endpoints,10432
-tfe_top_eco,wire_length_um,2.06916e+06
+tfe_top,power_mw,76.6486
+tfe_top,setup_slack_ns,0.403841
+tfe_top,synth_cells,8701
+tfe_top,timed_endpoints,10440
+tfe_top,wire_length_um,2.04326e+06

@@ -16,8 +16,8 @@ OUTPUT = "doc/generated/unit_cells.rst"
 LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
 # Recorded standard-cell counts of the runs that the plan cites
-SLICE_RUN = ("route-10", 26990)
-TOP_RUN = ("top-route-14", 16082)
+SLICE_RUN = ("route-11", 26990)
+TOP_RUN = ("top-route-17", 16055)
 
 UNITS = {
     "tfe_sample_fifo": "Sample FIFO",

@@ -10,11 +10,11 @@ listens for the pen and reports its position within 20 core cycles. The block
 is four copies of a hardened sense slice (`tfe_slice`, 10 channels each) under
 a top level (`tfe_top`) with 16 SRAMs in all.
 
-![Top level of release 1.4 after routing](runs/tfe_top_eco_route.png)
+![Top level of release 1.5 after routing](runs/tfe_top_route.png)
 
-The pictures in `runs/` are written by `make pictures` and `make pictures-eco`
-and reduced for the repository with ImageMagick (`convert -resize 1000x
--colors 128`); `tfe_top_route.png` shows release 1.3's top.
+The pictures in `runs/` are written by `make pictures` and reduced for the
+repository with ImageMagick (`convert -resize 1000x -colors 128`);
+`tfe_top_eco_route.png` shows release 1.4's top.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and
@@ -22,80 +22,71 @@ the notes for placing the block on a chip are `doc/integration.rst`.
 
 ## Status
 
-RTL freeze is declared at commit 7a03c51: the files under `rtl/` have not
-changed since, and `rtl/` and `tb/` stay as released. Release 1.4 changes the
-design as a metal-only ECO of the routed top, with the change to the RTL, the
-reference model and the bench kept as patches in `eco/` (see Release 1.4).
+Release 1.5 is built from `rtl/` as it stands, with release 1.4's
+`pen_detected_only` and the register port's handling of a request held
+through a reset (see Release 1.5). The slice is built from the same inputs
+as before, and the top is laid out again.
 
-One `make signoff` from a clean checkout at 13260bc (record
-`runs/signoff-clean.rst`) built release 1.3 as before (slice route-10, top
-top-route-14), then the ECO of the top (top-eco-3), and ran the sign-off
-command on the slice, the released top and the ECO's top with the project's
-own checks:
+One `make signoff` at f01a4cb (record `runs/signoff-clean.rst`) ran on a
+build folder that was empty at the start of the session, in which every
+flow stage had been built from committed sources (slice route-11, top
+top-route-17):
 
-- Slice: SIGNOFF PASS, 29 checks passed.
-- Top of release 1.3: SIGNOFF PASS, 30 checks passed.
-- Top after the ECO: SIGNOFF PASS, 31 checks passed, with no cell added,
-  moved, resized or removed and 31 nets routed again.
-- Own checks: three steps failed on faults of the project's scripts, both
-  hand-off checks (a flat session that read the parasitics once) and the IR
-  total of the ECO (a report name it refused). Once they were mended, a
-  second `make signoff` at d68324a in the same checkout, with every flow
-  stage up to date, passed every step in 4,919 s.
-- On the ECO's top every own check passes and fails on its bad input as it
-  must: flat timing with its electrical and clock-slew checks, the floorplan
-  and routed rule checks, TopMetal2 spacing, the IR drop of both levels
-  added, the stricter antenna deck, the scan shift and reset simulations on
-  the final netlists, the hand-off with its check, the spare list and the
-  changed bench on the released RTL. On release 1.3's top the stricter
-  antenna deck fails as release 1.3 lists (6 markers), and the ECO mends it
-  (0 markers).
+- Slice: SIGNOFF PASS, 29 checks passed, with the figures of route-10.
+- Top: SIGNOFF PASS, 30 checks passed.
+- Own checks: three targets miss on the top, all listed in `signoff/pending`.
+  Flat timing passes setup, hold, insertion delay, slew, capacitance,
+  fanout and clock slew in every mode and corner, and misses the skew
+  target: `core_clk` spreads 0.826 ns over all sinks at the slow corner
+  against 0.7 ns, because slice 3's clock pin comes 0.45 ns before the
+  others (`runs/top-route-17.rst`). The stricter antenna deck finds one gate
+  at a ratio of 324.1 against the 220 that may stand, a hold delay cell on a
+  slice output. The hand-off check finds no compared arc of the black box
+  more optimistic than flat timing, and misses its clock arrival rule: `core_clk`'s
+  earliest register arrival through the views is 2.511 ns against 2.604 ns
+  flat at the slow corner, 0.093 ns apart against 0.05 ns. Every other own
+  check passes, and every fault target fails on its bad input as it must.
 
-The checkout had built release 1.3's flow stages at c8d71dc first (slice
-1,761 s, top 1,382 s); `make signoff` at 13260bc found them up to date,
-since their inputs had not changed, and took 4,692 s for the rest.
-`signoff run --release` on the ECO's configuration gives SIGNOFF PASS with
-32 checks passed (`runs/release-1.4.rst`). `signoff/pending` is empty.
-CI (`.ci/run`, which runs `make test`) passed on a clean clone with an empty
-HOME at d68324a in 660 s.
-
-Release 1.4 is the ECO's top with the release 1.3 slice. Release 1.3's
-commit c8d71dc stays the record of what was handed off before.
+The block is therefore not signed off by the project's own checks in this
+release. The sign-off command's verdicts stand as given above.
+`signoff/pending` lists the three misses, and `make signoff` counts them as
+listed misses. CI (`.ci/run`, which runs `make test`) passed on a clean clone with an empty HOME at f01a4cb in
+1,382 s, on this machine while two flow runs and `make signoff` ran beside
+it (646 s at 21e9253 without that load).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice, slow corner | 8.695 ns | setup +0.263 ns, hold +0.035 ns (fast corner), every mode and corner, extracted | route-10, 13260bc (sign-off run) |
-| Core clock, top after the ECO, slow corner | 8.695 ns | setup +0.384 ns, hold +0.024 ns (fast corner), every mode and corner, extracted; release 1.3's top +0.384 ns and +0.024 ns | top-eco-3, 13260bc (sign-off run) |
-| Flat timing of the whole block | no negative slack | setup +0.273 ns (slow), hold +0.021 ns (fast), every mode; paths across slice edges +3.376 ns setup and +0.114 ns hold at least | `make flat-timing-eco`, route-10 and top-eco-3 |
-| Core clock insertion delay | at most 5.1 ns | 3.517 ns (slow), 1.568 ns (fast), at a slot table register | `make flat-timing-eco`, route-10 and top-eco-3 |
-| Core clock skew across partitions | at most 0.7 ns over all sinks | 0.656 ns (slow), 0.292 ns (fast); release 1.3 0.657 ns; slice clock pins within 0.063 ns | `make flat-timing-eco`, route-10 and top-eco-3 |
-| Capacitance, every pin | at least 5% under its limit | slice 70.6% (`u_node_odd/u_macro/A_DOUT[9]`, 45.2 of 64 fF), top 54.2% (`place5973/X`, 162.7 of 300 fF), flat 70.6% (the slice's SRAM output above); at the slow corner, where every level's worst is | each level's routed timing and `make flat-timing-eco`, route-10 and top-eco-3 |
-| Data transition, every pin | 1.26 ns, the SRAM pins 0.595 ns | slice 87.4% of its limit (`u_node_even/u_macro/A_DIN[17]`, 0.520 ns), top 84.4% (`u_frame_writer/_1159_/A`, 1.064 ns), flat 87.4% (the slice's SRAM data pin above), 0 of 414,237 pins over; both sign-off runs pass electrical at every corner | as above |
-| Clock path transition, every clock tree pin | 0.5 ns | worst 0.238 ns (slow) and 0.160 ns (fast) at `u_slice3/clkbuf_0_adc_clk/A`, 27,442 clock tree pins read in each mode, among them all 16,119 register and SRAM clock pins | `make flat-timing-eco`, route-10 and top-eco-3 |
-| Static IR drop, slice plus top | at most 3% a rail | VDD 0.362% (slice 0.076% + top 0.287%), VSS 0.353% (slice 0.070% + top 0.283%), as in release 1.3 | `make ir-total-eco`, the slice's and the ECO's sign-off runs |
-| Outline, slice | at most 1,100,000 um2 | 1,044.48 x 1,047.06 um = 1,093,633 um2 | route-10 |
-| Outline, top | at most 8,720,000 um2 | 4,368.96 x 1,984.50 um = 8,670,201 um2 (2.202:1), unchanged by the ECO | top-eco-3 |
-| Standard cells, four slices and top | about 82,000 (first estimate) | 124,042 (4 x 26,990 + 16,082), spare cells included, unchanged by the ECO; plan corrected to the measured size, with a table per unit in `doc/plan.rst` | route-10, top-eco-3 |
-| Spare cells | 1 to 2% of a level's cells, every register within about 200 um of a group | slice 252 in 14 groups (0.93%), top 306 in 17 groups (1.90%), 10 of the top's used by the ECO; farthest register 186.2 um (slice) and 193.7 um (top) from a group's centre | spare lists, route-10 and top-eco-3 |
-| ECO of release 1.4 | metal and via layers only, no cell added, moved, resized or removed, at most 33 nets routed again (derived in `doc/plan.rst`) | base layers, placement, ports, pins, outline and the layers above Metal5 unchanged; 0 cells added, moved, resized or removed; 31 nets routed again | sign-off frozen check and goals, top-eco-3 |
-| SRAMs | 16 | 16 | route-10, top-eco-3 |
-| Pen report latency | at most 20 core cycles | 18 | bench workload, slice and ECO sign-off runs |
-| Frame drain per channel | at most 35 cycles | 5.7 (57 cycles at 10 channels) | bench workload, slice and ECO sign-off runs |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches of the changed RTL | ECO sign-off run; CI |
-| Mutants | 85% of 30, 70% of 20 in control | 93%, 85% | ECO sign-off run |
-| Slice utilization | 52% at floorplan | 60.5% routed | route-10 |
-| Channels between partitions | at most 40 um | 39.06 to 39.84 um | `make flow-check-routed-eco`, top-eco-3 |
-| Scan chains | at most 500 flops | slice 8 core and 1 ADC chain, top 6 core and 1 register chain, all within 500; all 9 and 43 chains shift on the final netlists; the ECO's new register is on no chain | `make scan-shift-sim-final-eco`, route-10 and top-eco-3 |
-| Reset | every control output known after the resets | 0 unknown samples; the ECO's `pen_detected_only` register reads 0 after every first reset | `make reset-sim-final-eco`, route-10 and top-eco-3 |
-| Reserved Metal5 tracks | no Metal5 shape within spacing | 0 shapes at both levels | routed checks, route-10 and top-eco-3 |
-| Clock trunks | Metal4 and Metal5 only | 0 shapes off Metal4 and Metal5 at both levels | routed checks, route-10 and top-eco-3 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places | `make topmetal2-check-eco`, top-eco-3 |
-| Stricter antenna deck on the top | ratio at most 220 | 0 markers; release 1.3 had 6 markers up to 257.5 (top-route-14, as top-route-12) | `make antenna-strict-eco`, top-eco-3 |
-| Hand-off black box against flat timing | never optimistic on a compared arc, clock arrivals within 0.05 ns of flat | no arc optimistic at either corner, the closest at -0.005 ns (the guard band); `frame_ready` fast hold +0.179 ns against +0.184 ns flat, each corner read with its own SDC; clock arrivals within 0.009 ns of flat; release 1.3 read -0.249 ns and a fast `core_clk` path of 0.719 ns below its 1.108 ns minimum | `make handoff-check-eco`, route-10 and top-eco-3, second run at d68324a |
+| Core clock, slice, slow corner | 8.695 ns | setup +0.263 ns, hold +0.035 ns (fast corner), every mode and corner, extracted | route-11, f01a4cb (sign-off run) |
+| Core clock, top, slow corner | 8.695 ns | setup +0.404 ns, hold +0.021 ns (fast corner), every mode and corner, extracted | top-route-17, f01a4cb (sign-off run) |
+| Flat timing of the whole block | no negative slack | setup +0.256 ns (slow), hold +0.020 ns (fast), every mode; paths across slice edges +2.737 ns setup and +0.071 ns hold at least | `make flat-timing`, route-11 and top-route-17 |
+| Core clock insertion delay | at most 5.1 ns | 3.704 ns (slow), 1.659 ns (fast), at a slot table register | `make flat-timing`, route-11 and top-route-17 |
+| Core clock skew across partitions | at most 0.7 ns over all sinks | **missed**: 0.826 ns (slow), 0.309 ns (fast); slice clock pins within 0.557 ns (slow), slice 3 the earliest; the top's own registers within 0.482 ns | `make flat-timing`, route-11 and top-route-17 |
+| Capacitance, every pin | at least 5% under its limit | slice 70.6% (`u_node_odd/u_macro/A_DOUT[9]`, 45.2 of 64 fF), top 54.6% (`u_centroid/place5295/X`, 163.9 of 300 fF), flat 70.6% (the slice's SRAM output above); at the slow corner, where every level's worst is | each level's routed timing and `make flat-timing`, route-11 and top-route-17 |
+| Data transition, every pin | 1.26 ns, the SRAM pins 0.595 ns | slice 87.4% of its limit (`u_node_even/u_macro/A_DIN[17]`, 0.520 ns), top 84.2% (`u_centroid/_4003_/B1`, 1.060 ns), flat 87.4% (the slice's SRAM data pin above), 0 of 413,850 pins over | as above |
+| Clock path transition, every clock tree pin | 0.5 ns | worst 0.330 ns (slow) and 0.245 ns (fast) at `u_slice3/clkbuf_0_core_clk/A`, 27,469 clock tree pins read in each mode, among them all 16,120 register and SRAM clock pins | `make flat-timing`, route-11 and top-route-17 |
+| Static IR drop, slice plus top | at most 3% a rail | VDD 0.362% (slice 0.076% + top 0.287%), VSS 0.353% (slice 0.070% + top 0.283%) | `make ir-total`, the sign-off runs |
+| Outline, slice | at most 1,100,000 um2 | 1,044.48 x 1,047.06 um = 1,093,633 um2 | route-11 |
+| Outline, top | at most 8,720,000 um2 | 4,368.96 x 1,984.50 um = 8,670,201 um2 (2.202:1) | top-route-17 |
+| Standard cells, four slices and top | about 82,000 (first estimate) | 124,015 (4 x 26,990 + 16,055), spare cells included; plan corrected to the measured size, with a table per unit in `doc/plan.rst` | route-11, top-route-17 |
+| Spare cells | 1 to 2% of a level's cells, every register within about 200 um of a group | slice 252 in 14 groups (0.93%), top 324 in 18 groups (2.02%, just over the range); every register within 179.7 um (slice) and 179.8 um (top) of a group's centre at global placement, not measured after routing | spare lists, route-11 and top-route-17 |
+| SRAMs | 16 | 16 | route-11, top-route-17 |
+| Pen report latency | at most 20 core cycles | 18 | bench workload, both sign-off runs |
+| Frame drain per channel | at most 35 cycles | 5.7 (57 cycles at 10 channels) | bench workload, both sign-off runs |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | top sign-off run; CI |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 85% | top sign-off run |
+| Slice utilization | 52% at floorplan | 60.5% routed | route-11 |
+| Channels between partitions | at most 40 um | 39.06 to 39.84 um | `make flow-check-routed`, top-route-17 |
+| Scan chains | at most 500 flops | slice 8 core and 1 ADC chain, top 6 core and 1 register chain, all within 500; all 9 and 43 chains shift on the final netlists | `make scan-shift-sim-final`, route-11 and top-route-17 |
+| Reset | every control output known after the resets | 0 unknown samples | `make reset-sim-final`, route-11 and top-route-17 |
+| Reserved Metal5 tracks | no Metal5 shape within spacing | 0 shapes at both levels | routed checks, route-11 and top-route-17 |
+| Clock trunks | Metal4 and Metal5 only | 0 shapes off Metal4 and Metal5 at both levels | routed checks, route-11 and top-route-17 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places | `make topmetal2-check`, top-route-17 |
+| Stricter antenna deck on the top | ratio at most 220 | **missed**: one gate at 324.1 (`u_centroid/hold8990` on `pen_left[6]`), one more at 200.4; 18 markers, 10 over 220 | `make antenna-strict`, top-route-17 |
+| Hand-off black box against flat timing | never optimistic on a compared arc, clock arrivals within 0.05 ns of flat | **missed**: no compared arc optimistic at either corner (the closest at -0.005 ns, the guard band), `frame_ready` fast hold +0.204 ns against +0.209 ns flat; `core_clk`'s earliest arrival through the views 2.511 ns against 2.604 ns flat at the slow corner, 0.093 ns apart | `make handoff-check`, route-11 and top-route-17 |
 
-Every figure of the table comes from the clean-checkout `make signoff` at
-13260bc (runs route-10 and top-eco-3, record `runs/signoff-clean.rst`),
-unless its row names another run. A ratio is the value over its limit; the
+Every figure of the table comes from the `make signoff` at f01a4cb (runs
+route-11 and top-route-17, record `runs/signoff-clean.rst`), unless its row
+names another run. A ratio is the value over its limit; the
 sign-off command names the pin of least slack, the project's scripts the pin
 of highest ratio.
 
@@ -120,81 +111,80 @@ the flat timing's clock-slew check is what holds them to 0.5 ns. This was
 read from OpenSTA's behaviour in the project's own sessions, not inside the
 command.
 
-### Release 1.4
+### Release 1.5
 
-The firmware asked that a listen slot without a pen wake the MCU no more.
-`CONTROL[2]` is the new field `pen_detected_only` (read-write, 0 after
-`core_rst_n`): while it is 1, a listen slot whose report would carry
-`detected` = 0 gives no report, so `pen_valid` stays low and `pen_data` keeps
-the last report given (`doc/interface.rst`, Registers and Where requests
-meet). With the field at 0 the block behaves as release 1.3.
+Release 1.5 mends the register port and lays the top out again from `rtl/`.
 
-- Change as a patch: `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch`
-  are applied by `make eco-src` to a copy in `build/eco/src`. The bench's
-  new tests (reset value and read-back, pens above and below the threshold
-  at 0 and 1, the field changed between slots, CONTROL writes swept over
-  reports in flight, the frame stream and counters unchanged) fail on the
-  released RTL in their run alone, which CI checks with
-  `make bench-eco-released` beside `make bench-eco` on the changed RTL
-  (`runs/eco-bench.rst`). The change was reviewed before its ECO stage
-  landed (design review rows R4-1 to R4-7).
-- ECO on the routed top: `flow/tfe_top/eco_change.tcl` reads release 1.3's
-  routed top as make rebuilds it and builds the change from 10 spare cells
-  of groups g11 and g16, found and connected by query from `run`,
-  `report_valid`, the CONTROL write enable and the address decodes
-  (`doc/plan.rst`, Release 1.4 metal-only change). The new register is a
-  spare `sg13g2_dfrbp_1` on a core clock leaf of the register block and its
-  reset, and it is on no scan chain. Only the touched nets are routed
-  again, fill stays, and no cell is added, moved, resized or removed.
-- Antennas: new routes that broke the technology LEF's rule are lifted to
-  Metal4 and Metal5 by new guides, since a diode would be a new cell. The
-  stricter deck's 6 markers of release 1.3 trace to `A_ADDR[5]` of
-  `u_delta0`, `A_ADDR[4]` of `u_delta2` and `A_ADDR[0]` of `u_delta3`, not to
-  the clock pins as release 1.3 said; the same lift mends them
-  (`runs/eco-antennas.rst`). The kit's own deck gives 0 markers on release
-  1.3's GDS.
-- Sign-off of the ECO: `signoff/tfe_top_eco.toml` includes the locked
-  limits and the settings shared with the released top
-  (`signoff/tfe_top.common.toml`), reads the changed RTL and bench, takes
-  the changed RTL through the top's synthesis as the netlist for
-  equivalence, freezes everything but the signal routing layers against
-  release 1.3's routed top, and bounds the change by goals.
-- Hand-off: each corner has its own SDC, whose budgets count from the
-  block's clock pin, so a fast reading of `frame_ready` gives +0.179 ns hold
-  where release 1.3's read -0.249 ns; the clock tree paths of the views now
-  include the slices' own trees (fast `core_clk` 1.108 to 1.526 ns, where
-  release 1.3 wrote 0.719 ns below 1.108), and `make handoff-check` fails on
-  a view whose largest path lies below its smallest or more than 0.05 ns
-  from flat timing (`runs/handoff-check.rst`).
+- Register port: a master may keep `reg_req` high after its `reg_ack`. When
+  `reg_rst_n` or `core_rst_n` then comes, the block takes the still-high
+  request as a new transfer 4 to 6 `reg_clk` cycles after the release, which
+  the master cannot see. Release 1.4 answered that transfer even when the
+  master had lowered `reg_req` in the meantime, so the master's next
+  transfer took the old acknowledge and its data, and a write could be
+  acknowledged but not made. The block now raises `reg_ack` only for a
+  request that is still high and has not fallen since the block took it. A
+  request lowered before its `reg_ack` may still have its access made, and
+  gets no `reg_ack` and no read data (`doc/interface.rst`, Register port).
+  The bench's `held_request` test, in the run `resets+held_request`, fails
+  on release 1.4's register port with 16 errors and passes on this one
+  (`runs/held-request.rst`).
+- Sources: release 1.4's `pen_detected_only` is now part of `rtl/`,
+  `model/` and `tb/`, so `make` builds the top from `rtl/` as it stands. Its
+  register is an ordinary register of the register block, on a scan chain.
+  The scripts and patches of release 1.4's metal-only ECO (`eco/`,
+  `flow/tfe_top/eco_change.tcl`, `signoff/tfe_top_eco.toml`,
+  `scripts/eco_design.py`) are no longer needed by the layout. They stay in
+  the tree outside the build and CI, and they run at commit 21e9253.
+- Layout: the slice is built from the same inputs as before (route-11, the
+  figures of route-10). The top is laid out again from synthesis with two
+  flow changes (`runs/top-route-15.rst`, `runs/top-route-17.rst`). The clock
+  balance after the tree puts buffers ahead of a clock gate whose registers
+  come out more than 0.45 ns ahead of the top's latest register, and takes
+  no slice balance buffer whose slew at the slice pin would pass 0.4 ns. An
+  antenna diode stands at every driven input of the four delta SRAMs, where
+  the stricter deck had found markers in release 1.3.
+- Documents: the interface now gives the bounds that a master or a
+  testbench needs (cycles from `reg_req` to `reg_ack`, the repeat's strobe,
+  the next strobe after a slot, the status fields' timing) and the rules
+  that were missing, and the plan's sample FIFO crossing, `adc_rst_n`
+  length and `test_mode` resets now say what the RTL does. The bounds were
+  counted from the RTL and checked in a simulation outside the repository.
+  The project's bench does not check them.
 
 ### Open items and known weaknesses
 
-- The ECO's register is a spare flop without scan, so in capture it feeds
-  the report enable and read data bit 2 with a value that the tester does
-  not control. The stuck-at faults of the three spare gates behind it are
-  lost to scan test; the project runs no ATPG, so the loss is not measured.
+- Three own checks miss on release 1.5's top (`signoff/pending`). Skew over
+  all sinks is 0.826 ns against 0.7 ns: the slice balance after the tree
+  reads a placement estimate that puts the 1.36 mm net into slice 3's clock
+  pin 0.37 ns later than the extracted route, so slice 3 comes 0.45 ns
+  early (`runs/top-route-17.rst`). The stricter antenna deck finds a hold
+  delay cell on the slice output `pen_left[6]` at 324.1, whose net's diode
+  stands 114 um away. The hand-off check reads `core_clk`'s earliest
+  arrival through the views 0.093 ns before flat timing at the slow corner;
+  that cause was not traced. Release 1.4's top met all three.
+- The top's north-edge signal pins (register port, frame stream, pen
+  report) and the `scan_out` pins stand in other places than in release
+  1.4, since the pins are placed again with the new netlist
+  (`doc/integration.rst`).
+- Spare cells are 2.02% of the top's cells (324 of 16,055), just over the
+  range of 1 to 2%.
+- `held_request` releases each reset at one phase of `reg_clk`, holds only a
+  read of TOUCH_FREQ, applies each reset alone at its minimum length, and
+  never restarts a transfer in the cycle after `reg_req` falls. On release
+  1.4's register port only 3 of the 20 delays after each reset showed the
+  fault, so a fault with a narrower window at another phase could pass
+  (`runs/held-request.rst`).
 - The bench checks the interface's rule for a CONTROL write that meets a
   report at the ports (new value after `reg_ack`, old before `reg_req`,
   whole or no report between), not the exact cycle of the change inside:
   the field taken one cycle late in a planted fault passed
-  (`runs/eco-bench.rst`). The sign-off command's mutants drew none of the
-  new lines, so they rest on eight faults planted by hand. The bench's limit
-  of 12 runs puts the new tests in one run after `writes_running`.
-- Design review row R4-5 asks for a fault case of the unclocked-register
-  check with a used spare flop whose clock is tied; it was not written. The
-  check now leaves out a spare only while a tie cell holds its clock, and it
-  runs on the placed databases, where no spare is used. The ECO's own
-  netlist is judged by the sign-off command's clock checks, equivalence and
-  gate-level bench runs, which pass.
-- The stricter deck's three nets are named in the ECO stage from the traced
-  markers of release 1.3; the stage does not run the deck itself, which
-  takes about 10 minutes.
-- The detailed router moved the wires of 2 nets that the change does not
-  touch (`u_regs/_2384_`, `u_regs/net4778`); the bound on rerouted nets
-  allows for 2 such.
-- Skew over all sinks is 0.656 ns against 0.7 ns. The SRAM clock balance
-  allows for an estimate error of 0.25 ns read from one run, not derived,
-  and the top's own register spread was not tightened.
+  (`runs/eco-bench.rst`). The bench's limit of 12 runs puts these tests in
+  one run after `writes_running`, and `held_request` after `resets`.
+- The plan's table of the frame drain puts the slice's `status_done` at
+  edge 8, where the RTL raises it at edge 10. The table's total (64 cycles)
+  still covers the measured 57.
+- The SRAM clock balance allows for an estimate error of 0.25 ns read from
+  one run, not derived.
 - The slice's hand-off views are written with the slews that this top gives
   at the slice pins, so they hold for the slice inside this top only.
 - The placed slice abstract that CI's top placement reads has no antenna
@@ -215,28 +205,25 @@ meet). With the field at 0 the block behaves as release 1.3.
 
 The sign-off power figure comes from the bench's sustained workload
 (`+test=workload`), simulated on the RTL in the functional mode and annotated
-at the typical corner. The ECO's top gives 76.47 mW (release 1.3's top
-76.47 mW), counting each of the four slices with the power of the slice's
-own run under the same workload (15.51 mW, route-10), since the slices'
-timing views carry no power. The activity comes from a simulation without
-cell delays, so glitch power is left out.
+at the typical corner. The top gives 76.65 mW (top-route-17), counting each
+of the four slices with the power of the slice's own run under the same
+workload (15.51 mW, route-11), since the slices' timing views carry no
+power. The activity comes from a simulation without cell delays, so glitch
+power is left out.
 
 ## Hand-off
 
-`make handoff-eco` writes `build/handoff_eco/tfe_top/` and
-`build/handoff_eco/tfe_slice/` for release 1.4, from the ECO's routed top and
-the release 1.3 slice; `make handoff` writes the same set for release 1.3
-into `build/handoff/`. Each holds the GDS, a LEF abstract with pins, supply
-pins, antenna areas and obstructions that leave the reserved Metal5 tracks
-and the keep-out open, late and early Liberty views at the slow, typical and
-fast corners with the 5% on-chip variation and the pins' boundary limits,
-the netlist with and without supplies and fill, SPEF at each corner, a
-stand-alone SDC of each mode and corner, the list of spare cells (each used
-spare with the signal it carries), a manifest with the source and hash of
-every file, and `rule-compliance.txt`. `make handoff-check-eco` reads the
-views back and times the top as a black box against flat timing. Nothing
-from `build/` is committed. `doc/integration.rst` describes the hand-off for
-the chip.
+`make handoff` writes `build/handoff/tfe_top/` and `build/handoff/tfe_slice/`
+from the routed databases. Each holds the GDS, a LEF abstract with pins,
+supply pins, antenna areas and obstructions that leave the reserved Metal5
+tracks and the keep-out open, late and early Liberty views at the slow,
+typical and fast corners with the 5% on-chip variation and the pins'
+boundary limits, the netlist with and without supplies and fill, SPEF at
+each corner, a stand-alone SDC of each mode and corner, the list of spare
+cells, a manifest with the source and hash of every file, and
+`rule-compliance.txt`. `make handoff-check` reads the views back and times
+the top as a black box against flat timing. Nothing from `build/` is
+committed. `doc/integration.rst` describes the hand-off for the chip.
 
 ## Building
 
@@ -249,12 +236,8 @@ want results outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: lock, model self-test, bench, coverage and mutants through `signoff`, the slice through placement with its constraint gate, the top placed on the slice's placed views, the floorplan check, the early sign-off checks of both levels, the scan shift and reset simulations, and each own check on a bad input; the bench and coverage of the release 1.4 change on the changed RTL, and its new tests failing on the released RTL |
-| `make signoff` | Both levels of release 1.3 from a clean checkout to GDS with their routed checks, then the ECO of release 1.4 with its routed checks, the whole sign-off run of the slice, the released top and the ECO's top (recorded in `runs/signoff.csv`), flat timing with its electrical and clock-slew checks, the floorplan, TopMetal2, IR and stricter antenna checks, the scan shift and reset simulations on the final netlists, the hand-offs with their checks and spare lists, the changed bench on the released RTL, and every own check on a bad input, for both tops. Release 1.3's flow stages took 3,143 s at c8d71dc, and the rest 4,692 s at 13260bc; a second run at d68324a with the stages up to date took 4,919 s (`runs/signoff-clean.rst`). |
-| `make eco-src bench-eco bench-eco-released` | The copy of the sources with the change of `eco/`, its bench and coverage, and the changed bench on the released RTL, which must fail in its new run alone |
-| `make top-eco-change top-eco-checks` | The ECO of the routed top (FLOW_VARIANT `eco`) to GDS, and its routed timing and rule checks |
-| `make signoff-top-eco` | The sign-off command on the ECO's top, with the changed RTL synthesized for equivalence (`make eco-synth`) |
-| `make flat-timing-eco antenna-strict-eco scan-shift-sim-final-eco reset-sim-final-eco spare-list-eco handoff-eco handoff-check-eco` | The own checks and the hand-off on the ECO's top |
+| `make test` | The CI run: lock, model self-test, bench, coverage and mutants through `signoff`, the slice through placement with its constraint gate, the top placed on the slice's placed views, the floorplan check, the early sign-off checks of both levels, the scan shift and reset simulations, and each own check on a bad input |
+| `make signoff` | Both levels from a clean checkout to GDS with their routed checks, the whole sign-off run of each level (recorded in `runs/signoff.csv`), flat timing with its electrical and clock-slew checks, the floorplan, TopMetal2, IR and stricter antenna checks, the scan shift and reset simulations on the final netlists, the hand-off with its check and spare lists, and every own check on a bad input. At f01a4cb, with every flow stage already built, it took 8,741 s on a loaded machine (`runs/signoff-clean.rst`). |
 | `make slice-views`, `make top-final` | The flow of each level to GDS, with its routed ECO (the slice with its timing views) |
 | `make slice-checks top-checks` | Routed timing with extracted parasitics, one session for each corner and mode, and the routed rule checks (trunk layers, reserved tracks, padding, route and antenna violations) |
 | `make flat-timing` | Flat timing of the whole block with insertion delay, skew across partitions, and the slew, capacitance and fanout of every pin and the slew of every clock tree pin |
