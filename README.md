@@ -174,6 +174,12 @@ Release 1.5 mends the register port and lays the top out again from `rtl/`.
   1.4's register port only 3 of the 20 delays after each reset showed the
   fault, so a fault with a narrower window at another phase could pass
   (`runs/held-request.rst`).
+- The top's sign-off run names six surviving mutants that have no better
+  test yet: lost resets of `u_scheduler.done_q` and
+  `u_scheduler.update_start`, `test_mode` inverted in slice 0's ADC reset
+  synchronizer, `commit_wanted` of slice 1 stuck at 0, bit 2 of slice 3's
+  node update index stuck at 0, and slice 3's `rb_req_q` stuck at 1. The
+  bars are met (27 of 30 and 17 of 20).
 - The bench checks the interface's rule for a CONTROL write that meets a
   report at the ports (new value after `reg_ack`, old before `reg_req`,
   whole or no report between), not the exact cycle of the change inside:
