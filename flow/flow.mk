@@ -197,7 +197,7 @@ slice-views: slice-final
 TOP_ROUTE_ORFS = $(TOP_ORFS) NUM_CORES=$(ROUTE_CORES)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(addprefix $(FLOW_ROOT)/tfe_top/,pre_cts.tcl cts_balance.tcl) \
 	$(addprefix $(COMMON)/,cts_repair.tcl cts_trunks.tcl cts_latency.tcl)
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(addprefix $(FLOW_ROOT)/tfe_top/,global_route.tcl slice_diodes.tcl) \
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts $(addprefix $(FLOW_ROOT)/tfe_top/,global_route.tcl slice_diodes.tcl post_global_route.tcl) \
 	$(addprefix $(COMMON)/,route_layers.tcl route_antennas.tcl cts_trunks.tcl route_trunks.tcl diodes.tcl padding.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt $(addprefix $(COMMON)/,route_diodes.tcl diodes.tcl)
 TOP_SIGNOFF_SDC = $(addprefix $(PROJECT_ROOT)/constraints/tfe_top.,func.sdc shift.sdc)

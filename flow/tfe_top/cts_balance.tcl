@@ -41,13 +41,29 @@ proc slice_clock_arrival {pin_name} {
   return [sta::time_sta_ui $late]
 }
 
+# The placement estimate times the net into a slice clock pin with the
+# signal wire model, not the clock model. In top-route-17 the 1.36 mm net
+# into slice 3's pin took 0.51 ns from its buffer's output under every clock
+# model tried, and 0.14 ns once signals too were estimated on the trunk
+# layers, where the router lays that net. With the trunk model for both, the
+# four pins read 1.734, 1.730, 1.736 and 1.282 ns against 1.671, 1.822,
+# 1.808 and 1.260 ns extracted; with the stock signal model slice 3 read
+# 1.670 ns, and the balance added nothing. The pins' slews are read under
+# the same model, and the signal model is put back after each reading.
 proc slice_arrivals {slices clock_pin} {
+  set_wire_rc -signal -layers $::trunk_layers
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set arrivals [dict create]
+  set ::slice_slews [dict create]
   foreach inst $slices {
-    dict set arrivals [$inst getName] [slice_clock_arrival [$inst getName]/$clock_pin]
+    set pin [$inst getName]/$clock_pin
+    dict set arrivals [$inst getName] [slice_clock_arrival $pin]
+    dict set ::slice_slews [$inst getName] [get_property [get_pins $pin] slew_max]
   }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layers $::trunk_layers
+  estimate_parasitics -placement
   return $arrivals
 }
 
@@ -94,7 +110,7 @@ while {[llength $added] < 8} {
   foreach master $balance_buffers {
     replace_cell [$buffer getName] $master
     set trial_spread [arrival_spread [slice_arrivals $slices $slice_clock]]
-    if {[get_property [get_pins [$earliest getName]/$slice_clock] slew_max] > $balance_slew} {
+    if {[dict get $::slice_slews [$earliest getName]] > $balance_slew} {
       continue
     }
     if {![llength $best] || $trial_spread < [lindex $best 1]} {

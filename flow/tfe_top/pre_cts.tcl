@@ -8,4 +8,5 @@ source $::env(TFE_FLOW)/common/padding.tcl
 # twice the platform's Metal5 capacitance. With that estimate the tree
 # builder's branch to slice 3 came out 0.3 to 0.45 ns early once the routes
 # were extracted.
-set_wire_rc -clock -layers {Metal4 Metal5}
+set ::trunk_layers {Metal4 Metal5}
+set_wire_rc -clock -layers $::trunk_layers

@@ -21,41 +21,116 @@ proc add_diode {block master net x y} {
   set ::tfe_diode_targets($name) [list $x $y]
 }
 
-set ::tfe_slice_diodes 0
-set input_diodes 0
-set gate_diodes 0
-set slices 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "tfe_slice"} {
-    continue
-  }
-  incr slices
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+# Diode targets at the slice edges, as {net x y}: each slice input pin, and
+# each top gate that a slice output drives. Diodes themselves are left out.
+proc slice_edge_targets {block} {
+  set targets {}
+  set slices 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tfe_slice"} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      add_diode $block $diode_master $net $x $y
-      incr input_diodes
-      continue
-    }
-    foreach load [$net getITerms] {
-      set cell [$load getInst]
-      if {![$load isInputSignal] || [[$cell getMaster] isBlock]} {
+    incr slices
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      lassign [$cell getLocation] x y
-      add_diode $block $diode_master $net $x $y
-      incr gate_diodes
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend targets [list $net $x $y]
+        continue
+      }
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || [[$cell getMaster] isBlock]
+            || [[$cell getMaster] getName] eq "sg13g2_antennanp"} {
+          continue
+        }
+        lassign [$cell getLocation] x y
+        lappend targets [list $net $x $y]
+      }
     }
   }
+  if {$slices != 4} {
+    utl::error FLW 962 "Slice diodes: found $slices slice instances, not 4"
+  }
+  return $targets
 }
-if {$slices != 4} {
-  utl::error FLW 962 "Slice diodes: found $slices slice instances, not 4"
+
+# Report how far the diodes landed from their pins or gates
+proc report_diode_distance {block what} {
+  set dbu [$block getDbUnitsPerMicron]
+  set farthest 0
+  set far_name ""
+  foreach {name target} [array get ::tfe_diode_targets] {
+    lassign $target x y
+    lassign [[$block findInst $name] getLocation] placed_x placed_y
+    set distance [expr {double(abs($placed_x - $x) + abs($placed_y - $y)) / $dbu}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far_name $name
+    }
+  }
+  puts [format "%s: farthest %.1f um from its pin or gate (%s)" $what $farthest $far_name]
 }
-puts "Slice diodes: $input_diodes at slice inputs and $gate_diodes beside gates driven by a slice"
+
+# Before global routing every target gets a diode. The global route's timing
+# repair then puts hold buffers on some of these nets, each beside the
+# gate that it delays, and the diode stays on one side of it, up to 480 um
+# from the gates on the other (top-route-17). The stricter deck read a hold
+# buffer on slice 0's pen_left[6] at 324.1 against 220, its nearest diode
+# 125 um away. So after the repair, every target with no diode of its own
+# net within the given distance gets one.
+proc add_slice_diodes {block master {distance ""}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach target [slice_edge_targets $block] {
+    lassign $target net x y
+    if {$distance ne ""} {
+      set near 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+          continue
+        }
+        lassign [$inst getLocation] diode_x diode_y
+        if {abs($diode_x - $x) + abs($diode_y - $y) <= $distance * $dbu} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        continue
+      }
+    }
+    add_diode $block $master $net $x $y
+    incr added
+  }
+  return $added
+}
+
+set ::tfe_slice_diodes 0
+if {[info exists ::tfe_slice_diode_distance]} {
+  # After the global route's repair: only the missing diodes, numbered on
+  # from the others and routed incrementally
+  foreach inst [$block getInsts] {
+    if {[regexp {^slice_diode_([0-9]+)$} [$inst getName] match number] && $number > $::tfe_slice_diodes} {
+      set ::tfe_slice_diodes $number
+    }
+  }
+  array unset ::tfe_diode_targets
+  global_route -start_incremental
+  set added [add_slice_diodes $block $diode_master $::tfe_slice_diode_distance]
+  puts "Slice diodes: $added added where no diode of the net stood within $::tfe_slice_diode_distance um"
+  detailed_placement -max_displacement {1000 100}
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slice_diodes.rpt
+  report_diode_distance $block "Slice diodes after repair"
+  return
+}
+puts "Slice diodes: [add_slice_diodes $block $diode_master] at slice inputs and beside gates driven by a slice"
 
 # Antenna diodes at the top's SRAM inputs
 
@@ -104,17 +179,4 @@ detailed_placement -max_displacement {1000 100}
 check_placement -verbose
 global_connect
 
-# Report how far the diodes landed from their pins or gates
-set dbu [$block getDbUnitsPerMicron]
-set farthest 0
-set far_name ""
-foreach {name target} [array get ::tfe_diode_targets] {
-  lassign $target x y
-  lassign [[$block findInst $name] getLocation] placed_x placed_y
-  set distance [expr {double(abs($placed_x - $x) + abs($placed_y - $y)) / $dbu}]
-  if {$distance > $farthest} {
-    set farthest $distance
-    set far_name $name
-  }
-}
-puts [format "Slice diodes: farthest %.1f um from its pin or gate (%s)" $farthest $far_name]
+report_diode_distance $block "Slice diodes"
