@@ -8,10 +8,9 @@ failures=$logs/signoff-failures
 : > "$failures"
 start=$(date +%s)
 
-# Targets that are known to fail on release 1.5's top and that the README
-# and signoff/pending list: the skew across partitions, one gate in the
-# stricter antenna deck and the hand-off's clock arrivals
-misses="flat-timing antenna-strict handoff-check"
+# Targets that are known to fail and that the README and signoff/pending
+# list. None at present.
+misses=""
 
 # Run one make target into its own log. A fault target must fail, and a
 # listed miss is reported either way but fails the run only if it passes,
