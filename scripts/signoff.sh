@@ -51,17 +51,21 @@ lane() {
 # The slice to its views, which the top's flow takes
 lane slice-views
 
-# The slice's checks and sign-off run beside the top's flow
-lane slice-checks signoff-slice &
+# The routed timing of both levels, which writes the parasitics that flat
+# timing and the hand-off read
+lane slice-checks &
 lane top-checks &
 wait
 
-# The sign-off run of the top beside the project's own checks
-lane signoff-top &
-lane flow-check-routed flat-timing topmetal2-check antenna-strict scan-shift-sim-final reset-sim-final \
-  scan-shift-sim reset-sim own-check-faults handoff handoff-check \
-  flat-timing-fault topmetal2-check-fault antenna-strict-fault scan-shift-sim-final-fault \
-  reset-sim-final-fault handoff-check-fault handoff-spares-fault &
+# The sign-off runs beside the own checks. The top's run reads the slice's
+# report, so it follows the slice's. A lane keeps each check ahead of its
+# fault target, which writes into the check's folder.
+lane signoff-slice signoff-top &
+lane flow-check-routed flat-timing topmetal2-check scan-shift-sim-final reset-sim-final \
+  scan-shift-sim reset-sim own-check-faults flat-timing-fault topmetal2-check-fault \
+  scan-shift-sim-final-fault reset-sim-final-fault &
+lane antenna-strict antenna-strict-fault &
+lane handoff handoff-check handoff-check-fault handoff-spares-fault &
 wait
 
 # The IR drop of both levels, from the sign-off runs

@@ -1,3 +1,44 @@
+# Top clock tree balance
+
+# Long leaf nets
+#
+# Leaf nets route on Metal2 and Metal3, trunks on Metal4 and Metal5. In
+# top-route-19 the sign-off read 173.6 ps of clock slew at the typical
+# corner, against 150 ps, at four registers of the pen centroid whose leaf
+# buffer stood 1,031 um away. A leaf net whose driver stands more than
+# 400 um from the centre of its register clock pins gets a buffer at that
+# centre, so that the long run becomes a trunk.
+set leaf_reach 400
+set reach_buffers 0
+foreach entry [clock_net_loads] {
+  lassign $entry net passing sinks
+  set driver [$net getFirstOutput]
+  if {[llength $passing] || ![llength $sinks] || $driver eq "NULL"} {
+    continue
+  }
+  set registers 1
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set registers 0
+    }
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set count [llength $sinks]
+  set reach [expr {(abs($x / $count - $driver_x) + abs($y / $count - $driver_y)) / double($dbu)}]
+  if {!$registers || $reach <= $leaf_reach} {
+    continue
+  }
+  buffer_loads [tree_buffer $net {}] $sinks reach $dbu
+  incr reach_buffers
+  puts [format "Clock tree: %s reached its %d registers over %.0f um, now through a buffer" [$net getName] $count $reach]
+}
+puts "Clock tree: $reach_buffers leaf nets over $leaf_reach um gave their registers a buffer"
+
 # Slice clock balance
 
 # The four slices are one hardened block, so their own clock insertion delay
