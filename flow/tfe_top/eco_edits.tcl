@@ -53,3 +53,9 @@ foreach iterm $data_pins {
   lappend touched [$iterm getNet]
   lappend buffers [[[$iterm getNet] getFirstOutput] getInst]
 }
+
+# Keep the smallest buffer out of the repair below. A net that the repair
+# creates has no parasitics yet, so it sizes a new buffer for its pin loads
+# alone: in top-route-20 it put a sg13g2_buf_1 on a 190 fF route, which
+# then reached 1.29 ns against the 1.26 ns limit.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
