@@ -495,3 +495,39 @@ core.
      - not reached
      - not reached
      - top-route-17.rst
+   * - top-route-19
+     - 762af63
+     - top, C = 10
+     - GDS from top-route-17's placement, the slice balance read on the trunk layers (four buffers ahead of slice 3) and diodes added after the global route's repair; flat skew 0.534 ns, stricter antenna deck 0 markers, hand-off check passes; the top's sign-off run failed clock slew at the typical corner (173.6 ps against 150 at 4 registers)
+     - +0.362
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 16,241
+     - 59%
+     - top-route-19.rst
+   * - top-route-20
+     - f4b76ff
+     - top, C = 10
+     - GDS from top-route-17's placement with top-route-19's changes and the seven leaf nets over 400 um buffered at their registers; flat timing failed one data slew (1.29 ns against 1.26) behind the routed ECO's sg13g2_buf_1
+     - +0.316
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 16,287
+     - 59%
+     - top-route-20.rst
+   * - top-route-21
+     - 28f884e
+     - top, C = 10
+     - GDS, top-route-20's routes with the routed ECO run again without sg13g2_buf_1; the top of release 1.5
+     - +0.316
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 16,287
+     - 59%
+     - top-route-20.rst

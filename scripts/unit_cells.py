@@ -17,7 +17,7 @@ LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.l
 
 # Recorded standard-cell counts of the runs that the plan cites
 SLICE_RUN = ("route-11", 26990)
-TOP_RUN = ("top-route-17", 16055)
+TOP_RUN = ("top-route-21", 16287)
 
 UNITS = {
     "tfe_sample_fifo": "Sample FIFO",
