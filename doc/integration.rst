@@ -18,15 +18,17 @@ register of the register block. The slice is built from the same inputs as
 that of release 1.4 (|slice_run|), and the top is laid out again from
 synthesis (|top_run|). One ``make signoff`` at commit |top_commit| runs the
 sign-off command on each level, the project's own checks and the hand-off
-on these databases. Every flow stage was found up to date with the sources
-of that commit, and the tree was |handoff_dirty| during the run. The
-sign-off command ends in SIGNOFF PASS on both levels, with
-|slice_signoff_passed| checks passed on the slice and |top_signoff_passed|
-on the top. Three of the project's own checks fail
-on the top: flat timing on the core clock skew across partitions, the
-stricter antenna deck, and the hand-off check on the clock tree paths of
-the slow views (see Hand-off views and Open items and estimates). The
-block is therefore not signed off by this run.
+on these databases. In that run the top's routed repair ECO and the flow
+stages after it ran again, and every other flow stage of both levels was
+found up to date with the sources of that commit. The sign-off command ends
+in SIGNOFF PASS on both levels, with |slice_signoff_passed| checks passed on
+the slice and |top_signoff_passed| on the top. The project's own checks
+pass, among them flat timing of the whole block with its core clock skew
+across partitions (see Skew), the stricter antenna deck (see Open items and
+estimates), the hand-off check (see Hand-off views) and the sum of both
+levels' IR drop (see Supplies and IR drop), and each fails on its bad input
+as it must. The block is signed off by this run. After routing it holds
+|cells_total| standard cells, |cells_split| in the four slices and the top.
 
 For your integration, release 1.5 differs from release 1.4 as follows.
 
@@ -37,7 +39,7 @@ For your integration, release 1.5 differs from release 1.4 as follows.
   Register port).
 - The top is a new layout, so its GDS, netlists, parasitics and timing
   views are new, and the top's figures in these notes are those of
-  |top_run|, except the ones named above. The ports, the outline, the supply pins and the places of the
+  |top_run|. The ports, the outline, the supply pins and the places of the
   slices and the delta SRAMs are those of release 1.4. On the north edge
   the pins of the register port, the frame stream and the pen reports,
   ``reg_rst_n`` among them, lie at new places, and on the west edge the
@@ -144,13 +146,13 @@ timing of the whole block, both under the hand-off SDC of the corner.
 
 The views described here come from |slice_run| (database of
 |slice_odb_date|) and |top_run| (database of |top_odb_date|).
-``make handoff`` wrote them in the sign-off run at commit |handoff_commit|,
-and each ``MANIFEST.txt`` records the tree as |handoff_dirty|.
-``make handoff-check`` failed in that run on the clock tree paths of
-``core_clk`` at the slow corner. The black box reads the earliest sink
-0.093 ns early against flat timing (2.511 against 2.604 ns), over the limit
-of 0.05 ns. Its other checks at the slow corner and every check at the fast
-corner passed. The abstract and SDC checks did not run.
+``make handoff`` wrote them in the sign-off run, and each
+``MANIFEST.txt`` records commit |handoff_commit| and a tree that was
+|handoff_dirty|.
+``make handoff-check`` passed on these views. Read through the views' clock
+tree paths, ``core_clk`` arrives at its sinks |handoff_core_slow| ns after the
+port at the slow corner, against |handoff_core_flat_slow| ns in flat timing,
+and |handoff_core_fast| against |handoff_core_flat_fast| ns at the fast corner.
 Check the hashes in the manifest before you take the files.
 
 Note the following before you read the views into your own tools.
@@ -278,7 +280,7 @@ Outline and pins
    * - Die area
      - |die_area| um2, against the specification's goal of at most
        8,720,000 um2
-     - |top_run|, whole sign-off run
+     - |top_run|
    * - Core
      - |core_width| x |core_height| um, margins of 15.36 um in x and
        15.12 um in y
@@ -419,9 +421,9 @@ pins sit in the pocket between slice 2 and the keep-out's west edge.
 The flow puts a hard placement blockage over the keep-out and routing
 obstructions on Metal1 to Metal4, so no cell and no wire of those layers of
 the block lies in it. Metal5, TopMetal1 and TopMetal2 of the block may cross
-it. In the routed GDS of |top_run| only the block's supply grid does, with
-|keepout_topmetal1| TopMetal1 straps, |keepout_topmetal2| TopMetal2 straps and
-|keepout_topvia2| TopVia2 cuts between them. There is no Metal2 to Metal5
+it. In the routed database of |top_run| only the block's supply grid
+does, with |keepout_topmetal1| TopMetal1 straps, |keepout_topmetal2|
+TopMetal2 straps and |keepout_topvia2| TopVia2 cuts between them. There is no Metal2 to Metal5
 shape in it. The Metal1 rail and the cell edges of the row along its north
 edge reach |keepout_overhang| um into it. The reserved Metal5 tracks run
 across it as across the rest of the block.
@@ -617,7 +619,7 @@ sink.
      - fast
      - Run
    * - ``core_clk``
-     - latest sink of the whole block (a register of ``u_regs`` in the top)
+     - latest sink of the whole block (a register of ``u_centroid`` in the top)
      - |ins_core_flat_slow|
      - not reported
      - |ins_core_flat_fast|
@@ -751,15 +753,22 @@ the black box gave ``frame_ready`` a hold slack of -0.249 ns.
 Inside the block, the top's clock tree takes each slice's clock pin as a
 sink with the slice's own insertion delay, so that it reaches the pin early
 by that delay, and it balances the four slice clock pins itself. That
-balance takes no buffer whose estimated slew at the slice pin exceeds
-0.4 ns, to stay clear of the clock-path slew limit of 0.5 ns. The tree then
+balance reads the nets into the slice pins as estimated on the trunk
+layers, where the router lays them, and takes no buffer whose estimated
+slew at the slice pin exceeds 0.4 ns, to stay clear of the clock-path slew
+limit of 0.5 ns. In |top_run| it puts |slice_balance_buffers| ahead of the
+clock pin of ``u_slice3``, which the tree alone reaches early. The tree then
 loses buffers in the delta SRAMs' own clock branches, so the latest sink of
 the block is a register of the top and not an SRAM clock pin. Last, a clock
 gate whose earliest register is more than 0.45 ns ahead of the top's latest
 register gets ``sg13g2_buf_16`` buffers ahead of its clock pin, up to 0.05 ns
-short of that register. No cell of the flow's routed repair ECO stands on a
-clock net. The plan allows 0.7 ns of
-core clock skew across partitions at the slow corner. The clock trunks of both levels,
+short of that register. A leaf net whose buffer stands more than 400 um from
+the centre of its registers gets a buffer at that centre, so that the long
+run becomes a trunk on Metal4 and Metal5, and a register of ``u_centroid``
+behind such a buffer is the latest sink of the block. No cell of the flow's routed repair ECO stands on a
+clock net. The plan allows 0.7 ns of core clock skew across partitions at
+the slow corner, and flat timing gives |spread_core_flat_slow| ns (|flat_run|).
+The clock trunks of both levels,
 from the root of each tree to its last buffer level before the flops, run on
 Metal4 and Metal5, with Metal2 and Metal3 only within 0.6 um of their own
 pins: |trunk_slice| in the slice (|slice_run|) and |trunk_top| in the top
@@ -1086,11 +1095,13 @@ of the release 1.4 ECO). The top's flow therefore places an antenna diode
 at every driven input of the four delta SRAMs before global routing,
 |sram_diodes| in all.
 
-In |top_run| the deck gives |antenna_strict_markers| markers over 220, with
-ratios up to |antenna_strict_ratio|, so this check fails. They all lie on
-two gates of the top just north of the north-west corner of ``u_slice1``, at
-about (1,120, 1,140) um, each with a Metal3 ratio of 319 and no diode, and
-none lies at an SRAM. The two gates have not been traced to their nets.
+The flow also places a diode at every slice input pin and beside every top
+gate that a slice output drives. The global route's timing repair can then
+add hold buffers on these nets far from their diodes, so after the repair
+every slice input pin and every top gate driven by a slice that has no
+diode of its own net within 20 um gets one (|late_slice_diodes| in
+|top_run|). In |top_run| the deck gives |antenna_strict_markers| markers
+over 220, so this check passes.
 The kit's own antenna deck gave no marker on the GDS of release 1.3. It was
 not run on |top_run|.
 
@@ -1103,14 +1114,6 @@ The items below remain open after the sign-off run at commit |top_commit|.
    * - Item
      - Figure
      - Where it stands
-   * - Core clock skew across partitions
-     - |spread_core_flat_slow| ns at the slow corner against 0.7 ns
-       (|flat_run|), so flat timing fails
-     - The slice clock pins lie |spread_slice_pins_flat_slow| ns apart, and
-       ``u_slice3``'s pin is the earliest. The top's balance of the slice pins
-       works on estimated parasitics, which gave a spread of
-       |slice_pins_estimated| ns, and it added no buffer. Not mended in this
-       release.
    * - Revision of the cell views
      - The slice's worst setup path has a slack of |slice_setup| in
        |slice_run|. In route-4 the kit's later revision of the
@@ -1144,14 +1147,14 @@ The items below remain open after the sign-off run at commit |top_commit|.
    from.
 
 .. Runs, from the runs table and the progress log of make signoff
-.. |top_run| replace:: top-route-17
+.. |top_run| replace:: top-route-21
 .. |slice_run| replace:: route-11
-.. |top_commit| replace:: f01a4cb
-.. |slice_signoff_commit| replace:: f01a4cb
-.. |flat_run| replace:: flat timing of route-11 and top-route-17
+.. |top_commit| replace:: 28f884e
+.. |slice_signoff_commit| replace:: 28f884e
+.. |flat_run| replace:: flat timing of route-11 and top-route-21
 
-.. Verdicts, the checks of build/signoff/tfe_slice/report.json and
-   build/signoff/tfe_top/report.json.
+.. Verdicts, the checks passed in build/signoff/tfe_slice/report.json and
+   build/signoff/tfe_top/report.json
 .. |slice_signoff_passed| replace:: 29
 .. |top_signoff_passed| replace:: 30
 
@@ -1159,26 +1162,32 @@ The items below remain open after the sign-off run at commit |top_commit|.
    build/handoff/tfe_top/MANIFEST.txt and
    build/handoff/work/tfe_top/handoff_abstract.log
 .. |slice_odb_date| replace:: 2026-12-27 11:23 UTC
-.. |top_odb_date| replace:: 2026-12-27 13:50 UTC
-.. |handoff_commit| replace:: f01a4cb
+.. |top_odb_date| replace:: 2026-12-27 20:55 UTC
+.. |handoff_commit| replace:: 28f884e
 .. |handoff_dirty| replace:: not clean (8 paths changed or untracked)
-.. |top_v_instances| replace:: 16,063
-.. |top_pg_instances| replace:: 219,785
+.. |top_v_instances| replace:: 16,295
+.. |top_pg_instances| replace:: 219,947
 .. |top_signal_pins| replace:: 480
 .. |top_gate_pins| replace:: 298
-.. |top_diff_pins| replace:: 212
+.. |top_diff_pins| replace:: 213
 
 .. Hand-off constraints, build/handoff/tfe_top/tfe_top_fast.func.sdc and
-   build/handoff/check/table_fast.txt, since the failed check wrote no
-   summary.txt
-.. |frame_ready_min_fast| replace:: 1.425 ns
-.. |frame_ready_max_fast| replace:: 5.875 ns
-.. |frame_ready_hold_fast| replace:: +0.204 ns
-.. |frame_ready_hold_fast_flat| replace:: +0.209 ns
+   build/handoff/check/summary.txt
+.. |frame_ready_min_fast| replace:: 1.4295 ns
+.. |frame_ready_max_fast| replace:: 5.880 ns
+.. |frame_ready_hold_fast| replace:: +0.201 ns
+.. |frame_ready_hold_fast_flat| replace:: +0.206 ns
 
-.. Outline, build/signoff/tfe_top/report.json (die_*, core_*),
+.. Hand-off check, the clock latencies of build/handoff/check/summary.txt
+.. |handoff_core_slow| replace:: 2.884 to 3.853
+.. |handoff_core_flat_slow| replace:: 2.871 to 3.853
+.. |handoff_core_fast| replace:: 1.313 to 1.767
+.. |handoff_core_flat_fast| replace:: 1.306 to 1.767
+
+.. Outline, the die and core areas of the top's 6_final.odb,
    build/signoff/tfe_slice/report.json (die_*), and the 2_1_floorplan.log
-   and 2_2_floorplan_macro.log of top-route-17
+   and 2_2_floorplan_macro.log of top-route-17's floorplan, which
+   top-route-21 keeps
 .. |die_width| replace:: 4,368.96
 .. |die_height| replace:: 1,984.50
 .. |die_aspect| replace:: 2.202:1
@@ -1220,9 +1229,10 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |pin_scan_in| replace:: 1,097.46 to 1,981.98
 .. |pin_scan_out| replace:: 1,098.30 to 1,754.34
 
-.. Keep-out contents, the top's 6_final.gds clipped to the keep-out, and the
-   obstructed Metal1 area from
-   build/handoff/work/tfe_top/handoff_abstract.log
+.. Keep-out contents, the block's shapes in the keep-out from
+   build/handoff/work/tfe_top/handoff_abstract.log, and the overhang of the
+   row along its north edge from the 6_final.gds of top-route-19, whose
+   placement rows top-route-21 keeps
 .. |keepout_topmetal1| replace:: 28
 .. |keepout_topmetal2| replace:: 26
 .. |keepout_topvia2| replace:: 728
@@ -1234,7 +1244,7 @@ The items below remain open after the sign-off run at commit |top_commit|.
    6_checks.log of each level
 .. |top_reserved_tracks| replace:: 1,182
 .. |top_reserved_span| replace:: 0.21 and 1,984.29
-.. |top_metal5_shapes| replace:: 42,853
+.. |top_metal5_shapes| replace:: 42,501
 .. |slice_reserved_tracks| replace:: 624
 .. |slice_reserved_span| replace:: 0.21 and 1,046.85
 .. |slice_metal5_shapes| replace:: 16,250
@@ -1250,8 +1260,8 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |slice_feed_points| replace:: 400
 
 .. IR drop and power, build/signoff/tfe_slice/report.json and
-   build/signoff/tfe_top/report.json (checks ir and power), and for the
-   sum make ir-total on those reports.
+   build/signoff/tfe_top/report.json (checks ir and power), and for the sum
+   build/logs/signoff-ir-total.log
 .. |ir_slice_vdd| replace:: 0.0755% (0.906 mV)
 .. |ir_slice_vss| replace:: 0.06967% (0.836 mV)
 .. |ir_top_vdd| replace:: 0.287% (3.44 mV)
@@ -1260,7 +1270,7 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |ir_top_vss_at| replace:: ``u_slice2`` at (2,710.92, 599.10)
 .. |ir_total_vdd| replace:: 0.362% (4.35 mV)
 .. |ir_total_vss| replace:: 0.353% (4.24 mV)
-.. |power_top| replace:: 76.65 mW
+.. |power_top| replace:: 76.68 mW
 .. |power_slice| replace:: 15.51 mW
 
 .. Clocks, build/flat/summary.txt, the 6_timing_*.log of the top's and
@@ -1268,30 +1278,30 @@ The items below remain open after the sign-off run at commit |top_commit|.
    build/signoff/tfe_slice/report.json (clock_arrival_*, check clocks) and
    the clock pins of the late Liberty views in build/handoff/tfe_top
    (rise values).
-.. |ins_core_flat_slow| replace:: 3.704
-.. |ins_core_flat_fast| replace:: 1.659
-.. |ins_core_top_slow| replace:: 3.704
-.. |ins_core_top_fast| replace:: 1.659
-.. |mean_core_slow| replace:: 3.333
-.. |mean_core_typ| replace:: 2.142
-.. |mean_core_fast| replace:: 1.500
-.. |lib_core_slow| replace:: 2.393 to 3.575
-.. |lib_core_typ| replace:: 1.582 to 2.297
-.. |lib_core_fast| replace:: 1.129 to 1.614
+.. |ins_core_flat_slow| replace:: 3.853
+.. |ins_core_flat_fast| replace:: 1.767
+.. |ins_core_top_slow| replace:: 3.853
+.. |ins_core_top_fast| replace:: 1.767
+.. |mean_core_slow| replace:: 3.342
+.. |mean_core_typ| replace:: 2.148
+.. |mean_core_fast| replace:: 1.505
+.. |lib_core_slow| replace:: 2.767 to 3.723
+.. |lib_core_typ| replace:: 1.800 to 2.431
+.. |lib_core_fast| replace:: 1.268 to 1.717
 .. |reg_clk_sinks| replace:: 94
-.. |ins_reg_slow| replace:: 0.505 to 0.513
-.. |ins_reg_fast| replace:: 0.218 to 0.223
+.. |ins_reg_slow| replace:: 0.505 to 0.515
+.. |ins_reg_fast| replace:: 0.218 to 0.224
 .. |mean_reg_slow| replace:: 0.485
-.. |mean_reg_typ| replace:: 0.309
+.. |mean_reg_typ| replace:: 0.310
 .. |mean_reg_fast| replace:: 0.211
-.. |lib_reg_slow| replace:: 0.390 to 0.439
-.. |lib_reg_typ| replace:: 0.250 to 0.283
-.. |lib_reg_fast| replace:: 0.172 to 0.195
-.. |ins_adc_top_slow| replace:: 0.991 to 1.080
-.. |ins_adc_top_fast| replace:: 0.435 to 0.496
-.. |lib_adc_slow| replace:: 1.353 to 1.659
-.. |lib_adc_typ| replace:: 0.870 to 1.095
-.. |lib_adc_fast| replace:: 0.602 to 0.780
+.. |lib_reg_slow| replace:: 0.390 to 0.441
+.. |lib_reg_typ| replace:: 0.250 to 0.284
+.. |lib_reg_fast| replace:: 0.172 to 0.196
+.. |ins_adc_top_slow| replace:: 0.994 to 1.081
+.. |ins_adc_top_fast| replace:: 0.436 to 0.498
+.. |lib_adc_slow| replace:: 1.358 to 1.661
+.. |lib_adc_typ| replace:: 0.873 to 1.098
+.. |lib_adc_fast| replace:: 0.604 to 0.783
 .. |ins_core_slice_slow| replace:: 1.673 to 1.883
 .. |ins_core_slice_fast| replace:: 0.745 to 0.839
 .. |mean_slice_core_slow| replace:: 1.688
@@ -1303,22 +1313,22 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |mean_slice_adc_slow| replace:: 0.653
 .. |mean_slice_adc_typ| replace:: 0.417
 .. |mean_slice_adc_fast| replace:: 0.285
-.. |spread_core_flat_slow| replace:: 0.826
-.. |spread_core_flat_fast| replace:: 0.309
-.. |spread_slice_pins_flat_slow| replace:: 0.557
-.. |spread_slice_pins_flat_fast| replace:: 0.215
+.. |spread_core_flat_slow| replace:: 0.679
+.. |spread_core_flat_fast| replace:: 0.323
+.. |spread_slice_pins_flat_slow| replace:: 0.170
+.. |spread_slice_pins_flat_fast| replace:: 0.073
 .. |port_skew_core_slow| replace:: 0.077
-.. |port_skew_core_fast| replace:: 0.066
-.. |port_skew_core_shift_slow| replace:: 0.080
-.. |port_skew_core_shift_fast| replace:: 0.066
-.. |port_skew_reg_slow| replace:: 0.004
+.. |port_skew_core_fast| replace:: 0.047
+.. |port_skew_core_shift_slow| replace:: 0.203
+.. |port_skew_core_shift_fast| replace:: 0.103
+.. |port_skew_reg_slow| replace:: 0.005
 .. |port_skew_reg_fast| replace:: 0.003
 .. |skew_core_slice_slow| replace:: 0.210
 .. |skew_core_slice_fast| replace:: 0.093
-.. |skew_reg_slow| replace:: 0.008
+.. |skew_reg_slow| replace:: 0.010
 .. |skew_reg_fast| replace:: 0.005
-.. |skew_adc_pins_slow| replace:: 0.089
-.. |skew_adc_pins_fast| replace:: 0.061
+.. |skew_adc_pins_slow| replace:: 0.088
+.. |skew_adc_pins_fast| replace:: 0.062
 .. |skew_adc_slice_slow| replace:: 0.031
 .. |skew_adc_slice_fast| replace:: 0.024
 
@@ -1332,29 +1342,31 @@ The items below remain open after the sign-off run at commit |top_commit|.
 .. |chain_top_reg| replace:: 94
 
 .. Trunks and cells, the 6_checks.log of the top and of the slice (Clock
-   wire, trunk nets) and placed_cells of build/signoff/tfe_top/report.json
-   and build/signoff/tfe_slice/report.json, and for the top the flow's
-   6_report.log of top-route-17 (standard cells without macros and fill).
+   wire, trunk nets), placed_cells of build/signoff/tfe_slice/report.json,
+   and for the top the flow's 6_report.log of top-route-21 (standard cells
+   without macros and fill).
 .. |trunk_slice| replace:: 7 um on Metal2 and 189 um on Metal3 of 63.1 mm
-.. |trunk_top| replace:: 9 um on Metal2 and 97 um on Metal3 of 57.0 mm
-.. |cells_total| replace:: 124,015
-.. |cells_split| replace:: 4 x 26,990 + 16,055
+.. |trunk_top| replace:: 10 um on Metal2 and 93 um on Metal3 of 63.6 mm
+.. |cells_total| replace:: 124,247
+.. |cells_split| replace:: 4 x 26,990 + 16,287
 
 .. Open items, build/signoff/tfe_top/report.json and
    build/signoff/tfe_slice/report.json (check electrical, the capacitance
    item of the slow corner in func, and setup_slack_ns), the 4_1_cts.log
-   (Slice balance) and 5_1_grt.log (SRAM diodes) of top-route-17, and
-   build/logs/signoff-antenna-strict.log.
-.. |top_worst_cap| replace:: 24.07 fF against 64 fF at ``u_delta1/u_macro/A_DOUT[31]``
+   (Slice balance) and 5_1_grt.log (SRAM diodes, Slice diodes) of
+   top-route-20's tree and global route, which top-route-21 keeps, and
+   build/logs/signoff-antenna-strict.log
+.. |top_worst_cap| replace:: 28.23 fF against 64 fF at ``u_delta3/u_macro/A_DOUT[3]``
 .. |slice_worst_cap| replace:: 45.16 fF against 64 fF at ``u_node_odd/u_macro/A_DOUT[9]``
-.. |slice_pins_estimated| replace:: 0.074
 .. |slice_setup| replace:: +0.263 ns
 .. |sram_diodes| replace:: 176
-.. |antenna_strict_markers| replace:: 10
-.. |antenna_strict_ratio| replace:: 324.1
+.. |late_slice_diodes| replace:: 248
+.. |slice_balance_buffers| replace:: four buffers (``sg13g2_buf_2`` twice,
+   ``sg13g2_buf_4`` and ``sg13g2_buf_16``)
+.. |antenna_strict_markers| replace:: 0
 
 .. Spare cells, build/handoff/tfe_slice/tfe_slice_spares.txt and
-   build/handoff/tfe_top/tfe_top_spares.txt
+   build/handoff/tfe_top/tfe_top_spares.txt (none with a signal)
 .. |slice_spare_groups| replace:: 14
 .. |slice_spare_cells| replace:: 252
 .. |top_spare_groups| replace:: 18

@@ -576,3 +576,91 @@ Three own checks miss on the top, and ``signoff/pending`` lists them:
    * - Stricter antenna deck
      - (slice inside the top)
      - 18 markers, 10 over 220, highest 324.1
+
+Release 1.5: 28f884e
+--------------------
+
+The slice's stages stood as built at 21e9253 (route-11). The top's stages
+from the tree on were built in this checkout from committed sources:
+top-route-19 at 762af63, top-route-20 at f4b76ff and the routed ECO of
+top-route-21 at 28f884e (``runs/top-route-19.rst``,
+``runs/top-route-20.rst``). Two earlier runs of ``make signoff`` in this
+session were stopped: at 8a6ae95 once the top's sign-off run had failed
+its clock slew check (top-route-19), and at f4b76ff once flat timing had
+failed one data slew (top-route-20). From f4b76ff on, ``make signoff`` runs
+the routed timing of both levels first, then the two sign-off runs in one
+lane beside three lanes of own checks. At 28f884e it found every flow stage
+up to date except the top's ECO, which it ran again, and took 8,870 s with
+CI running beside it::
+
+   signoff: slice-views passed as it must, in 0 s
+   signoff: slice-checks passed as it must, in 1 s
+   signoff: top-checks passed as it must, in 732 s
+   signoff: flow-check-routed passed as it must, in 23 s
+   signoff: flat-timing passed as it must, in 834 s
+   signoff: topmetal2-check passed as it must, in 3 s
+   signoff: handoff passed as it must, in 991 s
+   signoff: scan-shift-sim-final passed as it must, in 143 s
+   signoff: reset-sim-final passed as it must, in 106 s
+   signoff: antenna-strict passed as it must, in 1175 s
+   signoff: scan-shift-sim passed as it must, in 122 s
+   signoff: reset-sim passed as it must, in 7 s
+   signoff: own-check-faults passed as it must, in 41 s
+   signoff: handoff-check passed as it must, in 316 s
+   signoff: handoff-check-fault failed as it must, in 357 s
+   signoff: handoff-spares-fault failed as it must, in 0 s
+   signoff: signoff-slice passed as it must, in 2018 s
+   signoff: flat-timing-fault failed as it must, in 857 s
+   signoff: topmetal2-check-fault failed as it must, in 0 s
+   signoff: scan-shift-sim-final-fault failed as it must, in 25 s
+   signoff: reset-sim-final-fault failed as it must, in 109 s
+   signoff: antenna-strict-fault failed as it must, in 1224 s
+   signoff: signoff-top passed as it must, in 6119 s
+   signoff: ir-total passed as it must, in 0 s
+   signoff: ir-total-fault failed as it must, in 1 s
+   signoff: took 8870 s
+   signoff: every step passed
+
+Both sign-off runs passed::
+
+   SIGNOFF PASS tfe_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tfe_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every own check passed and every fault target failed as it must.
+``signoff/pending`` was empty. The checkout held uncommitted documents and
+run records during the run; no input of a build step differed from
+28f884e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice route-11
+     - Top top-route-21
+   * - Setup WNS, slow (sign-off)
+     - +0.263 ns
+     - +0.316 ns
+   * - Hold WNS, fast (sign-off)
+     - +0.035 ns
+     - +0.041 ns
+   * - Flat timing, setup slow and hold fast
+     - +0.280 ns, +0.039 ns
+     - (whole block)
+   * - Insertion delay and skew over all sinks, slow (flat)
+     - 3.853 ns, 0.679 ns
+     - (whole block)
+   * - Worst capacitance ratio, slow
+     - 0.706 (``u_node_odd/u_macro/A_DOUT[9]``)
+     - 0.552 (``u_frame_writer/captured[65]$_DFF_P_/Q``)
+   * - Worst data slew ratio, slow
+     - 0.874 (``u_node_even/u_macro/A_DIN[17]``)
+     - 0.866 (``u_centroid/_3110_/B1``)
+   * - Standard cells, spare cells among them
+     - 26,990, 252
+     - 16,287, 324
+   * - Stricter antenna deck
+     - (slice inside the top)
+     - 0 markers
+   * - Hand-off check, ``core_clk`` through the views against flat, slow
+     - (both levels)
+     - 2.884 to 3.853 ns against 2.871 to 3.853 ns

@@ -27,65 +27,52 @@ Release 1.5 is built from `rtl/` as it stands, with release 1.4's
 through a reset (see Release 1.5). The slice is built from the same inputs
 as before, and the top is laid out again.
 
-One `make signoff` at f01a4cb (record `runs/signoff-clean.rst`) ran on a
-build folder that was empty at the start of the session, in which every
-flow stage had been built from committed sources (slice route-11, top
-top-route-17):
+One `make signoff` at 28f884e (record `runs/signoff-clean.rst`) ran on a
+build folder in which every flow stage had been built from committed
+sources (slice route-11, top top-route-21):
 
 - Slice: SIGNOFF PASS, 29 checks passed, with the figures of route-10.
 - Top: SIGNOFF PASS, 30 checks passed.
-- Own checks: three targets miss on the top, all listed in `signoff/pending`.
-  Flat timing passes setup, hold, insertion delay, slew, capacitance,
-  fanout and clock slew in every mode and corner, and misses the skew
-  target: `core_clk` spreads 0.826 ns over all sinks at the slow corner
-  against 0.7 ns, because slice 3's clock pin comes 0.45 ns before the
-  others (`runs/top-route-17.rst`). The stricter antenna deck finds one gate
-  at a ratio of 324.1 against the 220 that may stand, a hold delay cell on a
-  slice output. The hand-off check finds no compared arc of the black box
-  more optimistic than flat timing, and misses its clock arrival rule: `core_clk`'s
-  earliest register arrival through the views is 2.511 ns against 2.604 ns
-  flat at the slow corner, 0.093 ns apart against 0.05 ns. Every other own
-  check passes, and every fault target fails on its bad input as it must.
+- Own checks: every one passes, and every fault target fails on its bad
+  input as it must.
 
-The block is therefore not signed off by the project's own checks in this
-release. The sign-off command's verdicts stand as given above.
-`signoff/pending` lists the three misses, and `make signoff` counts them as
-listed misses. CI (`.ci/run`, which runs `make test`) passed on a clean clone with an empty HOME at f01a4cb in
-1,382 s, on this machine while two flow runs and `make signoff` ran beside
-it (646 s at 21e9253 without that load).
+The block is signed off at its targets, and `signoff/pending` is empty.
+CI (`.ci/run`, which runs `make test`) passed on a clean clone with an
+empty HOME at 28f884e in 1,298 s while `make signoff` ran beside it. The
+later commits change only documents and run records.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice, slow corner | 8.695 ns | setup +0.263 ns, hold +0.035 ns (fast corner), every mode and corner, extracted | route-11, f01a4cb (sign-off run) |
-| Core clock, top, slow corner | 8.695 ns | setup +0.404 ns, hold +0.021 ns (fast corner), every mode and corner, extracted | top-route-17, f01a4cb (sign-off run) |
-| Flat timing of the whole block | no negative slack | setup +0.256 ns (slow), hold +0.020 ns (fast), every mode; paths across slice edges +2.737 ns setup and +0.071 ns hold at least | `make flat-timing`, route-11 and top-route-17 |
-| Core clock insertion delay | at most 5.1 ns | 3.704 ns (slow), 1.659 ns (fast), at a slot table register | `make flat-timing`, route-11 and top-route-17 |
-| Core clock skew across partitions | at most 0.7 ns over all sinks | **missed**: 0.826 ns (slow), 0.309 ns (fast); slice clock pins within 0.557 ns (slow), slice 3 the earliest; the top's own registers within 0.482 ns | `make flat-timing`, route-11 and top-route-17 |
-| Capacitance, every pin | at least 5% under its limit | slice 70.6% (`u_node_odd/u_macro/A_DOUT[9]`, 45.2 of 64 fF), top 54.6% (`u_centroid/place5295/X`, 163.9 of 300 fF), flat 70.6% (the slice's SRAM output above); at the slow corner, where every level's worst is | each level's routed timing and `make flat-timing`, route-11 and top-route-17 |
-| Data transition, every pin | 1.26 ns, the SRAM pins 0.595 ns | slice 87.4% of its limit (`u_node_even/u_macro/A_DIN[17]`, 0.520 ns), top 84.2% (`u_centroid/_4003_/B1`, 1.060 ns), flat 87.4% (the slice's SRAM data pin above), 0 of 413,850 pins over | as above |
-| Clock path transition, every clock tree pin | 0.5 ns | worst 0.330 ns (slow) and 0.245 ns (fast) at `u_slice3/clkbuf_0_core_clk/A`, 27,469 clock tree pins read in each mode, among them all 16,120 register and SRAM clock pins | `make flat-timing`, route-11 and top-route-17 |
+| Core clock, slice, slow corner | 8.695 ns | setup +0.263 ns, hold +0.035 ns (fast corner), every mode and corner, extracted | route-11, 28f884e (sign-off run) |
+| Core clock, top, slow corner | 8.695 ns | setup +0.316 ns, hold +0.041 ns (fast corner), every mode and corner, extracted | top-route-21, 28f884e (sign-off run) |
+| Flat timing of the whole block | no negative slack | setup +0.280 ns (slow), hold +0.039 ns (fast), every mode; paths across slice edges +3.113 ns setup and +0.052 ns hold at least | `make flat-timing`, route-11 and top-route-21 |
+| Core clock insertion delay | at most 5.1 ns | 3.853 ns (slow), 1.767 ns (fast), at a held register of the pen centroid | `make flat-timing`, route-11 and top-route-21 |
+| Core clock skew across partitions | at most 0.7 ns over all sinks | 0.679 ns (slow), 0.323 ns (fast); slice clock pins within 0.170 ns (slow); the top's own registers within 0.627 ns | `make flat-timing`, route-11 and top-route-21 |
+| Capacitance, every pin | at least 5% under its limit | slice 70.6% (`u_node_odd/u_macro/A_DOUT[9]`, 45.2 of 64 fF), top 55.2% (`u_frame_writer/captured[65]$_DFF_P_/Q`, 165.6 of 300 fF), flat 70.6% (the slice's SRAM output above); at the slow corner, where every level's worst is | each level's routed timing and `make flat-timing`, route-11 and top-route-21 |
+| Data transition, every pin | 1.26 ns, the SRAM pins 0.595 ns | slice 87.4% of its limit (`u_node_even/u_macro/A_DIN[17]`, 0.520 ns), top 86.6% (`u_centroid/_3110_/B1`, 1.092 ns), flat 87.4% (the slice's SRAM data pin above), 0 of 414,063 pins over | as above |
+| Clock path transition, every clock tree pin | 0.5 ns | worst 0.280 ns (slow) and 0.187 ns (fast) at `u_centroid/clkbuf_reach_6857/A`, 27,493 clock tree pins read in each mode, among them all 16,120 register and SRAM clock pins | `make flat-timing`, route-11 and top-route-21 |
 | Static IR drop, slice plus top | at most 3% a rail | VDD 0.362% (slice 0.076% + top 0.287%), VSS 0.353% (slice 0.070% + top 0.283%) | `make ir-total`, the sign-off runs |
 | Outline, slice | at most 1,100,000 um2 | 1,044.48 x 1,047.06 um = 1,093,633 um2 | route-11 |
-| Outline, top | at most 8,720,000 um2 | 4,368.96 x 1,984.50 um = 8,670,201 um2 (2.202:1) | top-route-17 |
-| Standard cells, four slices and top | about 82,000 (first estimate) | 124,015 (4 x 26,990 + 16,055), spare cells included; plan corrected to the measured size, with a table per unit in `doc/plan.rst` | route-11, top-route-17 |
-| Spare cells | 1 to 2% of a level's cells, every register within about 200 um of a group | slice 252 in 14 groups (0.93%), top 324 in 18 groups (2.02%, just over the range); every register within 179.7 um (slice) and 179.8 um (top) of a group's centre at global placement, not measured after routing | spare lists, route-11 and top-route-17 |
-| SRAMs | 16 | 16 | route-11, top-route-17 |
+| Outline, top | at most 8,720,000 um2 | 4,368.96 x 1,984.50 um = 8,670,201 um2 (2.202:1) | top-route-21 |
+| Standard cells, four slices and top | about 82,000 (first estimate) | 124,247 (4 x 26,990 + 16,287), spare cells included; plan corrected to the measured size, with a table per unit in `doc/plan.rst` | route-11, top-route-21 |
+| Spare cells | 1 to 2% of a level's cells, every register within about 200 um of a group | slice 252 in 14 groups (0.93%), top 324 in 18 groups (1.99%); every register within 179.7 um (slice) and 179.8 um (top) of a group's centre at global placement, not measured after routing | spare lists, route-11 and top-route-21 |
+| SRAMs | 16 | 16 | route-11, top-route-21 |
 | Pen report latency | at most 20 core cycles | 18 | bench workload, both sign-off runs |
 | Frame drain per channel | at most 35 cycles | 5.7 (57 cycles at 10 channels) | bench workload, both sign-off runs |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | top sign-off run; CI |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 85% | top sign-off run |
 | Slice utilization | 52% at floorplan | 60.5% routed | route-11 |
-| Channels between partitions | at most 40 um | 39.06 to 39.84 um | `make flow-check-routed`, top-route-17 |
-| Scan chains | at most 500 flops | slice 8 core and 1 ADC chain, top 6 core and 1 register chain, all within 500; all 9 and 43 chains shift on the final netlists | `make scan-shift-sim-final`, route-11 and top-route-17 |
-| Reset | every control output known after the resets | 0 unknown samples | `make reset-sim-final`, route-11 and top-route-17 |
-| Reserved Metal5 tracks | no Metal5 shape within spacing | 0 shapes at both levels | routed checks, route-11 and top-route-17 |
-| Clock trunks | Metal4 and Metal5 only | 0 shapes off Metal4 and Metal5 at both levels | routed checks, route-11 and top-route-17 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places | `make topmetal2-check`, top-route-17 |
-| Stricter antenna deck on the top | ratio at most 220 | **missed**: one gate at 324.1 (`u_centroid/hold8990` on `pen_left[6]`), one more at 200.4; 18 markers, 10 over 220 | `make antenna-strict`, top-route-17 |
-| Hand-off black box against flat timing | never optimistic on a compared arc, clock arrivals within 0.05 ns of flat | **missed**: no compared arc optimistic at either corner (the closest at -0.005 ns, the guard band), `frame_ready` fast hold +0.204 ns against +0.209 ns flat; `core_clk`'s earliest arrival through the views 2.511 ns against 2.604 ns flat at the slow corner, 0.093 ns apart | `make handoff-check`, route-11 and top-route-17 |
+| Channels between partitions | at most 40 um | 39.06 to 39.84 um | `make flow-check-routed`, top-route-21 |
+| Scan chains | at most 500 flops | slice 8 core and 1 ADC chain, top 6 core and 1 register chain, all within 500; all 9 and 43 chains shift on the final netlists | `make scan-shift-sim-final`, route-11 and top-route-21 |
+| Reset | every control output known after the resets | 0 unknown samples | `make reset-sim-final`, route-11 and top-route-21 |
+| Reserved Metal5 tracks | no Metal5 shape within spacing | 0 shapes at both levels | routed checks, route-11 and top-route-21 |
+| Clock trunks | Metal4 and Metal5 only | 0 shapes off Metal4 and Metal5 at both levels | routed checks, route-11 and top-route-21 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 places | `make topmetal2-check`, top-route-21 |
+| Stricter antenna deck on the top | ratio at most 220 | 0 markers | `make antenna-strict`, top-route-21 |
+| Hand-off black box against flat timing | never optimistic on a compared arc, clock arrivals within 0.05 ns of flat | no compared arc optimistic at either corner (the closest at -0.005 ns, the guard band), `frame_ready` fast hold +0.201 ns against +0.206 ns flat; `core_clk` through the views 2.884 to 3.853 ns against 2.871 to 3.853 ns flat at the slow corner, 0.013 ns apart at most | `make handoff-check`, route-11 and top-route-21 |
 
-Every figure of the table comes from the `make signoff` at f01a4cb (runs
-route-11 and top-route-17, record `runs/signoff-clean.rst`), unless its row
+Every figure of the table comes from the `make signoff` at 28f884e (runs
+route-11 and top-route-21, record `runs/signoff-clean.rst`), unless its row
 names another run. A ratio is the value over its limit; the
 sign-off command names the pin of least slack, the project's scripts the pin
 of highest ratio.
@@ -136,13 +123,17 @@ Release 1.5 mends the register port and lays the top out again from `rtl/`.
   `scripts/eco_design.py`) are no longer needed by the layout. They stay in
   the tree outside the build and CI, and they run at commit 21e9253.
 - Layout: the slice is built from the same inputs as before (route-11, the
-  figures of route-10). The top is laid out again from synthesis with two
-  flow changes (`runs/top-route-15.rst`, `runs/top-route-17.rst`). The clock
-  balance after the tree puts buffers ahead of a clock gate whose registers
-  come out more than 0.45 ns ahead of the top's latest register, and takes
-  no slice balance buffer whose slew at the slice pin would pass 0.4 ns. An
-  antenna diode stands at every driven input of the four delta SRAMs, where
-  the stricter deck had found markers in release 1.3.
+  figures of route-10). The top is laid out again from synthesis, and its
+  run records are `runs/top-route-15.rst` to `runs/top-route-20.rst`. After
+  the tree, the flow gives every leaf net that reaches its registers over
+  more than 400 um a buffer at those registers, balances the slice clock
+  pins with the nets into them estimated on the trunk layers, puts buffers
+  ahead of a clock gate whose registers come out more than 0.45 ns ahead of
+  the top's latest register, and takes no slice balance buffer whose slew at
+  the slice pin would pass 0.4 ns. An antenna diode stands at every driven
+  input of the four delta SRAMs, and after the global route's repair every
+  slice pin and every gate that a slice drives has a diode of its own net
+  within 20 um. The routed ECO's repair takes no `sg13g2_buf_1`.
 - Documents: the interface now gives the bounds that a master or a
   testbench needs (cycles from `reg_req` to `reg_ack`, the repeat's strobe,
   the next strobe after a slot, the status fields' timing) and the rules
@@ -153,21 +144,20 @@ Release 1.5 mends the register port and lays the top out again from `rtl/`.
 
 ### Open items and known weaknesses
 
-- Three own checks miss on release 1.5's top (`signoff/pending`). Skew over
-  all sinks is 0.826 ns against 0.7 ns: the slice balance after the tree
-  reads a placement estimate that puts the 1.36 mm net into slice 3's clock
-  pin 0.37 ns later than the extracted route, so slice 3 comes 0.45 ns
-  early (`runs/top-route-17.rst`). The stricter antenna deck finds a hold
-  delay cell on the slice output `pen_left[6]` at 324.1, whose net's diode
-  stands 114 um away. The hand-off check reads `core_clk`'s earliest
-  arrival through the views 0.093 ns before flat timing at the slow corner;
-  that cause was not traced. Release 1.4's top met all three.
 - The top's north-edge signal pins (register port, frame stream, pen
   report) and the `scan_out` pins stand in other places than in release
   1.4, since the pins are placed again with the new netlist
   (`doc/integration.rst`).
-- Spare cells are 2.02% of the top's cells (324 of 16,055), just over the
-  range of 1 to 2%.
+- The skew across partitions has little margin: 0.679 ns against
+  0.7 ns at the slow corner. The leaf buffers of the pen centroid's gated
+  branches made those registers the latest sinks (3.853 ns, against
+  3.707 ns without them in top-route-19). The slice balance reads the four
+  slice clock pins within 0.006 ns by its estimate, where the extracted
+  routes spread them by 0.170 ns.
+- The leaf reach of 400 um and the diode distance of 20 um were each set
+  from one run. The diode rule is applied after the global route's repair,
+  so a cell that the routed ECO adds on a slice net gets no diode beside it;
+  the stricter antenna deck on the layout judges the result.
 - `held_request` releases each reset at one phase of `reg_clk`, holds only a
   read of TOUCH_FREQ, applies each reset alone at its minimum length, and
   never restarts a transfer in the cycle after `reg_req` falls. On release
@@ -211,7 +201,7 @@ Release 1.5 mends the register port and lays the top out again from `rtl/`.
 
 The sign-off power figure comes from the bench's sustained workload
 (`+test=workload`), simulated on the RTL in the functional mode and annotated
-at the typical corner. The top gives 76.65 mW (top-route-17), counting each
+at the typical corner. The top gives 76.69 mW (top-route-21), counting each
 of the four slices with the power of the slice's own run under the same
 workload (15.51 mW, route-11), since the slices' timing views carry no
 power. The activity comes from a simulation without cell delays, so glitch
@@ -243,7 +233,7 @@ want results outside the checkout.
 | Command | What it does |
 |---|---|
 | `make test` | The CI run: lock, model self-test, bench, coverage and mutants through `signoff`, the slice through placement with its constraint gate, the top placed on the slice's placed views, the floorplan check, the early sign-off checks of both levels, the scan shift and reset simulations, and each own check on a bad input |
-| `make signoff` | Both levels from a clean checkout to GDS with their routed checks, the whole sign-off run of each level (recorded in `runs/signoff.csv`), flat timing with its electrical and clock-slew checks, the floorplan, TopMetal2, IR and stricter antenna checks, the scan shift and reset simulations on the final netlists, the hand-off with its check and spare lists, and every own check on a bad input. At f01a4cb, with every flow stage already built, it took 8,741 s on a loaded machine (`runs/signoff-clean.rst`). |
+| `make signoff` | Both levels from a clean checkout to GDS with their routed checks, the whole sign-off run of each level (recorded in `runs/signoff.csv`), flat timing with its electrical and clock-slew checks, the floorplan, TopMetal2, IR and stricter antenna checks, the scan shift and reset simulations on the final netlists, the hand-off with its check and spare lists, and every own check on a bad input. It runs the routed timing of both levels first, then the two sign-off runs beside three lanes of own checks. At 28f884e, with every flow stage built but the top's routed ECO, it took 8,870 s while CI ran beside it (`runs/signoff-clean.rst`). |
 | `make slice-views`, `make top-final` | The flow of each level to GDS, with its routed ECO (the slice with its timing views) |
 | `make slice-checks top-checks` | Routed timing with extracted parasitics, one session for each corner and mode, and the routed rule checks (trunk layers, reserved tracks, padding, route and antenna violations) |
 | `make flat-timing` | Flat timing of the whole block with insertion delay, skew across partitions, and the slew, capacitance and fanout of every pin and the slew of every clock tree pin |
