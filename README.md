@@ -176,9 +176,6 @@ Release 1.5 mends the register port and lays the top out again from `rtl/`.
   the field taken one cycle late in a planted fault passed
   (`runs/eco-bench.rst`). The bench's limit of 12 runs puts these tests in
   one run after `writes_running`, and `held_request` after `resets`.
-- The plan's table of the frame drain puts the slice's `status_done` at
-  edge 8, where the RTL raises it at edge 10. The table's total (64 cycles)
-  still covers the measured 57.
 - The SRAM clock balance allows for an estimate error of 0.25 ns read from
   one run, not derived.
 - The slice's hand-off views are written with the slews that this top gives
