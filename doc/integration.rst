@@ -35,8 +35,10 @@ For your integration, release 1.5 differs from release 1.4 as follows.
 - The register port raises ``reg_ack`` only for a request that is still
   high and has not fallen since the block took it. If you lower ``reg_req``
   before its ``reg_ack``, the access may still be made, but it gets no
-  ``reg_ack`` and ``reg_rdata`` is not loaded (Jubail-TFE interface, section
-  Register port).
+  ``reg_ack`` and ``reg_rdata`` is not loaded. Your next request waits until
+  that access has finished, so allow it the longer bound that the interface
+  gives after a withdrawn request (Jubail-TFE interface, section Register
+  port).
 - The top is a new layout, so its GDS, netlists, parasitics and timing
   views are new, and the top's figures in these notes are those of
   |top_run|. The ports, the outline, the supply pins and the places of the

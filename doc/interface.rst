@@ -327,17 +327,26 @@ C = 10. It falls at most 4 ``reg_clk`` cycles after ``reg_req`` falls.
 
    * - Access
      - ``reg_req`` to ``reg_ack``, at most
+     - After a withdrawn request, at most
    * - Readback (0x8000 to 0x9FFF)
      - 6, or 15 when it waits for a slot commit and a node update
+     - 22, or 31 when it waits
    * - Configuration write (0x0010 to 0x0015)
      - 5, or 9 when it waits for a slot commit
+     - 21, or 25 when it waits
    * - Any other access
      - 5
+     - 21
 
 If the master lowers ``reg_req`` before ``reg_ack`` rises, the access may
 still be made, and no ``reg_ack`` is given for it and ``reg_rdata`` is not
 loaded. A request raised after that is taken as a new transfer once the
-withdrawn one has finished.
+withdrawn one has finished, so its ``reg_ack`` can take as long as both
+accesses together plus one cycle. The last column gives that bound for a
+withdrawn access of any kind. When you know the kind of the withdrawn
+access, add its figure and the new access's figure from the middle column
+and one cycle (11 for a read of ``PEN_FREQ`` after a withdrawn read of
+``TOUCH_FREQ``).
 
 While ``reg_rst_n`` or ``core_rst_n`` is asserted, and until both are released
 through their synchronizers, ``reg_ack`` stays low and no access is made. Because
@@ -346,7 +355,10 @@ through their synchronizers, ``reg_ack`` stays low and no access is made. Becaus
 asserted, and in that window it can still rise for an access that was made
 before the reset. A
 request that is still high when both resets have ended is taken as a new
-transfer, so a write that was cut off by a reset is performed after it. A
+transfer, so a write that was cut off by a reset is performed after it. The
+master cannot see whether that happened, so when it lowers such a request
+without a ``reg_ack``, it must allow its next request the time of the last
+column. A
 write is performed whole or not at all. A write to a read-only or unmapped
 address is ignored and a read of an unmapped address returns 0, both with a
 normal acknowledge.

@@ -85,3 +85,81 @@ Not checked
 - ``reg_req`` is low for one cycle before the next transfer, never for none.
 - The monitor is off while the bench does not judge, as in the random
   traffic of ``reset_min`` before its first core reset.
+
+Bound after a withdrawn request
+-------------------------------
+
+The interface's table of ``reg_req`` to ``reg_ack`` gave 5 ``reg_clk``
+cycles for any access outside the readback window and the configuration
+writes. A read of PEN_FREQ raised one cycle after the master lowered a held
+read of TOUCH_FREQ, which the block had taken again after ``reg_rst_n`` or
+``core_rst_n``, got its ``reg_ack`` 9 cycles after its ``reg_req``. The
+register half had to finish the withdrawn transfer first.
+
+Counted from ``rtl/tfe_reg_port.sv``: a transfer taken at edge T leaves
+``REG_REQUEST`` for ``REG_RELEASE`` at the edge at which its ``reg_ack``
+would have risen, T + B\ :sub:`w` - 1, where B\ :sub:`w` is its bound from
+the table. The core half drops the acknowledge at most 4 core cycles
+(34.8 ns, one of them the synchronizer's extra edge) after the request
+level falls, the level crosses back in two
+``reg_clk`` edges, and the register half is idle at the third edge and takes
+the next request at the fourth. That request rose at T + 1 at the earliest,
+so its ``reg_ack`` comes at most B\ :sub:`w` + B\ :sub:`n` + 1 cycles after
+its ``reg_req``. The table's bounds allow a synchronizer one more edge when
+its input changes in the setup window (the RTL simulation gives 4 where the
+table gives 5), and the sum keeps that allowance for both transfers. The
+release needs none, since the acknowledge falls 6.9 ns or more before the
+next ``reg_clk`` edge. The interface now gives the sum, and a last column
+with the bound after a withdrawn access of any kind (a readback that waits,
+15 cycles).
+
+A scratch bench outside the repository (``tfe_top`` RTL with the SRAM
+models, one-set slots running, four seeds with different clock phases,
+6,000 rounds each) raised a request, lowered it one edge after the block
+took it, raised the next one at the following edge, and recorded the
+longest ``reg_req`` to ``reg_ack`` of the next request. Every third round
+lowered the request up to three edges later instead, and those rounds are
+not in the figures. ``reg_ack`` was low at the edge after every withdrawal,
+and the read data was not compared. The longest of the four seeds against
+the bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Withdrawn, then next
+     - Longest seen
+     - Bound
+   * - Other access, then other access
+     - 9
+     - 11
+   * - Other access, then configuration write
+     - 13
+     - 15
+   * - Other access, then readback
+     - 20
+     - 21
+   * - Configuration write, then other access
+     - 13
+     - 15
+   * - Configuration write, then configuration write
+     - 13
+     - 19
+   * - Configuration write, then readback
+     - 20
+     - 25
+   * - Readback, then other access
+     - 20
+     - 21
+   * - Readback, then configuration write
+     - 20
+     - 25
+   * - Readback, then readback
+     - 22
+     - 31
+
+Each figure seen is the sum of the single transfers' longest figures in
+RTL simulation plus one (4 for another access, 8 for a configuration write,
+15 for a readback), except where both accesses would wait. The bound takes
+both waits in full. Whether slot commits and node updates can hold both the
+withdrawn and the next access that long was not derived, and the simulation
+never showed it. The project's bench does not check these bounds.
