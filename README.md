@@ -164,6 +164,11 @@ Release 1.5 mends the register port and lays the top out again from `rtl/`.
   1.4's register port only 3 of the 20 delays after each reset showed the
   fault, so a fault with a narrower window at another phase could pass
   (`runs/held-request.rst`).
+- The interface's bound for a request raised after a withdrawn one adds
+  the waits of both accesses in full. Whether slot commits and node updates
+  can hold both that long was not derived. A scratch simulation saw at most
+  22 cycles for a readback after a withdrawn readback, against the bound of
+  31 (`runs/held-request.rst`).
 - The top's sign-off run names six surviving mutants that have no better
   test yet: lost resets of `u_scheduler.done_q` and
   `u_scheduler.update_start`, `test_mode` inverted in slice 0's ADC reset
